@@ -1,0 +1,81 @@
+module reset_control (
+  input  logic core_clock,
+  input  logic l2_clock,
+  input  logic rst_core_n,
+  input  logic rst_l2_n,
+  input  logic test_mode,
+  input  logic init_done,
+  output logic core_reset,
+  output logic core_ingress_reset,
+  output logic l2_ingress_reset,
+  output logic l2_core_ready
+);
+
+  logic core_reset_sync;
+  logic l2_reset_sync;
+
+  rlc_reset_sync u_core_reset_sync (
+    .clk       (core_clock),
+    .reset_n   (rst_core_n),
+    .test_mode (test_mode),
+    .reset     (core_reset_sync)
+  );
+
+  rlc_reset_sync u_l2_reset_sync (
+    .clk       (l2_clock),
+    .reset_n   (rst_l2_n),
+    .test_mode (test_mode),
+    .reset     (l2_reset_sync)
+  );
+
+  // core reset request into clk_l2
+  logic core_reset_in_l2;
+
+  rlc_sync #(.STAGES(2)) u_core_reset_to_l2 (
+    .clk      (l2_clock),
+    .data_in  (core_reset_sync),
+    .data_out (core_reset_in_l2)
+  );
+
+  logic l2_ingress_reset_q;
+
+  always_ff @(posedge l2_clock) begin
+    l2_ingress_reset_q <= l2_reset_sync | core_reset_in_l2;
+  end
+
+  assign l2_ingress_reset = l2_ingress_reset_q | l2_reset_sync;
+
+  // the core side of the fifo stays in reset until the l2 side has left it
+  logic l2_ingress_reset_in_core;
+
+  rlc_sync #(.STAGES(2)) u_l2_reset_to_core (
+    .clk      (core_clock),
+    .data_in  (l2_ingress_reset_q),
+    .data_out (l2_ingress_reset_in_core)
+  );
+
+  logic core_ingress_reset_q;
+  logic core_reset_q;
+
+  always_ff @(posedge core_clock) begin
+    core_reset_q <= core_reset_sync;
+    core_ingress_reset_q <= core_reset_sync | l2_ingress_reset_in_core;
+  end
+
+  assign core_reset = core_reset_q;
+  assign core_ingress_reset = core_ingress_reset_q;
+
+  // ready for traffic: both sides out of reset and the tables cleared
+  logic core_ready_q;
+
+  always_ff @(posedge core_clock) begin
+    core_ready_q <= !core_ingress_reset_q && !core_reset_q && init_done;
+  end
+
+  rlc_sync #(.STAGES(2)) u_core_ready_to_l2 (
+    .clk      (l2_clock),
+    .data_in  (core_ready_q),
+    .data_out (l2_core_ready)
+  );
+
+endmodule

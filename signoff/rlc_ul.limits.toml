@@ -1,0 +1,88 @@
+kind = "block"
+kit = "asap7"
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeram7_2048x39 = 3.0
+macro_mw.fakeram_256x128 = 3.0
+
+[timing]
+max_delay_ns = 0.9
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.9042
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "clk_l2"
+modes = ["func"]
+period_ns = 1.8084
+uncertainty_ns = [0.010, 0.054]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.054]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 0.810]
+output_ns = [0.0, 0.810]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "pp_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "pdcp_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ms_tick"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "cycles_per_pdu"
+value = "bench_window_cycles / bench_window_pdus"
+max = 8.0
