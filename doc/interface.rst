@@ -140,10 +140,14 @@ A PDU is dropped, and every page that it has taken is released, when:
 
 * the bearer is not set up, or an AM PDU has D/C 0 (control PDUs are handled
   outside the block);
+* its header leaves no byte for the data field;
 * it is longer than 9,600 bytes, or its LIs add up to the data field's length
   or more, or an LI is 0;
 * it has more than 127 LIs (128 pieces);
-* an AXI write of one of its pages ends in an error response.
+* it is an AM segment whose SO plus data field length is over 9,600;
+* an AXI write of one of its pages ends in an error response;
+* the descriptor pool or the directory has no room for it (see the
+  specification's section on pool and directory capacity).
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -161,14 +165,18 @@ Byte  Field        Values
 4-7   reserved     0
 ===== ============ ===========================================================
 
-Set up clears the bearer's state, releases anything it holds and sets the mode
-and timer. Release clears the bearer's state, releases everything it holds and
-marks it not set up. Re-establish delivers, in SN order, every SDU that can be
-reassembled from what the bearer holds, releases the rest, aborts an open SDU
-and then restarts the bearer's window from SN 0 with the same mode and timer.
-Query returns the window state. Counters returns the four drop counters and
-clears them; its bearer is ignored. Every packet gets exactly one response
-beat, in the order in which the packets arrived.
+Set up clears the bearer's state, releases anything it holds, aborts an open
+SDU and sets the mode and timer. Release clears the bearer's state, releases
+everything it holds, aborts an open SDU and marks it not set up. Re-establish
+delivers, in SN order, every SDU that can be reassembled from what the bearer
+holds, releases the rest, aborts an open SDU and then restarts the bearer's
+window from SN 0 with the same mode and timer. Query returns the window state.
+Counters returns the four drop counters and clears them; its bearer is ignored.
+Release, re-establish and query of a bearer that is not set up change nothing
+and return status 1. An unknown opcode, or a set up with mode 3, changes
+nothing and returns status 2. Every packet gets exactly one response beat, in
+the order in which the packets arrived, except a packet lost in the ingress
+FIFO by a reset (see "Resets").
 
 A configuration packet takes effect after every PDU that arrived before it has
 been processed and every beat that they cause has left on the PDCP port, and
@@ -215,8 +223,9 @@ Bits        Field  Meaning
 An SDU is the bytes of the page beats from one with ``first`` set up to and
 including the next one with ``last`` set, on that bearer, in the order sent.
 Offset is 0 except where an AM segment overlaps bytes already held (see the
-specification's section on segments). Beats of different bearers may
-interleave only between SDUs.
+specification's section on segments). The beats of one PDU are consecutive on
+the port. Beats of other bearers may come between two PDUs of a bearer, also
+inside an SDU that spans several PDUs.
 
 Release beat (type 2)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +262,7 @@ Bits        Field      Meaning
 123:113     bearer     bearer of the packet
 111:104     opcode     opcode of the packet
 103:96      tag        tag of the packet
-95:94       status     0 done, 1 bearer not set up, 2 unknown opcode
+95:94       status     0 done, 1 bearer not set up, 2 unknown opcode or mode
 93:92       mode       mode of the bearer (query)
 89:80       lower      lower window edge, VR(R) or VR(UR) (query)
 79:70       highest    VR(H) or VR(UH) (query)
@@ -279,6 +288,7 @@ Bits        Field  Meaning
 89:80       lower  VR(R)
 79:70       high   VR(H)
 69:60       ms     VR(MS)
+59:50       sn     SN of the PDU that carried the poll (reason 2), else 0
 =========== ====== ============================================================
 
 Page ownership
@@ -301,47 +311,62 @@ handshake that is synchronised into each clock.
 =================== ===========================================================
 Reset               Minimum length while both clocks run
 =================== ===========================================================
-rst_core_n          8 clk_core cycles (7.3 ns)
-rst_l2_n            4 clk_l2 cycles (7.3 ns)
+rst_core_n          12 clk_core cycles (10.9 ns)
+rst_l2_n            6 clk_l2 cycles (10.9 ns)
 =================== ===========================================================
 
-While a reset, or the ingress reset that it causes, is in force, no port of
-the logic behind it accepts or offers a transfer: ``mac_ready``,
+The specification derives these lengths from the synchronisers and the
+handshake. When both resets are asserted together, each must meet its own
+minimum, and they may be released in either order. ``rst_l2_n`` is also the
+reset of the MAC's sending side.
+
+While the logic behind a port is in reset, the port neither accepts nor
+offers a transfer. ``mac_ready`` is low while either side of the ingress FIFO
+is in reset. It falls at once when ``rst_l2_n`` falls, and at most four
+``clk_l2`` cycles after ``rst_core_n`` falls, from registers. Beats accepted
+in those cycles are discarded with the FIFO. ``mac_ready`` rises only when
+both FIFO sides are out of reset and the core has cleared its 2,048 contexts
+and directory sets, about 2,060 clk_core cycles after ``rst_core_n`` rises.
 ``pp_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and
-``pdcp_valid`` are low. ``mac_ready`` falls at most three ``clk_l2`` cycles
-after either reset pin falls, from a register. Beats accepted in that time
-are discarded with the FIFO. ``mac_ready`` rises only when both FIFO sides are
-out of reset and the core has cleared its 2,048 contexts and directory sets,
-about 2,100 clk_core cycles after ``rst_core_n`` rises.
+``pdcp_valid`` are low from the first ``clk_core`` edge after ``rst_core_n``
+falls until the core reset ends. ``rst_l2_n`` alone leaves them running.
 
-After ``rst_l2_n`` alone, a PDU that an engine was receiving is dropped and its
-pages released (reason 7), and beats are discarded up to the next first beat
-of a packet. Bearer state and filed PDUs are kept. After ``rst_core_n``, no
-bearer is set up.
+An ingress reset, caused by either pin, discards every packet still in the
+ingress FIFO, without a response, release beat or counter. A PDU that an
+engine was receiving is dropped and its pages released (reason 7), and beats
+are discarded up to the next first beat of a packet. After ``rst_l2_n`` alone,
+bearer state and filed PDUs are kept. After ``rst_core_n``, no bearer is set
+up.
 
-An AXI write response that arrives after ``rst_core_n`` for a burst issued
-before it is accepted and ignored.
+The NoC port on the AXI side must share ``rst_core_n``, because a burst can be
+cut by it, so no write response for a burst issued before the reset can
+arrive after it. A write response for an ID that has no burst outstanding is
+accepted and ignored.
 
 Where requests meet
 -------------------
 
-============================================== ================================
-Case                                           Outcome
-============================================== ================================
-Two PDUs of one bearer in consecutive packets  processed in packet order,
-                                               whatever engine and AXI order
-A PDU and a configuration packet of one        in packet order
-bearer
-Page beats of several bearers                  each SDU's beats are consecutive
-                                               on the port; SDUs of different
-                                               bearers may come in any order
-Release beats against page beats               order free
-A drop and the response of a later             the drop's release beats come
-configuration packet                           first
-ms_tick while a timer check is pending         the tick is counted, none lost
-Write responses of different engines           any order
-Two AM segments of one SN                      in packet order; the rule for
-                                               overlapping bytes is in the
-                                               specification's section on
-                                               segments
-============================================== ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Two PDUs of one bearer in consecutive packets
+     - processed in packet order, whatever engine and AXI order
+   * - A PDU and a configuration packet of one bearer
+     - in packet order
+   * - Page beats of several bearers
+     - each PDU's beats are consecutive on the port; PDUs of different
+       bearers may come in any order
+   * - Release beats against page beats
+     - order free
+   * - A drop and the response of a later configuration packet
+     - the drop's release beats come first
+   * - ms_tick while a timer check is pending
+     - the tick is counted, none lost
+   * - Write responses of different engines
+     - any order
+   * - Two AM segments of one SN
+     - in packet order; the rule for overlapping bytes is in the
+       specification's section on segments

@@ -1,0 +1,313 @@
+Gallinule-RLC design review
+===========================
+
+The architecture plan was reviewed before design work by engineers who had no
+part in it, working from the requirements and the plan alone. They worked
+concrete cases through the plan, recomputed its budgets, and reported only
+faults that they could show with a failing case. A second review of the plan
+followed, and changes to the architecture get the same review. The plan was
+fixed after each, and the specification (*Gallinule-RLC specification*)
+describes the design as it now is.
+
+The first review also checked and found sound the ingress, engine and AXI
+bandwidth, the 14-bit offset sum, the page pointer and PDCP beat rates, the
+timer load, the macro area and outline, the pins per edge, the port budgets,
+the grid's share of M6 and M7, the SLVT share and the sign-off capacity at
+80,000 cells.
+
+Rows 1 to 16 come from the first review, S1 to S6 from the second, and A to F
+are the architecture changes made since. A test or run marked "planned" has
+not run yet. Bench runs are named as in the specification's section on
+verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - The context and directory macros are single-ported, yet R1 read while
+       R4 wrote in the same cycle. A duplicate three records behind its
+       original missed the forwarding and was filed a second time, so its SDU
+       went out twice.
+     - serious
+     - One record every second cycle, with reads and writes on alternate
+       cycles. R3 forwards the result of the record just before it from a
+       write-done register. A second PDU of one bearer reaches R3 two cycles
+       after the first.
+     - Murphi pipeline model; test=review, back-to-back records of one
+       bearer and duplicates one to four records behind (planned)
+   * - 2
+     - The engine needs the bearer's mode to decode a header, but the mode
+       lived only in the context. A UM 5-bit PDU decoded as UM 10-bit put
+       every piece at the wrong offset.
+     - serious
+     - The dispatcher sends a mode lookup through the reorder pipeline at
+       dispatch, and the engine decodes when the answer arrives, within its
+       32 cycles.
+     - test=review with the three modes interleaved; test=config with a mode
+       change followed at once by a PDU (planned)
+   * - 3
+     - Delivery followed descriptor chains at three cycles per descriptor,
+       12 cycles for a workload PDU against 8, so the backlog grew until PDUs
+       were dropped.
+     - serious
+     - Chains are read at one descriptor per cycle. The next link reaches the
+       bank address in the same cycle, the macro's input register is the
+       pipeline register, and the read multiplexers sit in the bank channels.
+     - test=workload (at most 8 cycles per PDU); drain rate in
+       test=capacity; placed timing of the link path (planned)
+   * - 4
+     - With one descriptor per page, the pool held 512 workload PDUs (3.7 us)
+       against an 8 ms HARQ round trip, so it ran out in normal operation.
+     - serious
+     - In-sequence PDUs hold their descriptors only until delivery has sent
+       them, a few hundred cycles, so the pool bounds the out-of-order backlog.
+       The specification gives the drop rule and its counter.
+     - test=capacity, with loss that fills the pool (planned)
+   * - 5
+     - Only the descriptor writer could link chains, so an SDU over more than
+       two PDUs lost its middle (a 1,500-byte SDU over 96-byte PDUs).
+     - serious
+     - Delivery streams pieces as they come into sequence, with first and
+       last flags, and sends an abort beat when an open SDU is abandoned. The
+       context keeps one open-SDU bit.
+     - test=review with an SDU over 17 PDUs; test=timers with a UM expiry
+       that skips a piece of an open SDU (planned)
+   * - 6
+     - With the pool full of PDUs waiting behind a missing AM SN, its
+       retransmission was refused every time and the bearer stopped for good.
+       Two bearers filling each other's directory sets did the same.
+     - serious
+     - A reserve of 64 descriptors and a four-entry directory stash for PDUs
+       at their bearer's lower edge. A lower-edge PDU larger than the free
+       reserve is still refused (row S4).
+     - Murphi message model (deadlock); test=capacity, pool filled and the
+       missing SN sent (planned)
+   * - 7
+     - A segment state of "contiguous from SO 0" cannot hold a hole. With
+       [0, 100) and [200, 300) held, [100, 300) delivered bytes 200 to 299
+       twice, and the order [200, 300), [0, 100), [100, 200) never completed.
+     - serious
+     - Up to four SO ranges per SN, read, trimmed against and written back by
+       a slow path. A segment that adds nothing is a duplicate, and one that
+       would need a fifth range is dropped and counted.
+     - test=review with both orders and a fifth range (planned)
+   * - 8
+     - ``rst_core_n`` reached ``clk_l2`` only through a synchroniser, so
+       ``mac_ready`` stayed high for up to three beats into a FIFO being
+       cleared. PDCP was left with a cut SDU and the page source with pages
+       the block had lost.
+     - serious
+     - Either pin resets both FIFO sides through the handshake of change F,
+       and ``mac_ready`` falls within four ``clk_l2`` cycles. Beats accepted
+       meanwhile are discarded, as the interface states. PDCP's receive side
+       and the page source share ``rst_core_n``.
+     - test=reset_core in mid-traffic and in each cycle of a FIFO transfer,
+       with an access in the first cycle after (planned)
+   * - 9
+     - ``rst_l2_n`` alone cleared the FIFO under an engine halfway through a
+       47-beat PDU, which then took another bearer's beats as its own.
+     - serious
+     - The engine drops a PDU cut by the ingress reset and releases its pages
+       (reason 7). The dispatcher discards beats up to the next first beat.
+     - test=reset_l2 in mid-PDU, checking that every page taken leaves once
+       (planned)
+   * - 10
+     - Directory entries outlived their window. After a re-establishment a
+       new SN 3 hit the stale SN 3, and a UM 5-bit bearer with PDCP stalled
+       wrapped its SN space onto entries not yet delivered.
+     - serious
+     - Set up, release and re-establish clear the bearer's entries by a walk
+       before later traffic. A record of a bearer waits while the bearer has a
+       walk queued or running, and a step waits while delivery's queue is
+       full, so no record passes an entry that is still there.
+     - test=config, re-establishment with held SNs; test=backpressure, a UM
+       5-bit bearer running 40 PDUs with PDCP stalled (planned)
+   * - 11
+     - Channels of 10 and 12 um fell under the 14 um blockage rule, leaving
+       the interface registers no legal site, and R90 put the long macros'
+       clock pins 89 to 163 um from any cell, far over the 60 ps clock slew.
+     - serious
+     - 16 um channels with rows and taps. MXR90 above and R270 below put the
+       clock, address and enable pins at the channel's east mouth.
+     - floorplan check in CI; clock slew at every macro pin from the first
+       clock tree (planned)
+   * - 12
+     - The rotated context and directory macros have north-south M4 rails,
+       parallel to the M5 straps, so four macros had no supply connection.
+     - serious
+     - Their rails are joined from M6 by stacked vias, with M6 straps at most
+       10 um apart over them.
+     - sign-off grid and macro checks on the first grid; the unconnected
+       supply check in CI (planned)
+   * - 13
+     - Each bank column's mouth carried 684 signals against about 535 usable
+       tracks.
+     - moderate
+     - Read data is multiplexed inside each channel, and one write bus is
+       shared.
+     - congestion map at the first global route (planned)
+   * - 14
+     - The stage budget left out skew, clock derate and the scan flop's real
+       delay (about 90 ps), and the delay cells for macro input hold (about
+       8,500) were missing from the area forecast.
+     - moderate
+     - About 700 ps of logic per stage, placement aimed at 640 ps, hold cells
+       in the forecast, and macros clocked slightly early where setup allows.
+     - placed timing report; hold cell count after the first clock tree
+       repair (planned)
+   * - 15
+     - A release packet waited only for R4, so it could clear the context
+       before delivery had handled the PDU ahead of it.
+     - moderate
+     - Configuration also waits until delivery is idle.
+     - test=config and test=review, release right after an in-order PDU of
+       that bearer (planned)
+   * - 16
+     - A PDU limit of 8,192 bytes fell short of the 9,422-byte uplink
+       transport block of one 20 MHz carrier.
+     - moderate
+     - PDUs up to 9,600 bytes. A longer one is dropped and its pages
+       released.
+     - test=review with 9,600 and 9,601-byte PDUs (planned)
+   * - S1
+     - Records waited only for their own write responses, so they overtook
+       each other between engines. With engine 0's responses 150 cycles late,
+       a UM 5-bit bearer received SN 17 before SN 0, gave SN 0 up, then took
+       it as a new SN 32, and lost SN 4, 8, 12 and 16 in the same way.
+     - serious
+     - Change C. Records enter R0 in dispatch order through the order FIFO,
+       and dropped PDUs still send a record.
+     - test=backpressure with one engine's responses 150 cycles late; Murphi
+       message model (planned)
+   * - S2
+     - A legal 9,410-byte AM PDU of 153 SDUs has a 230-byte header ahead of
+       its payload and fills 153 pages. The engine had no room for its LIs
+       and the write master none for its page records, so the engine hung.
+     - serious
+     - Changes A and E. Each engine keeps up to 127 LIs, and writes page
+       descriptors into the pool as pages fill, so a record carries only the
+       chain's head and tail. A PDU with more than 127 LIs is dropped before
+       any page is written and counted. It is legal, so in AM its SN
+       completes only if the transmitting side resegments it into segments
+       of at most 127 LIs.
+     - test=review with 127 and 128 LIs and the 153-SDU PDU; engine unit
+       bench (planned)
+   * - S3
+     - Delivery could read a filed PDU's descriptors before they were written.
+       SN 7 and SN 6 of 74 pages each were filed, and SN 5 went straight out,
+       so delivery's next step read SN 6's chain head while it still held old
+       contents.
+     - serious
+     - Change D. A record leaves its engine only when every page's write
+       response has returned, and its chain is complete in the pool before
+       then.
+     - test=review with SN 7 and SN 6 of 74 pages and then SN 5; an
+       assertion that delivery reads no descriptor that has not been written
+       since its allocation (planned)
+   * - S4
+     - The lower-edge reserve of 64 descriptors is smaller than a large
+       lower-edge PDU. An AM bearer that lost a 153-SDU SN, with the pool down
+       to its reserve, had both segments of the retransmission (about 79
+       descriptors each) refused every time. The bearer stopped for good and the pool stayed
+       full, so other bearers' out-of-order PDUs were dropped too.
+     - serious
+     - None yet. A lower-edge PDU is granted while any descriptor is free,
+       so one that fits the free reserve goes through. One that needs more
+       than is free (more than 64 pages, or fewer when other bearers hold
+       part of the reserve) can still block its bearer for good. This stays
+       open until the design delivers lower-edge bytes without a descriptor
+       or sizes the reserve for the largest lower-edge PDU (202 descriptors).
+     - test=capacity, a lower-edge SN sent as two large segments with the
+       pool at its reserve (planned; expected to fail while open)
+   * - S5
+     - Each reset reached the other, running domain asynchronously.
+       ``mac_ready`` fell at any point of a ``clk_l2`` cycle while the MAC
+       was not in reset, and ``rst_l2_n`` dropped the core ingress reset into
+       running logic at any point of a ``clk_core`` cycle.
+     - serious
+     - Change F. Each pin has its own three-stage synchroniser, and the other
+       domain sees it only through two flops, so ``mac_ready`` and the core
+       side's reads stop from registers. The minimum reset lengths are
+       derived from this handshake.
+     - test=reset_core, test=reset_l2 and test=reset_both at the minimum
+       lengths and in each cycle of a crossing; the sign-off clock-domain
+       crossing check (planned)
+   * - S6
+     - Bytes 40 to 59 of an AM SN were held in page Q, and a segment with
+       bytes 0 to 99 arrived in page P. Trimming it against the held range
+       left two parts of P, so PDCP received P, Q, P, or lost one part.
+     - serious
+     - A new segment is trimmed only at its two ends. A held range that lies
+       wholly inside it is removed and its pages released, and the new bytes
+       are kept, so no page is split.
+     - test=review with this case (planned)
+   * - A
+     - Engines write page descriptors into the pool as each page is written,
+       and every PDU holds descriptors until delivery. The reserve decision
+       moves to the engine and uses the lower edge seen at the mode lookup.
+       With the pool at its reserve, an in-sequence PDU that follows its
+       predecessor within about 32 cycles does not see itself at the edge and
+       is refused.
+     - moderate
+     - None yet. It happens only with the pool at its reserve, where
+       out-of-order PDUs are dropped too, and AM recovers by retransmission.
+       Using the reserve for an SN within the bearer's PDUs in flight would
+       remove it.
+     - test=capacity with in-sequence traffic of another bearer while the
+       pool is at its reserve (planned)
+   * - B
+     - A new unit, ``descriptor_pool``, with a free bitmap, allocation round
+       robin over the eight banks and a delivery read port that is always
+       granted. An engine's descriptor write and a delivery read can meet on
+       one single-ported bank.
+     - minor
+     - The read wins and the write waits. Consecutive pages of a chain lie in
+       different banks, so delivery never reads one bank in two consecutive
+       cycles, and a write waits at most one cycle.
+     - test=workload (at most 8 cycles per PDU); test=capacity drain rate
+       (planned)
+   * - C
+     - Records enter R0 in dispatch order (row S1). A dropped PDU that sent
+       no record would stop the order FIFO for good, and one long PDU holds
+       back the records of the other engines behind it.
+     - minor
+     - Every PDU, dropped or not, sends one record. PDUs behind a long PDU are
+       dispatched only after its last beat, so their records wait only for
+       its last write responses, and no throughput is lost.
+     - test=review with malformed PDUs amid traffic; test=backpressure
+       (planned)
+   * - D
+     - Each engine keeps up to eight finished records waiting for their
+       write responses (row S3). At one PDU per 32 cycles, the queue covers
+       write latencies up to about 256 cycles (230 ns), and a longer latency
+       stalls the engine.
+     - moderate
+     - None in the block. The limit is stated for integration, which must
+       confirm that the NoC's write latency stays below it.
+     - test=workload with NoC-like latency; test=backpressure with 150-cycle
+       responses (planned)
+   * - E
+     - Each engine keeps up to 127 LIs (row S2). A legal PDU with 128 or more
+       LIs is dropped, and an AM bearer stalls if the transmitting side never
+       resegments it.
+     - moderate
+     - None. A larger store would cost 11 flops per LI in every engine. Such
+       PDUs need SDUs of 72 bytes or less on average at the largest PDU size.
+     - test=review with 127 and 128 LIs (planned)
+   * - F
+     - The reset handshake (row S5). If the ``clk_l2`` side cleared its write
+       pointer at the start of its reset, the core side, not yet in reset,
+       would see the pointer move back and read stale beats for a cycle or
+       two.
+     - serious
+     - The ingress front keeps its write pointer until the core's ready
+       signal has fallen in ``clk_l2``, and ``rst_l2_n`` is at least 6
+       ``clk_l2`` cycles long so that this happens within the reset.
+     - test=reset_l2 in each cycle of a beat's way into the core, checking
+       that no beat reaches an engine twice (planned)

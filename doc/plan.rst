@@ -1,0 +1,1218 @@
+Gallinule-RLC specification
+===========================
+
+``rlc_ul`` is the LTE RLC uplink receive block of the baseband SoC. It takes
+RLC data PDUs of up to 2,048 bearers from the MAC, writes their SDU pieces into
+128-byte pages in system memory over AXI4, puts each bearer's PDUs back into SN
+order, and hands the pages to PDCP on a 128-bit stream with flags that mark
+where each SDU starts and ends. One instance serves every cell of the pool.
+The ports, packet formats and beat formats are given in *Gallinule-RLC
+interface*. This document gives the rules behind them and the implementation.
+
+The block is one flat level in ASAP7, routed on M1 to M7. ``clk_core`` runs at
+1105.92 MHz (904.2 ps) at the slow corner (SS, 0.63 V, 100 C). The level holds
+about 80,000 cells and 17 SRAM macros.
+
+Overview and data flow
+----------------------
+
+A PDU enters on ``clk_l2`` at the west edge. An input register writes each
+beat into five 64x64 two-clock register files, four for the 256 data bits and
+one for the start and end flags, byte count, kind and bearer. The core side
+reads them on ``clk_core`` and passes the beats to the dispatcher.
+
+The dispatcher gives each whole PDU to an idle parse engine, pushes the
+engine's number onto the order FIFO, and asks the reorder manager for the
+bearer's mode and lower window edge (a mode lookup), because the header format
+depends on the mode. The engine decodes the header when the answer arrives,
+walks the E/LI chain two LIs per cycle, and writes each SDU piece from byte 0
+of a fresh page through the write master. For every page it also writes a
+descriptor into the descriptor pool, linked into one chain per PDU. The engine
+keeps a record of the PDU (bearer, SN, framing, SO range, chain head and tail)
+until the write responses of all its pages have returned, and goes on with its
+next PDU meanwhile.
+
+The reorder manager takes the records in dispatch order and applies the
+receive rules with the bearer's context and the directory. A complete PDU at
+the lower window edge is handed straight to delivery with its chain. Any other
+accepted PDU is filed in the directory under its bearer and SN. Discarded and
+dropped PDUs are handed to delivery for release. Delivery reads chains from
+the pool at one descriptor per cycle, sends one beat per page to PDCP, and
+frees each descriptor as it is read.
+
+A configuration packet waits in the dispatcher until everything ahead of it
+has finished, then passes through the reorder manager, and its response beat
+leaves through delivery.
+
+The workload of the requirements is a 96-byte PDU with four SDU pieces every 8
+core cycles. Its load on each resource is given below.
+
+==================== ============================ ==============================
+Resource             Capacity                     Workload need per 8 cycles
+==================== ============================ ==============================
+Ingress              16 bytes per core cycle      96 bytes in 6 cycles
+                     (32 bytes per clk_l2 cycle)
+Parse engines        4 engines, 32 cycles each    one PDU
+                     per workload PDU
+AXI W channel        one beat per cycle           4 beats (4 one-beat bursts)
+Page pointers        one per cycle                4
+Reorder pipeline     one record per 2 cycles      mode lookup and PDU record,
+                                                  2 of 4 slots
+Descriptor pool      one read per cycle           4 reads, 4 allocations
+PDCP port            one beat per cycle           4 beats
+==================== ============================ ==============================
+
+Units
+-----
+
+==================== ==================== ========== =========================================
+Unit                 Module               Clock      Function
+==================== ==================== ========== =========================================
+Ingress front        ``ingress_front``    clk_l2     input register, FIFO write side, Gray
+                                                     write pointer, ``mac_ready``
+Ingress back         ``ingress_back``     clk_core   FIFO read side, Gray read pointer, beat
+                                                     unpacking
+Dispatcher           ``dispatcher``       clk_core   whole PDUs to idle engines, order FIFO,
+                                                     mode lookups, configuration barrier
+Parse engine (x4)    ``parse_engine``     clk_core   header decode, LI store and walk, piece
+                                                     realignment, page and descriptor writes,
+                                                     record queue
+Write master         ``axi_write_master`` clk_core   page pointer queue, AW and W arbitration
+                                                     by whole burst, write responses per
+                                                     engine
+Descriptor pool      ``descriptor_pool``  clk_core   eight 256x128 banks, free bitmap,
+                                                     allocation with reserve, read and free
+                                                     ports
+Reorder manager      ``reorder_manager``  clk_core   R0 to R4 pipeline, context, directory
+                                                     and stash, walks, segment ranges, timers,
+                                                     configuration, counters
+Delivery             ``delivery``         clk_core   job queue, chain reads, PDCP beats,
+                                                     descriptor frees
+Reset control        ``reset_control``    both       reset synchronisers and the ingress reset
+                                                     handshake
+Clock and test       ``rlc_clock_mux``,   all        clock muxes, clock gates, scan output
+                     wrappers                        gating
+==================== ==================== ========== =========================================
+
+The engine count is the parameter ``ENGINES``, 2 to 6, set to 4 until the
+first synthesis. It is then set to bring the level nearest 80,000 cells. Every
+engine carries the same logic and is instantiated without overrides.
+
+Memories
+~~~~~~~~
+
+============== ================== ===== ================================== ====================
+Group          Macro              Count Contents                           Accessed by
+============== ================== ===== ================================== ====================
+Ingress FIFO   fakeregfile_64x64  5     64 beats of 320 bits (data, flags, ingress front
+                                        byte count, kind, bearer)          (write, clk_l2),
+                                                                           ingress back (read)
+Context        fakeram7_2048x39   2     78 bits per bearer at one address  reorder manager
+Directory      fakeram7_2048x39   2     one way each, 2,048 sets           reorder manager
+Pool           fakeram_256x128    8     2,048 descriptors of 128 bits      descriptor pool
+============== ================== ===== ================================== ====================
+
+Every macro sits behind a wrapper (``regfile_64x64_wrap``,
+``sram_2048x39_wrap``, ``sram_256x128_wrap``) that holds its enables low while
+``scan_en`` is high, so that scan shift never writes a memory. The macro models
+are written for this project and follow the kit's pin names. A write also
+returns the old word on the read port, and a cycle without chip enable keeps
+the read port unchanged.
+
+Parse engine
+~~~~~~~~~~~~
+
+An engine takes one PDU at a time. It buffers four input beats, decodes the
+fixed header in the mode that the mode lookup returned, and walks the E/LI
+chain into its LI store of 127 entries. The LIs are taken into the store as
+their beats arrive, so a header longer than the buffer is held in full before
+its payload is cut into pieces. A byte rotator realigns
+each piece to byte 0 of its page, and each page is written as one AXI burst.
+
+For each page the engine takes a page pointer from the write master and a
+descriptor index from the pool, and writes the descriptor once the page's
+length is known. A finished PDU's record joins the engine's record queue of
+eight entries, with the count of its pages whose write response is still
+outstanding. A record leaves when that count reaches zero. Responses of one
+AXI ID return in order, so a counter per queue entry is enough. Because the
+record leaves only after the last descriptor and link of its chain have been
+written, delivery never reads a descriptor before it holds its page.
+
+An engine asks for descriptors with ``allocate_reserve`` when the PDU's SN
+equals the lower window edge returned by the mode lookup. An engine never
+waits for a descriptor. When a request is refused, the PDU is dropped, its
+pages are released, and the engine goes on. This keeps the ingress moving when
+the pool is full.
+
+The offset loop is the engine's critical loop. The running payload offset is
+updated every cycle as the offset plus two masked LIs, a 14-bit three-input
+sum built as a carry-save stage and one fast adder, with the LI extraction and
+masking ahead of it in the same cycle. A 96-byte PDU with four pieces takes at
+most 32 cycles of an engine, from its first beat to its record entering the
+queue.
+
+Write master
+~~~~~~~~~~~~
+
+The write master keeps a queue of page pointers taken from the ``pp_`` stream
+and hands them to the engines. It grants the AW and W channels to one engine
+for a whole burst at a time, round robin, and sends the burst's AW transfer no
+later than its first W beat. ``axi_awid`` is the engine number. Write
+responses are routed back to the engine named by ``axi_bid`` as done or error.
+
+Descriptor pool
+~~~~~~~~~~~~~~~
+
+The pool holds 2,048 descriptors in eight banks of 256. A free bitmap of 8 x
+256 bits has one find-first per bank, and allocation goes round robin over the
+banks, so consecutive pages of a chain land in different banks. Allocation
+requests come from the engines and from the reorder manager. A request without
+``allocate_reserve`` is granted only while more than 64 descriptors are free.
+A request with it is granted while any descriptor is free.
+
+Writes from the engines and the reorder manager are arbitrated per bank.
+Delivery has a read port of fixed latency that is always granted. Its read data
+arrives in the next cycle, and the next link goes combinationally to the bank
+address, with the macro's input register as the pipeline register, so a chain
+is read at one descriptor per cycle. The reorder manager has a second read
+port for the segment slow path, which yields to delivery. Delivery and the
+reorder manager each have a free port.
+
+Reorder manager
+~~~~~~~~~~~~~~~
+
+The context and directory macros are single-ported, so all their reads and
+writes pass through one five-stage pipeline that issues a record every second
+cycle. R0 selects a record and hashes bearer and SN. R1 presents the bearer's
+context address and the directory set to the four macros. R2 registers the
+read data. R3 applies the receive rules and decides the directory update. R4
+writes back. Reads fall on one phase and writes on the other. The only record
+that writes after a later record has read is the one issued just before it,
+so R3 takes its inputs through a forwarding mux from that record's result,
+held in a write-done register, when the two have the same bearer or the same
+directory set. A second PDU of one bearer reaches R3 two cycles after the
+first, within the limit of four.
+
+R0 chooses among these records, highest priority first:
+
+1. initialisation writes after a reset, until all 2,048 addresses of the four
+   macros are cleared (2,048 cycles)
+2. the end of a segment slow path
+3. a configuration operation, once the dispatcher's barrier has been met and
+   no walk is queued
+4. a record that has to be issued again
+5. a walk step, unless the previous record was a step
+6. a mode lookup
+7. the PDU record of the engine at the head of the order FIFO
+8. a walk step
+9. timer records
+
+Steps thus take every other slot while lookups and records wait, and every
+slot otherwise.
+
+A record whose handling moves the lower edge over further SNs, or moves VR(MS),
+starts a walk. Up to four walks are queued in registers of the reorder
+manager, each with its bearer, next SN, end and purpose, and each step is a
+record that looks up one SN. A step hands a held SN to delivery and clears its
+directory entry, or skips a missing SN, and writes the new edge into the
+context. A PDU record or timer record of a bearer that has a walk queued or a
+step in flight waits until the walk has ended. Records of other bearers go
+on, and a new record is issued only while the walk queue has room for the
+walk that it may start. Every PDU is therefore processed completely before
+the next PDU of its bearer. A step waits while delivery's job queue is full.
+The same walk serves in-sequence delivery after a gap fills, the UM window
+push and expiry skips, the AM VR(MS) update, re-establishment and the clearing
+of a bearer.
+
+An AM PDU with RF 1, or one for an SN that already holds segments, takes the
+segment slow path. The pipeline holds while the manager reads the SN's range
+and heads descriptors through its pool read port, walks the new chain to find
+the cut pages, rewrites their descriptors, writes the merged ranges back and
+issues release jobs for the pages that are cut or covered. The segment rules
+are given under "AM segments".
+
+Context (78 bits per bearer, two macros at the bearer's address):
+
+================ ==== ==========================================================
+Field            Bits Meaning
+================ ==== ==========================================================
+configured       1    bearer is set up
+mode             2    0 UM 5-bit SN, 1 UM 10-bit SN, 2 AM
+t_reordering     8    t-Reordering in ms
+lower            10   VR(UR) or VR(R)
+highest          10   VR(UH) or VR(H)
+timer_sn         10   VR(UX) or VR(X)
+status_edge      10   VR(MS), AM only
+timer_running    1    t-Reordering running
+timer_start      8    millisecond count at start
+sdu_open         1    an SDU is open at PDCP
+(unused)         17   written 0
+================ ==== ==========================================================
+
+Directory entry (39 bits per way, two ways at the set's address). The set is
+the bearer with its halves swapped, ``{bearer[4:0], bearer[10:5]}``, XOR the
+SN. The 1,024 SNs of one bearer therefore fall in 1,024 different sets.
+
+================ ==== ==========================================================
+Field            Bits Meaning
+================ ==== ==========================================================
+valid            1    entry in use
+bearer           11   bearer
+sn               10   SN
+head             11   first descriptor of the chain, or the range descriptor
+                      of a segmented SN
+segmented        1    the SN holds segments
+complete         1    every byte of the SN is held
+starts           1    byte 0 of the held bytes starts an SDU
+ends             1    the last held byte ends an SDU
+inner            1    an SDU starts after byte 0
+(unused)         1    written 0
+================ ==== ==========================================================
+
+The stash holds four more entries in flops, for SNs at their bearer's lower
+edge whose set is full.
+
+Delivery
+~~~~~~~~
+
+Delivery takes jobs from the reorder manager in order. A stream job names a
+chain and carries the bearer, the SN and two flags computed at R3 from the
+bearer's open-SDU bit and the chain's framing bits. One asks for an abort beat
+ahead of the pages, and the other for the release of the pages ahead of the
+first page that starts an SDU. A release job
+names a chain and a reason. A beat job carries a finished beat (configuration
+response, status or abort). Delivery reads one descriptor per cycle, sends one
+beat per cycle while PDCP is ready, and frees each descriptor through its free
+port. It reports idle when its job queue is empty and no job is in progress.
+
+Internal interfaces
+-------------------
+
+Every internal stream is a valid/ready handshake on ``clk_core`` unless stated
+otherwise. Signal names are those of ``rlc_ul``.
+
+======================== ========================== =============================================
+Interface                Between                    Content and rules
+======================== ========================== =============================================
+FIFO write               ingress front to macros    ``fifo_write``, ``fifo_write_address``,
+                         (clk_l2)                   320-bit ``fifo_write_data``
+FIFO pointers            ingress front, ingress     7-bit Gray ``write_pointer_gray`` and
+                         back                       ``read_pointer_gray``, each synchronised by
+                                                    two flops in the reading domain
+Ingress beats            ingress back to            ``ingress_valid``, ``ingress_ready``,
+                         dispatcher                 ``ingress_beat_t``
+Engine beats             dispatcher to engines      ``engine_start``, per-engine valid and
+                                                    ready, one shared ``engine_beat`` bus,
+                                                    ``engine_idle``
+Mode lookup              dispatcher to reorder      ``lookup_bearer``, ``lookup_engine``
+                         manager
+Mode answer              reorder manager to         ``mode_valid`` (one cycle), ``mode_engine``,
+                         engines                    ``mode_answer_t``, broadcast
+Order FIFO               dispatcher to reorder      engine numbers in dispatch order
+                         manager
+Configuration            dispatcher to reorder      opcode, mode, t_reordering, tag, bearer,
+                         manager                    and ``reorder_idle`` back
+Page pointers            write master to engines    per-engine ``pointer_valid`` and
+                                                    ``pointer_ready``, shared ``pointer``
+Page writes              engines to write master    page pointer and beat count, then W beats
+                                                    (data, strobe, last); ``response_done`` and
+                                                    ``response_error`` back, one cycle each
+Allocation               engines and reorder        per-client request, reserve and grant, one
+                         manager to pool            shared ``allocate_index`` for the granted
+                                                    client
+Descriptor writes        engines and reorder        per-client index and 128-bit data
+                         manager to pool
+Delivery reads           delivery to pool           ``delivery_read_valid`` and index, data in
+                                                    the next cycle, never refused
+Manager reads            reorder manager to pool    valid, ready, index, data
+Frees                    delivery and reorder       two ports of one index per cycle, and
+                         manager to pool            ``free_count`` to the reorder manager
+Records                  engines to reorder         ``pdu_record_t`` per engine, taken in the
+                         manager                    order of the order FIFO
+Jobs                     reorder manager to         ``job_t``, and ``delivery_idle`` back
+                         delivery
+======================== ========================== =============================================
+
+Record formats
+~~~~~~~~~~~~~~
+
+The records are declared in ``rlc_pkg``.
+
+Page descriptor (``page_desc_t``, kind 0):
+
+=========== ==== ==============================================================
+Field       Bits Meaning
+=========== ==== ==============================================================
+kind        2    0 page, 1 ranges, 2 heads
+so          15   offset of the page's first byte in the SN's data field,
+                 segment SO included
+next        11   next descriptor of the chain
+chain_end   1    last page of the chain
+sdu_last    1    the page's last byte ends an SDU
+sdu_first   1    the page's first byte starts an SDU
+bytes       8    bytes of the piece in the page, 1 to 128
+offset      7    first byte of the piece in the page
+ptr         32   page number
+(spare)     50   written 0
+=========== ==== ==============================================================
+
+``sdu_first`` is set on the first page of a piece that starts an SDU (every
+piece but the first, and the first when FI bit 1 is 0). ``sdu_last`` is set on
+the last page of a piece that ends an SDU (every piece but the last, and the
+last when FI bit 0 is 0).
+
+A segmented SN uses two more descriptors, which the directory entry reaches
+through its ``head``.
+
+=========== ============ ========================================================
+Descriptor  Bits         Content
+=========== ============ ========================================================
+range       127:126      kind 1
+            125          E is known (LSF seen), and is the end of the last range
+            124:114      index of the heads descriptor
+            111:0        four ranges, each a 14-bit start and a 14-bit end
+                         (range i at bits 28 i + 27 to 28 i), empty when start
+                         equals end
+heads       127:126      kind 2
+            87:0         head and tail descriptor of each range's chain, 11 bits
+                         each (range i at bits 22 i + 21 to 22 i)
+=========== ============ ========================================================
+
+
+PDU record (``pdu_record_t``): ``drop`` and ``drop_reason``, ``bearer``,
+``mode``, ``sn``, ``rf``, ``lsf``, ``poll``, ``fi``, ``so_start`` and
+``so_end`` (the byte range), ``has_pages``, the chain's ``head`` and ``tail``,
+and the counts of ``pages`` and ``pieces``. A dropped PDU still sends its
+record, so that the order FIFO advances and its pages are released.
+
+Mode answer (``mode_answer_t``): ``configured``, ``mode`` and ``lower``.
+
+Job (``job_t``): ``kind`` (stream, release, beat), ``bearer``, ``sn``,
+``reason``, ``abort_first``, ``orphan_head``, ``head`` and a 128-bit ``beat``.
+
+Header formats and the LI walk
+------------------------------
+
+The fields are those of the *Evolved Universal Terrestrial Radio Access
+(E-UTRA); Radio Link Control (RLC) protocol specification* (sections "UMD
+PDU", "AMD PDU", "AMD PDU segment" and "Parameters"). Bit 7 of each byte is the first
+on the air.
+
+============ ============================ ================================= ============
+Format       Byte 0                       Following bytes                   Fixed bytes
+============ ============================ ================================= ============
+UM, 5-bit    FI[7:6] E[5] SN[4:0]                                           1
+UM, 10-bit   R[7:5] FI[4:3] E[2]          byte 1: SN[7:0]                   2
+             SN[9:8] in [1:0]
+AM           D/C[7] RF[6] P[5] FI[4:3]    byte 1: SN[7:0]                   2
+             E[2] SN[9:8] in [1:0]
+AM segment   as AM, RF 1                  byte 1: SN[7:0], byte 2: LSF[7]   4
+                                          SO[14:8] in [6:0], byte 3:
+                                          SO[7:0]
+============ ============================ ================================= ============
+
+The R bits of UM are ignored. When the fixed header's E is 1, E/LI elements
+follow in pairs of three bytes. In a pair at byte n, the first element is E1 =
+bit 7 of byte n with LI1 from bits 6:0 of byte n and bits 7:4 of byte n + 1,
+and the second is E2 = bit 3 of byte n + 1 with LI2 from bits 2:0 of byte
+n + 1 and byte n + 2. An element's E tells whether another element follows.
+With an odd count K, the chain ends after LI1 of the last pair and four zero
+bits pad it, so the chain takes ceil(1.5 K) bytes. The data field follows it.
+
+The walk reads one pair per cycle. It masks LI2 when E1 is 0, and masks both
+after the chain has ended, adds the unmasked LIs to the running offset, and
+stores them. Piece k starts at the sum of the LIs before it, and the last
+piece takes the rest of the data field. The walk checks that no LI is 0, that
+there are at most 127 LIs, and, at the PDU's last beat, that the LIs leave at
+least one byte for the last piece.
+
+Page writing
+------------
+
+Each piece is written from byte 0 of a fresh page. A piece of more than 128
+bytes continues at byte 0 of the next page, so a piece of b bytes takes
+ceil(b / 128) pages, and each page is one burst of ceil(bytes / 32) beats with
+the strobe marking the piece's bytes. The engine fills the page's descriptor
+with the page number, the byte count, offset 0, the byte offset ``so`` of the
+page in the SN's data field, the framing flags, and the link to the next page
+of the PDU, or ``chain_end`` on its last page. Offsets other than 0 appear
+only after segment trimming.
+
+A PDU with k pieces and D data bytes takes at most k + (D - k) / 128 pages,
+so a PDU of up to 9,600 bytes with up to 128 pieces takes at most 200 pages.
+The 8-bit page count of the record holds this.
+
+Receive rules
+-------------
+
+The rules follow the receive operations of the *Evolved Universal Terrestrial
+Radio Access (E-UTRA); Radio Link Control (RLC) protocol specification*
+(sections "UM data transfer" and "AM data transfer", "Receive operations"),
+with its state variables ("State variables") and its handling of re-established
+entities ("Re-establishment procedure"). Where this document is silent, that
+specification applies. The block implements the receiving side only. STATUS
+PDUs are built outside the block from status beats.
+
+Window state
+~~~~~~~~~~~~
+
+Each bearer's context holds the state variables of its mode.
+
+============== ============ ================ ===================================
+Variable       UM           AM               Meaning
+============== ============ ================ ===================================
+lower edge     VR(UR)       VR(R)            earliest SN still awaited
+highest        VR(UH)       VR(H)            one above the highest SN received
+timer SN       VR(UX)       VR(X)            SN that started t-Reordering
+status edge    (none)       VR(MS)           first SN not complete at or after
+                                             VR(X), for status reporting
+============== ============ ================ ===================================
+
+============== =========== =========== =========
+Mode           SN modulus  Window W    Base
+============== =========== =========== =========
+UM, 5-bit SN   32          16          VR(UH) - W
+UM, 10-bit SN  1024        512         VR(UH) - W
+AM             1024        512         VR(R)
+============== =========== =========== =========
+
+SNs are compared after subtracting the base modulo the SN modulus, so "x < y"
+means ``(x - base) mod M < (y - base) mod M``. In UM the reordering window is
+VR(UH) - W <= x < VR(UH). In AM the receiving window is VR(R) <= x < VR(MR),
+with VR(MR) = VR(R) + 512. An SN is *held* while the bearer has pages of it
+filed in the directory. An AM SN is *complete* when every byte of its data
+field is held.
+
+A new bearer, and a bearer after re-establishment, starts with every variable
+at 0, no SN held and t-Reordering stopped.
+
+Order of processing
+~~~~~~~~~~~~~~~~~~~
+
+PDUs are processed in the order in which they arrived at the MAC port,
+whatever engine parses them and whenever their write responses return. Each
+PDU is processed completely, including every SN that it delivers or skips and
+the timer rules, before the next PDU of its bearer. The reference model may
+therefore apply the rules below atomically per PDU. Only the drops for want of
+a descriptor or directory entry, and the order of beats of different bearers,
+depend on timing. A configuration packet is applied at its place in the same
+order.
+
+UM reception
+~~~~~~~~~~~~
+
+A UM PDU with SN x is handled as follows.
+
+1. It is discarded as a duplicate when x is held.
+2. It is discarded as outside the window when VR(UH) - W <= x < VR(UR).
+3. Otherwise it is accepted. When x lies outside the reordering window, VR(UH)
+   becomes x + 1, and VR(UR) becomes VR(UH) - W if it now lies below that.
+4. The lower edge then moves. Every SN below the new VR(UR) that was passed
+   over is delivered if held and skipped if not, in SN order. Then, while SN
+   VR(UR) is held (x included), it is delivered and VR(UR) advances by one.
+   An accepted PDU that is not delivered is filed.
+5. If t-Reordering is running, it is stopped when VR(UX) <= VR(UR), or when
+   VR(UX) lies outside the reordering window and is not equal to VR(UH).
+6. If t-Reordering is not running (also when step 5 stopped it) and VR(UH) >
+   VR(UR), it is started and VR(UX) becomes VR(UH).
+
+When t-Reordering expires, VR(UR) moves to the first SN at or after VR(UX)
+that is not held. SNs passed over are delivered if held and skipped if not,
+in SN order. Then, if VR(UH) > VR(UR), t-Reordering is started again with
+VR(UX) = VR(UH).
+
+AM reception
+~~~~~~~~~~~~
+
+An AM data PDU (D/C 1) with SN x is handled as follows.
+
+1. It is discarded as outside the window when x does not satisfy VR(R) <= x <
+   VR(MR).
+2. It is discarded as a duplicate when every byte that it carries is already
+   held for x. Otherwise it is accepted, and bytes already held are trimmed
+   from it as described under "AM segments".
+3. If x >= VR(H), VR(H) becomes x + 1.
+4. If SN VR(MS) is complete, VR(MS) moves to the first later SN that is not
+   complete.
+5. If x = VR(R) and x is now complete, VR(R) moves to the first later SN that
+   is not complete, and every SN passed over is delivered in SN order. VR(MR)
+   follows VR(R). An accepted PDU that is not delivered is filed.
+6. If t-Reordering is running, it is stopped when VR(X) = VR(R), or when VR(X)
+   lies outside the receiving window and is not equal to VR(MR).
+7. If t-Reordering is not running (also when step 6 stopped it) and VR(H) >
+   VR(R), it is started and VR(X) becomes VR(H).
+
+When t-Reordering expires, VR(MS) moves to the first SN at or after VR(X) that
+is not complete, a status beat with reason 1 is sent, and, if VR(H) > VR(MS),
+t-Reordering is started again with VR(X) = VR(H). AM never skips an SN and
+never moves VR(R) on expiry.
+
+After an AM PDU with the poll bit P set has been handled, whether it was
+accepted or discarded as a duplicate or outside the window, a status beat with
+reason 2 is sent with the PDU's SN and the state that results. The software
+that builds the STATUS PDU applies the protocol's delay of a triggered status
+report from these fields. A PDU that is dropped for one of the faults in the
+table of drops sends no status beat.
+
+Duplicate discard
+~~~~~~~~~~~~~~~~~
+
+In UM a PDU is a duplicate when its SN is held. SNs that have been delivered
+or skipped lie below VR(UR), so a late copy of them is discarded as outside
+the window. In AM a PDU is a duplicate when all of its bytes are held for its
+SN. A delivered SN lies below VR(R), so a late copy is outside the window. When
+two copies of one SN arrive, the first in arrival order is kept. Every page of
+a discarded PDU is released with reason 2 (duplicate) or 3 (outside window),
+and the matching counter is incremented once per PDU.
+
+AM segments
+~~~~~~~~~~~
+
+An AM PDU with RF 0 carries bytes [0, L) of its SN's data field, where L is
+the length of its own data field, and gives the field's end E = L. An AM PDU
+segment (RF 1) carries bytes [SO, SO + L). When its LSF is 1, it also gives
+E = SO + L. The SN is complete when the held bytes are exactly [0, E).
+
+For each SN the block holds up to four disjoint byte ranges that do not touch,
+each as a chain of pages in byte order, and E once it is known. An accepted
+PDU is merged into them in this order:
+
+1. **Trim at the ends.** If its first byte lies inside a held range, the new
+   bytes start at that range's end. If its last byte lies inside a held range,
+   the new bytes end at that range's start. Only the two ends are cut. Pages
+   that lie wholly in a cut part are released (reason 2). The page that holds a
+   cut keeps the rest of its bytes, with its offset and byte count adjusted in
+   its descriptor, and loses its ``first`` flag at the head cut or its ``last``
+   flag at the tail cut.
+2. **Remove covered ranges.** A held range that lies wholly inside the trimmed
+   new bytes is removed, and its pages are released (reason 2). The new bytes
+   are kept, so no page is ever split into two parts.
+3. **Join.** The new range and every held range that it touches become one
+   range, by linking their chains in byte order.
+4. **Count.** If the result would have more than four ranges, the PDU is
+   dropped instead. Its pages are released (reason 1), the segments-dropped
+   counter is incremented, and the held ranges stay as they were.
+
+A PDU with RF 0 for an SN with held segments covers every held range, so the
+segments are removed and the whole PDU is kept. A segment with SO 0 and LSF 1
+for an SN with nothing held is handled exactly as a PDU with RF 0.
+
+A segment is dropped, with its pages released (reason 1) and the
+segments-dropped counter incremented, when its last byte lies beyond an E
+already known, or when it gives an E below a byte already held.
+
+For example, bytes [40, 60) of an SN are held in page Q. A segment carrying bytes
+[0, 100) without LSF arrives in page P. Neither end lies inside a held range,
+so nothing is trimmed. The held range lies wholly inside [0, 100), so it is
+removed and Q is released. P is kept whole, and PDCP later receives P once.
+
+t-Reordering
+~~~~~~~~~~~~
+
+An 8-bit millisecond count is incremented by every ``ms_tick`` pulse. Starting
+t-Reordering stores the count in the context and sets its running bit. After
+each tick, every set-up bearer is checked once by a timer record, and its timer
+has expired when it is running and ``(count - start) mod 256 >=
+t_reordering``. The expiry is then handled as above. A timer therefore expires
+at the check after the t-th tick that follows its start, which is between t -
+1 and t milliseconds after it started, and t-Reordering 0 expires at the first
+check. The 2,048 checks use free issue slots of the reorder pipeline and end
+within about 10 us of the tick. A tick that arrives before the checks have
+ended is counted, and a further full round of checks follows.
+
+Fast path and filing
+~~~~~~~~~~~~~~~~~~~~
+
+A PDU whose SN equals the lower edge, and whose SN is complete once the PDU has
+been merged (always so in UM), is handed to delivery at once with its chain.
+It takes no directory entry. This is the normal case of in-sequence traffic.
+If the lower edge then reaches further held SNs, they are delivered by a walk
+(see "Reorder manager").
+
+Any other accepted PDU is filed. A new SN takes a free way of its directory set
+(two ways, set chosen by a hash of bearer and SN). When both ways are taken and
+the SN is the bearer's lower edge, it takes an entry of the four-entry stash.
+When no entry is free, the PDU is dropped (reason 1, PDUs-dropped counter). A
+later PDU of an SN already filed updates its entry. A filed SN keeps its pages
+in the descriptor pool until it is delivered, skipped, cleared by
+configuration, or removed because a later PDU covered it.
+
+Streaming delivery
+~~~~~~~~~~~~~~~~~~
+
+Delivery sends each delivered SN's pages as page beats, one beat per page, in
+byte order, with the SN of the PDU that they came from. A page beat's ``first``
+flag is set when its first byte starts an SDU, and its ``last`` flag when its
+last byte ends one. An SDU that spans several PDUs is therefore streamed as its
+PDUs come into sequence, and PDCP joins the pages from ``first`` to ``last``.
+The beats of one SN are consecutive on the port. Beats of other bearers may
+come between two SNs of one bearer.
+
+The context keeps one bit per bearer that tells whether an SDU is open at
+PDCP, that is, whether the last page sent ended without ``last``.
+
+* When an SN's pages begin in the middle of an SDU (the first page has no
+  ``first`` flag) and no SDU is open, the start of that SDU was lost. Its pages
+  up to the first page with ``first`` are released with reason 5, and
+  delivery goes on from that page.
+* When an SN's first page has ``first`` while an SDU is open, an abort beat
+  with that SN is sent before it.
+* When UM skips an SN while an SDU is open, an abort beat with the skipped SN
+  is sent, and the open bit is cleared.
+* When a configuration packet clears a bearer that has an SDU open, an abort
+  beat with the lower edge is sent.
+
+The open bit is set when the last page sent for the bearer has no ``last``
+flag, and cleared when it has one or when an abort beat is sent.
+
+Configuration
+~~~~~~~~~~~~~
+
+Set up and release clear the bearer's held SNs, releasing their pages (reason
+4) and aborting an open SDU. Set up then starts the window as for a new
+bearer. Re-establish follows the "Re-establishment procedure" of the receiving
+side. In UM it walks from VR(UR) up to VR(UH), delivering held SNs and
+skipping missing ones, as on expiry. In AM it walks from VR(R) up to VR(H),
+delivering complete SNs and releasing the pages of incomplete ones (reason 4).
+Pieces whose SDU cannot be completed are released by the rules above, an SDU
+still open at the end is aborted, and the window restarts at 0 with the same
+mode and t-Reordering.
+
+Drops, releases and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every page that is not delivered is released on the PDCP port with a release
+beat. The table gives every cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cause
+     - Release reason
+     - Counter
+   * - Bearer not set up, or AM PDU with D/C 0
+     - none taken
+     - PDUs dropped
+   * - No data byte, more than 127 LIs, an LI of 0
+     - none taken
+     - PDUs dropped
+   * - LIs that leave no byte for the last piece, PDU over 9,600 bytes, AM
+       segment with SO + L over 9,600
+     - 1
+     - PDUs dropped
+   * - No free descriptor, no free directory entry
+     - 1
+     - PDUs dropped
+   * - AXI error response on a page of the PDU
+     - 6
+     - PDUs dropped
+   * - PDU cut by an ingress reset
+     - 7
+     - PDUs dropped
+   * - Duplicate
+     - 2
+     - duplicate PDUs
+   * - Outside the window
+     - 3
+     - PDUs outside the window
+   * - Segment needing a fifth range, or with an E that contradicts the held
+       bytes
+     - 1
+     - segments dropped
+   * - Bytes trimmed from a segment, held range covered by a later PDU
+     - 2
+     - none
+   * - Piece of an SDU whose start was lost
+     - 5
+     - none
+   * - Held SN cleared by set up, release or re-establish
+     - 4
+     - none
+
+"None taken" means that the PDU is dropped before its first page is written,
+so no release beat is sent. Each counter is 16 bits wide, saturates at
+65,535, and is cleared when the counters opcode reads it. Each dropped or
+discarded PDU increments one counter once.
+
+Configuration packets and responses
+-----------------------------------
+
+A configuration packet is one beat with ``mac_kind`` 1. Its fields, opcodes,
+statuses and response format are given in *Gallinule-RLC interface*, and the
+effect of each opcode on a bearer under "Configuration" in the receive rules.
+
+The dispatcher holds the packet, and dispatches no later packet, until every
+engine is idle, the order FIFO is empty, the reorder manager has no record in
+flight and delivery is idle. The operation then enters the reorder pipeline as
+a configuration record. Set up, release and re-establish start a walk of the
+bearer from its lower edge up to its highest SN received, which takes about
+1,024 cycles for a 512-SN window, and write the context when it ends. Query
+reads the context. Counters reads the four counters and clears them in the
+same cycle, so no event is lost between the read and the clear. The response
+beat is queued to delivery as a beat job behind every beat that the operation
+caused. A packet therefore takes effect after every PDU that arrived before
+it, and its response follows every beat that those PDUs caused.
+
+Limits of a PDU
+---------------
+
+A PDU may be up to 9,600 bytes long. This holds the largest uplink transport
+block of one 20 MHz carrier (9,422 bytes), and the 14-bit running offset
+covers it. A PDU that goes past 9,600 bytes is dropped
+at its 9,601st byte, its pages are released, and the rest of its beats are
+discarded.
+
+A PDU may carry up to 127 LIs (128 pieces), which is what the engine's LI
+store holds. A PDU with more LIs is dropped when the walk reaches its 128th
+LI, before any page is written, and the PDUs-dropped counter is incremented.
+Such a PDU is legal in the protocol specification. Only a PDU of many small
+SDUs reaches the limit, since a 9,422-byte PDU needs SDUs of 72 bytes or less
+on average to carry more than 128 of them. In UM its SDUs are lost. In AM the
+SN completes only if the transmitting side sends it again in segments of at most
+127 LIs each, and otherwise the bearer stalls at that SN.
+
+Pool and directory capacity
+---------------------------
+
+The descriptor pool holds 2,048 descriptors, one per page, or 256 KB of
+payload. Every PDU holds its descriptors from the time its pages are written
+until delivery has sent or released them. An in-sequence PDU holds them only
+for a few hundred cycles. At the workload rate (4 pages per 8 cycles) a
+residence of 300 cycles ties up about 150 descriptors, so the pool mainly
+bounds the out-of-order backlog of all bearers together. At the peak rate the
+whole pool is about 4,100 cycles (3.7 us) of traffic.
+
+A PDU whose SN was not the bearer's lower edge at its mode lookup is refused a
+descriptor while 64 or fewer are free. It is then dropped, its pages are
+released and the PDUs-dropped counter is incremented. An AM bearer recovers
+such a PDU by retransmission, and a UM bearer loses it. Note that the lower
+edge seen at the lookup does not yet include PDUs of the bearer that are still
+in other engines. While the pool is at its reserve, an in-sequence PDU that
+follows its predecessor within about 32 cycles is therefore dropped as well.
+
+The last 64 descriptors are a reserve for PDUs at their bearer's lower window
+edge, which are the PDUs that let filed SNs leave. An engine uses the reserve
+when its SN equals the lower edge returned by the mode lookup, and the
+reorder manager uses it for the range and heads descriptors of a segmented SN
+at the lower edge. The reserve is shared by all bearers.
+
+The reserve does not cover every lower-edge PDU. A lower-edge PDU or segment
+that needs more descriptors than are free when the pool is down to its
+reserve (more than 64 pages, or fewer when other bearers' lower-edge PDUs hold
+part of the reserve) is refused and dropped. In AM its retransmissions are
+refused in the same way as long as the pool stays full, and the pool stays
+full because the bearer's own filed PDUs wait behind that SN. The bearer then
+stops, and out-of-order PDUs of every other bearer are dropped. This case is
+open. The design does not handle it, and it stays open until the lower-edge
+SN's bytes can be delivered without a descriptor, or the reserve is sized for
+the largest lower-edge PDU (200 pages plus two).
+
+The directory has 2 x 2,048 entries, one per filed SN, and the stash four
+more. Because each filed SN holds at least one descriptor, the pool limits the
+filed SNs to 2,048 before the directory's size does, and the directory limits
+them only through sets whose two ways are taken. The hash places the SNs of
+one bearer in different sets, so two ways collide only across bearers. A new
+SN whose set is full is dropped (reason 1, PDUs dropped), unless it is at its
+bearer's lower edge and the stash has room.
+
+Resets
+------
+
+Each clock domain has its own reset pin, asserted asynchronously and released
+through a three-stage synchroniser (``rlc_reset_sync``). All logic uses
+synchronous resets from the synchronised signals, because the kit's scan flops
+have no asynchronous reset. The FIFO's two sides are reset together as the
+ingress reset, through a handshake in ``reset_control`` in which each side's
+request reaches the other only through a two-flop synchroniser, so that a
+domain that is not itself being reset never sees an asynchronous edge.
+
+Handshake
+~~~~~~~~~
+
+The handshake runs as follows.
+
+* The core request (``rst_core_n`` synchronised) resets the core logic and the
+  core side of the FIFO at the next ``clk_core`` edge. It reaches ``clk_l2``
+  through two flops and sets the l2 ingress reset register there.
+* ``rst_l2_n`` resets the l2 side of the FIFO at once, together with the
+  MAC, and sets the l2 ingress reset register at the next edges.
+* The l2 ingress reset register reaches ``clk_core`` through two flops and
+  keeps the core side of the FIFO in reset until the l2 side has left it.
+* The core reports that it is ready (both sides out of reset and the context
+  and directory cleared) to ``clk_l2`` through two flops. ``mac_ready`` is the
+  FIFO space register AND that ready signal AND NOT the l2 ingress reset.
+* While the l2 side is in reset, the ingress front keeps its Gray write
+  pointer until the core's ready signal has fallen, and only then clears it.
+  The core side therefore never sees the write pointer move back while it is
+  still reading.
+
+What each reset clears
+~~~~~~~~~~~~~~~~~~~~~~
+
+============= ================================================= ==========================================
+Reset         Clears                                            Keeps
+============= ================================================= ==========================================
+rst_core_n    every clk_core register: dispatcher, engines,     nothing of the bearers. The FIFO, pool and
+              write master with its page pointer queue, pool    macro contents are left as they are and
+              bitmap (all free), reorder manager, delivery,     are never read before they are written.
+              counters and millisecond count. Then clears the
+              context and directory (2,048 cycles), so no
+              bearer is set up. Causes the ingress reset.
+rst_l2_n      the ingress front. Causes the ingress reset.      bearer state, filed SNs, records, counters
+Ingress reset both FIFO sides. Packets still in the FIFO are    everything else in clk_core
+              lost without a response or counter. The PDU that
+              an engine was receiving is dropped (reason 7) and
+              the dispatcher discards beats up to the next
+              first beat of a packet.
+============= ================================================= ==========================================
+
+Pages taken by the block are lost with ``rst_core_n``. The page source and the
+NoC port on the AXI side share that reset, because a burst can be cut by it.
+
+Ports during reset
+~~~~~~~~~~~~~~~~~~
+
+While the logic behind a port is in reset, the port neither accepts nor
+offers a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Port
+     - Held low
+   * - ``mac_ready``
+     - from the fall of ``rst_l2_n`` at once, or at most four ``clk_l2``
+       cycles after ``rst_core_n`` falls (from registers), until both FIFO
+       sides are out of reset and the core is ready
+   * - ``pp_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
+       ``pdcp_valid``
+     - from the first ``clk_core`` edge after ``rst_core_n`` falls until the
+       core reset ends
+
+``mac_ready`` rises about 2,060 ``clk_core`` cycles after ``rst_core_n`` rises
+(release, 2,048 initialisation cycles, and the crossing to ``clk_l2``). Beats
+accepted by ``mac_ready`` in the cycles before it falls after ``rst_core_n``
+are lost with the FIFO.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The bounds below take the worst case of each synchroniser, in which the first
+flop resolves late and adds one cycle. Tc = 0.9042 ns and
+Tl = 1.8084 ns.
+
+``rst_core_n`` must stay low until the l2 ingress reset has come back into
+``clk_core``, so that the core side of the FIFO never leaves reset before the
+l2 side has entered it. The request reaches the l2 register at most 4 Tl after
+the pin falls, and its echo is seen in ``clk_core`` at most 4 Tc later. The
+core request ends at least 2 Tc after the pin rises. The pin must therefore be
+low for at least 4 Tl + 2 Tc = 9.04 ns (10 Tc).
+
+``rst_l2_n`` must stay low until the core's ready signal has fallen in
+``clk_l2``, so that ``mac_ready`` cannot rise on a stale ready and the write
+pointer is cleared. The l2 register is set at most 2 Tl after the pin falls,
+the core side sees it and drops ready at most 5 Tc later, and that reaches
+``clk_l2`` at most 3 Tl later. The l2 ingress reset ends at least 3 Tl after
+the pin rises. The pin must therefore be low for at least 2 Tl + 5 Tc = 8.14
+ns (4.5 Tl).
+
+============= ==================== =================== ==========================
+Reset         Derived bound        Specified minimum   Margin
+============= ==================== =================== ==========================
+rst_core_n    9.04 ns (10 Tc)      12 clk_core cycles  2 Tc
+                                   (10.9 ns)
+rst_l2_n      8.14 ns (4.5 Tl)     6 clk_l2 cycles     1.5 Tl
+                                   (10.9 ns)
+============= ==================== =================== ==========================
+
+Both clocks must run during a reset. When both pins are low together, each
+must meet its own minimum, and they may rise in either order. In ``shift``
+mode the synchronisers are bypassed and the pins drive the resets directly.
+
+Clocks and modes
+----------------
+
+============ ============ ======================== ============== ================================
+Clock        Frequency    Source                   Uncertainty    Domain
+                                                   setup / hold
+============ ============ ======================== ============== ================================
+clk_core     1105.92 MHz  baseband PLL, 36 x 30.72 27 / 10 ps     everything but the ingress front
+                          MHz
+clk_l2       552.96 MHz   MAC PLL, asynchronous    54 / 10 ps     ingress front and FIFO writes
+                          to clk_core
+scan_clk     100 MHz      tester                   54 / 10 ps     every scan flop in shift
+============ ============ ======================== ============== ================================
+
+Only three things cross between ``clk_l2`` and ``clk_core``: the FIFO macros
+(written on one clock, read on the other), the two 7-bit Gray pointers, and
+the reset handshake. Each pointer and handshake bit passes two flops in the
+receiving domain. The crossings are constrained by a maximum delay without
+clock latency, and hold is not checked on them.
+
+============ ============= =========== =================================================
+Mode         ``test_mode`` ``scan_en`` Clocks
+============ ============= =========== =================================================
+``func``     0             0           clk_core and clk_l2 on their trees
+``shift``    1             1           a mux at the root of each tree selects scan_clk
+============ ============= =========== =================================================
+
+The clock mux (``rlc_clock_mux``) is not glitch-free, because its select
+changes only between modes, with the clocks stopped or the block in reset.
+Clock gates are the kit's ICG cell behind a wrapper, with their test enable on
+``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle whose width is 1.25 times its height. Standard cells
+and macros fill 66% of the core, counted on the scan-inserted netlist before
+placement. The outline is fixed at RTL freeze from the netlist of that commit.
+
+================================ ============== ======================================
+Item                             Value          Derivation
+================================ ============== ======================================
+Ingress FIFO macros              1,170.4 um2    5 x 8.36 x 28 um (LEF)
+Context and directory macros     13,547.9 um2   4 x 20.33 x 166.6 um (LEF)
+Descriptor banks                 11,235.8 um2   8 x 16.72 x 84 um (LEF)
+Macro area                       25,954 um2     sum
+**Cell area**                    **not yet      **to be filled from the first
+                                 measured**     synthesis (scan-inserted netlist)**
+Core area                        (cells +       66% utilisation
+                                 25,954) / 0.66
+Core height H                    sqrt(core      width 1.25 H
+                                 area / 1.25)
+Planning estimate                272 x 217 um   13,000 um2 of cells from the cell
+                                                forecast, replaced at first synthesis
+================================ ============== ======================================
+
+The table takes the core as the whole outline. The floorplan script keeps a
+margin of a few row heights between core and die, and sizes the die so that
+the ratio holds for the die and the utilisation for the core. The hold delay
+cells that the clock tree repair adds (up to about 8,500) are not in the
+measured cell area, and must fit into the remaining 34% of the core.
+
+Arrangement
+~~~~~~~~~~~
+
+The 256-bit data path runs west to east through the southern part of the core,
+which holds no macros. The input register strip and the FIFOs lie at the west
+edge, the four engines form a 2 x 2 block in the middle, and the write master
+sits in the south-east corner beside its AXI and page pointer pins. The long
+context and directory macros fill the north-west, and the descriptor banks the
+north-east. The reorder manager is placed at the inner corner of the two
+groups, at the east mouths of the context and directory channels, and
+delivery between it and the south mouths of the bank channels.
+
+====================== ========================================= =============== ===========================
+Group                  Arrangement                               Orientation     Place (planning estimate,
+                                                                                 x from west, y from south)
+====================== ========================================= =============== ===========================
+Context and directory  two face-to-face pairs lying east-west,   MXR90 above,    x 0 to 167, y 104 to 217
+                       a 16 um channel inside each pair, flush   R270 below
+                       with the north and west core edges
+Descriptor banks       four face-to-face pairs standing          MY and R0       x 173 to 272, y 49 to 217
+                       north-south in a 2 x 2 grid, 16 um
+                       channels, flush with the north and east
+                       core edges
+Ingress FIFOs          face-to-face pairs around a 16 um         MY and R0       x 15 to 48, y 10 to 100
+                       channel, behind a 15 um strip of input
+                       registers
+====================== ========================================= =============== ===========================
+
+The orientations turn every macro's pin edge towards its channel. Clock,
+address and enable pins of the context and directory macros lie at the east
+mouth of their channel, and those of the banks at the south end. The channels
+hold placement rows with taps and carry the macros' interface registers, the
+bank read multiplexers and the leaf clock buffers. Each bank column's read
+data is multiplexed inside its channel, and one write bus is shared. Every
+macro has a 2 um halo, and any other gap under 14 um between macros or against
+the core edge is blocked for placement, because such rows get no taps. The
+floorplan script places the macros by query from the outline, so the
+coordinates above scale with it.
+
+======== ============================ ===================== ===================
+Edge     Ports                        Layers                Budget
+======== ============================ ===================== ===================
+West     ``mac_`` (278 pins)          M4, M6                810 ps in and out
+East     ``axi_``, ``pp_`` (391 pins) M4, M6                400 ps in and out
+North    ``pdcp_``, ``ms_tick``       M5, M7, above the     450 ps, tick 500 ps
+         (131 pins)                   banks
+South    clocks, resets, test and     M5, M7                2.5 ns in shift
+         scan (39 pins)
+======== ============================ ===================== ===================
+
+Every port is driven or sampled by a register next to its pin, except
+``mac_ready``, which is the AND of three registers. Port budgets are taken
+from the mean clock arrival at the port registers.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 follow-pin rails, M5 vertical straps, M6 horizontal
+straps and M7 vertical straps. The banks and FIFOs stand upright, so their M4
+supply rails run east-west and the M5 straps join them. The context and
+directory macros lie on their side, so their M4 rails run north-south,
+parallel to M5. They are joined from M6 by stacked vias, with M6 straps at a
+pitch of at most 10 um over them. Supply enters from the SoC grid through the
+block's M7 straps, which are its supply pins ``VDD`` and ``VSS``.
+
+M6 and M7 also carry signals, so straps may take at most 30% of their tracks.
+At the 64 nm track pitch of both layers, a ``VDD`` and ``VSS`` pair of straps
+of width w at pitch P takes about 2 (w + 0.064 um) / P of the tracks, so 1 um
+straps at a 10 um pitch take 21%. Static IR drop must stay within 3% per rail
+at the typical corner, with each macro taken at 3 mW. Signal and clock routing
+ends at M7.
+
+Timing budget
+-------------
+
+A flop-to-flop stage on ``clk_core`` at the slow corner is budgeted as follows.
+
+============================================ ==========
+Item                                         ps
+============================================ ==========
+Period                                       904.2
+Setup uncertainty                            -27
+Clock skew                                   -30
+Derate on the unshared clock path            about -20
+Scan flop clock-to-output and setup          about -90
+Left for logic and wire                      737
+With 5% OCV on the data path (/ 1.05)        about 700
+Aim for the placed netlist                   640
+============================================ ==========
+
+The 60 ps between placement and the budget is kept for routing. The macros
+have only a typical timing view, which is derated by 10%, so a read costs 240
+ps. A read replaces the flop's clock-to-output, and about 530 ps of logic
+remain after it. These macro figures are estimates. Macro inputs need about 65
+ps of hold. The clock tree clocks the macros slightly ahead of the registers
+that drive them where setup allows, and delay cells cover the rest, up to
+about 8,500 cells that the area forecast includes. Cells are LVT, with SLVT on
+at most 25% of the cells where timing needs it.
+
+Clock targets
+~~~~~~~~~~~~~
+
+``clk_core`` insertion delay is aimed at 300 ps and its skew at 30 ps, with
+the macro clock pins balanced on the register tree. ``clk_l2`` has the same
+targets on its smaller tree. Clock slew is limited to 60 ps at every pin of
+the trees (buffers, gates, muxes and clock pins) at the slow corner, and a
+project script measures it on the final layout at every corner and mode. The
+tree is built to meet the limit at the slow corner.
+
+The design is one flat level, so timing is closed on the whole block at once
+and no flat timing across a hierarchy is needed.
+
+Test
+----
+
+Every flop is scanned except the stages of the reset synchronisers, which
+have an asynchronous reset. The two-flop synchronisers of the crossings are
+scanned. There are 16 chains on ``scan_in`` and ``scan_out``. Each chain keeps
+to one clock tree. One chain holds the ``clk_l2`` domain, and the other 15 are
+balanced within one flop over ``clk_core``. The flops are swapped for scan
+flops after the floorplan and stitched by location after a first global
+placement. No chain ends on the first stage of a synchroniser.
+
+In ``shift``, ``scan_en`` selects the scan inputs, the clock gates are held
+open through their test enable, the macro wrappers hold the chip enables low,
+and the reset synchronisers are bypassed. ``scan_en`` is distributed on a
+buffer tree. ``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``.
+The scan ports have 2.5 ns of input and output delay on ``scan_clk``. Clusters
+of spare gates and flops, a few hundred cells in all, are placed after global
+placement for metal-only changes. A scan shift simulation flushes a pattern
+through every chain of the final netlist.
+
+Verification
+------------
+
+The reorder protocol is model-checked before the reorder manager is written,
+with two Murphi models (``make model``, outside CI).
+
+* The message model has two bearers, four SNs with a window of two, two
+  engines, a pool of four descriptors with a reserve of two, and two directory
+  ways. It covers new PDUs, duplicates, loss, UM timer expiry, release by
+  configuration and the drop rule of the pool. It checks that every page is
+  either free, held or delivered exactly once, that each bearer delivers its
+  SNs in order, and that every page comes back (no deadlock). AM segments are
+  outside it, and are covered by the bench and the reference model.
+* The pipeline model runs R0 to R4 cycle by cycle with two bearers, two sets of
+  two ways and five records, with the write-done forwarding and nothing else.
+  It compares context and directory after every record with the atomic rule,
+  and checks one record every second cycle and that every walk ends.
+
+What the models find, and what their writer had to decide, is entered in this
+document, and each counterexample becomes a bench case.
+
+A Python reference model implements the receive rules atomically per PDU, the
+page and beat formats and the counters. The bench compares the beats of each
+bearer in order against it, with t-Reordering expiry allowed one tick late or
+early, since the block fixes the start within the millisecond.
+
+The top-level testbench is self-checking and written from this document and
+*Gallinule-RLC interface*. Each run has a watchdog. At every run's end it checks
+at the ports that every page pointer taken left exactly once, in a page or a
+release beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - test=workload
+     - 96-byte PDUs with four pieces over many bearers, MAC valid and PDCP
+       ready always high, pages always offered, AXI latency of a NoC. Prints
+       ``FIGURE window_cycles`` and ``FIGURE window_pdus`` over its
+       steady-state window (at most 8 cycles per PDU) and gives the activity
+       for power.
+   * - test=random
+     - random traffic in all three modes with loss, duplicates, reordering
+       and AM segments
+   * - test=timers
+     - t-Reordering expiry in each mode, status beats for expiry and poll, a
+       UM expiry that skips a piece of an open SDU, a UM 5-bit window pushed
+       past a missing SN, two ticks within one round of checks
+   * - test=config
+     - set up, release, re-establish (with held SNs), query and counters amid
+       traffic, a mode change followed at once by a PDU, a release right
+       after an in-order PDU
+   * - test=backpressure
+     - stalls on PDCP, AXI and page pointers, in-order UM 5-bit traffic with
+       one engine's write responses 150 cycles late, a UM 5-bit bearer
+       running 40 PDUs with PDCP stalled
+   * - test=axi_error
+     - AXI error responses and the drops they cause
+   * - test=reset_core
+     - ``rst_core_n`` alone at its minimum length, in mid-traffic, in each
+       cycle of a beat's way into the core, and an access in the first cycle
+       after
+   * - test=reset_l2
+     - ``rst_l2_n`` alone as above, with a 47-beat PDU cut in an engine
+   * - test=reset_both
+     - both resets together from a random start state, at their minimum
+       lengths, released in either order
+   * - test=review
+     - a directed case for each design-review finding: back-to-back records
+       and duplicates one to four records behind, interleaved modes, an SDU
+       over 17 PDUs, segment orders, a fifth range and a held range inside a
+       segment, 9,600 and 9,601-byte PDUs, 127 and 128 LIs and a 153-SDU PDU,
+       long filed PDUs with a short lower-edge PDU behind them, malformed
+       PDUs
+   * - test=capacity
+     - the pool filled behind a missing AM SN, other bearers running, the
+       missing SN draining the window, and a lower-edge SN sent as two large
+       segments with the pool at its reserve
+   * - test=cases
+     - the cases in ``tests/cases``, written by the reference model
+
+A unit bench of the parse engine, run from make, measures the 32-cycle limit
+for a 96-byte PDU with four pieces. The runs also work in the simulator with
+four-state values, and a short four-state run checks that no control output is
+unknown after reset. Coverage of lines and branches is measured over the runs
+from RTL freeze on.
