@@ -1,0 +1,382 @@
+-- receive protocol at the message level: two bearers, pool, directory, timers, configuration
+
+const
+  SNS: 4;
+  WINDOW: 2;
+  NEW_SNS: 3;
+  POOL: 3;
+  RESERVE: 2;
+  MAX_PAGES: 2;
+  ENGINES: 2;
+  WAYS: 2;
+  DUPLICATES: 0;
+  RELEASES: 1;
+
+type
+  bearer_t: 0..1;
+  sn_t: 0..SNS-1;
+  count_t: 0..NEW_SNS;
+  pages_t: 0..MAX_PAGES;
+  pool_t: 0..POOL;
+  engine_t: scalarset(ENGINES);
+  queue_t: 0..ENGINES;
+  way_t: 0..WAYS-1;
+  engine_state_t: enum { idle, filling, finished };
+
+  engine_rec: record
+    state: engine_state_t;
+    bearer: bearer_t;
+    sn: sn_t;
+    need: pages_t;
+    have: pages_t;
+    reserve: boolean;
+    dropped: boolean;
+  end;
+
+  entry_rec: record
+    valid: boolean;
+    bearer: bearer_t;
+    sn: sn_t;
+    pages: pages_t;
+  end;
+
+  window_rec: record
+    lower: sn_t;
+    highest: sn_t;
+    timer: boolean;
+    timer_sn: sn_t;
+  end;
+
+var
+  sent: array [bearer_t] of count_t;
+  arrived: array [bearer_t] of array [sn_t] of boolean;
+  size: array [bearer_t] of array [sn_t] of pages_t;
+  configured: array [bearer_t] of boolean;
+  duplicates: 0..DUPLICATES;
+  releases: 0..RELEASES;
+  engines: array [engine_t] of engine_rec;
+  order: array [0..ENGINES-1] of engine_t;
+  order_count: queue_t;
+  free: pool_t;
+  directory: array [way_t] of entry_rec;
+  windows: array [bearer_t] of window_rec;
+  delivering: pool_t; -- pages on the pdcp port, delivered or released
+  configuring: boolean;
+  config_bearer: bearer_t;
+  received: array [bearer_t] of count_t;
+  expected: array [bearer_t] of sn_t;
+
+function offset(lower: sn_t; s: sn_t): sn_t;
+begin
+  return (s + SNS - lower) % SNS;
+end;
+
+function filed(b: bearer_t; s: sn_t): boolean;
+begin
+  for w: way_t do
+    if directory[w].valid & directory[w].bearer = b & directory[w].sn = s then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function held_pages(): pool_t;
+var
+  total: 0..POOL;
+begin
+  total := 0;
+  for w: way_t do
+    if directory[w].valid then
+      total := total + directory[w].pages;
+    endif;
+  endfor;
+  return total;
+end;
+
+function engine_pages(): pool_t;
+var
+  total: 0..POOL;
+begin
+  total := 0;
+  for e: engine_t do
+    if engines[e].state != idle then
+      total := total + engines[e].have;
+    endif;
+  endfor;
+  return total;
+end;
+
+procedure pdcp_gets(b: bearer_t; s: sn_t; pages: pages_t);
+begin
+  -- bearer 0 is AM: nothing is ever skipped; bearer 1 is UM: gaps may be skipped
+  if b = 0 then
+    assert s = expected[b] "AM delivery out of order";
+  else
+    assert offset(expected[b], s) < SNS - WINDOW "UM delivery went backwards";
+  endif;
+  expected[b] := (s + 1) % SNS;
+  if b = 0 then
+    received[b] := received[b] + 1;
+  endif;
+  delivering := delivering + pages;
+end;
+
+procedure release_pages(pages: pages_t);
+begin
+  delivering := delivering + pages;
+end;
+
+-- move the lower edge over every filed sn, then start or stop the timer
+procedure advance(b: bearer_t);
+var
+  moved: boolean;
+begin
+  moved := true;
+  while moved do
+    moved := false;
+    for w: way_t do
+      if !moved & directory[w].valid & directory[w].bearer = b & directory[w].sn = windows[b].lower then
+        pdcp_gets(b, windows[b].lower, directory[w].pages);
+        undefine directory[w];
+        directory[w].valid := false;
+        windows[b].lower := (windows[b].lower + 1) % SNS;
+        moved := true;
+      endif;
+    endfor;
+  endwhile;
+  if windows[b].timer & offset(windows[b].lower, windows[b].timer_sn) = 0 then
+    windows[b].timer := false;
+    undefine windows[b].timer_sn;
+  endif;
+  if !windows[b].timer & windows[b].highest != windows[b].lower then
+    windows[b].timer := true;
+    windows[b].timer_sn := windows[b].highest;
+  endif;
+end;
+
+procedure receive(e: engine_t);
+var
+  b: bearer_t;
+  s: sn_t;
+  placed: boolean;
+begin
+  b := engines[e].bearer;
+  s := engines[e].sn;
+  if engines[e].dropped then
+    release_pages(engines[e].have);
+  elsif offset(windows[b].lower, s) >= WINDOW | filed(b, s) then
+    release_pages(engines[e].have);
+  elsif s = windows[b].lower then
+    pdcp_gets(b, s, engines[e].have);
+    windows[b].lower := (s + 1) % SNS;
+    if offset(windows[b].lower, windows[b].highest) >= WINDOW then
+      windows[b].highest := windows[b].lower;
+    endif;
+    advance(b);
+  else
+    placed := false;
+    for w: way_t do
+      if !placed & !directory[w].valid then
+        directory[w].valid := true;
+        directory[w].bearer := b;
+        directory[w].sn := s;
+        directory[w].pages := engines[e].have;
+        placed := true;
+      endif;
+    endfor;
+    if !placed then
+      release_pages(engines[e].have);
+    elsif offset(windows[b].lower, s) >= offset(windows[b].lower, windows[b].highest) then
+      windows[b].highest := (s + 1) % SNS;
+    endif;
+    advance(b);
+  endif;
+  undefine engines[e];
+  engines[e].state := idle;
+end;
+
+-- the transmitter sends each new sn once and the air may lose it; the AM
+-- transmitter keeps to its window, so an old retransmission never aliases.
+-- AM pdus take one or more pages, UM pdus one
+ruleset b: bearer_t; pages: pages_t do
+  rule "transmitter sends a new sn"
+    pages > 0 & sent[b] < NEW_SNS & (b = 1 | sent[b] < received[b] + WINDOW) & (b = 0 | pages = 1)
+  ==>
+  begin
+    size[b][sent[b]] := pages;
+    sent[b] := sent[b] + 1;
+  end;
+end;
+
+-- a sent pdu reaches an idle engine: AM retransmits the same pdu without
+-- limit, UM sends once, plus HARQ duplicates; the mode lookup gives the lower edge
+ruleset b: bearer_t; s: sn_t; e: engine_t do
+  rule "pdu arrives"
+    !configuring & engines[e].state = idle & s < sent[b] &
+    ((b = 0 & s + WINDOW >= sent[b]) | (b = 1 & (!arrived[b][s] | duplicates < DUPLICATES)))
+  ==>
+  begin
+    if b = 1 & arrived[b][s] then
+      duplicates := duplicates + 1;
+    endif;
+    arrived[b][s] := true;
+    engines[e].state := configured[b] ? filling : finished;
+    engines[e].bearer := b;
+    engines[e].sn := s;
+    engines[e].need := size[b][s];
+    engines[e].have := 0;
+    engines[e].reserve := s = windows[b].lower;
+    engines[e].dropped := !configured[b];
+    order[order_count] := e;
+    order_count := order_count + 1;
+  end;
+end;
+
+-- each page takes a descriptor; only the lower edge may dip into the reserve.
+-- a pdu that may not, or that finds the pool empty, is dropped rather than
+-- waiting, because records leave in dispatch order and a waiting engine can
+-- hold up the records whose delivery would free descriptors
+ruleset e: engine_t do
+  rule "engine takes a descriptor"
+    engines[e].state = filling & engines[e].have < engines[e].need &
+    (free > RESERVE | (engines[e].reserve & free > 0))
+  ==>
+  begin
+    free := free - 1;
+    engines[e].have := engines[e].have + 1;
+    if engines[e].have = engines[e].need | engines[e].dropped then
+      engines[e].state := finished;
+    endif;
+  end;
+
+  rule "engine drops a pdu for want of descriptors"
+    engines[e].state = filling & engines[e].have < engines[e].need &
+    ((!engines[e].reserve & free <= RESERVE) | free = 0)
+  ==>
+  begin
+    engines[e].dropped := true;
+    engines[e].state := finished;
+  end;
+end;
+
+-- records enter the pipeline in dispatch order
+rule "record of the oldest pdu"
+  order_count > 0 & engines[order[0]].state = finished
+==>
+var
+  e: engine_t;
+begin
+  e := order[0];
+  for i: 0..ENGINES-1 do
+    if i + 1 < order_count then
+      order[i] := order[i + 1];
+    endif;
+  endfor;
+  undefine order[order_count - 1];
+  order_count := order_count - 1;
+  receive(e);
+end;
+
+rule "pdcp frees a delivered page"
+  delivering > 0
+==>
+begin
+  delivering := delivering - 1;
+  free := free + 1;
+end;
+
+
+-- UM t-Reordering: skip to the first sn at or above timer_sn not received
+rule "UM timer expires"
+  windows[1].timer
+==>
+var
+  target: sn_t;
+begin
+  target := windows[1].timer_sn;
+  windows[1].timer := false;
+  undefine windows[1].timer_sn;
+  while windows[1].lower != target do
+    if !filed(1, windows[1].lower) then
+      windows[1].lower := (windows[1].lower + 1) % SNS;
+    else
+      advance(1);
+    endif;
+  endwhile;
+  advance(1);
+end;
+
+-- configuration: a release of the UM bearer waits for every engine and for
+-- delivery to be idle; the AM bearer is never released, so its liveness holds alone
+rule "release packet arrives"
+  !configuring & releases < RELEASES
+==>
+begin
+  releases := releases + 1;
+  configuring := true;
+  config_bearer := 1;
+end;
+
+rule "release takes effect"
+  configuring & order_count = 0 & delivering = 0
+==>
+begin
+  for w: way_t do
+    if directory[w].valid & directory[w].bearer = config_bearer then
+      release_pages(directory[w].pages);
+      undefine directory[w];
+      directory[w].valid := false;
+    endif;
+  endfor;
+  windows[config_bearer].lower := 0;
+  windows[config_bearer].highest := 0;
+  windows[config_bearer].timer := false;
+  undefine windows[config_bearer].timer_sn;
+  expected[config_bearer] := 0;
+  configured[config_bearer] := false;
+  configuring := false;
+  undefine config_bearer;
+end;
+
+startstate
+begin
+  for b: bearer_t do
+    sent[b] := 0;
+    for s: sn_t do
+      arrived[b][s] := false;
+      undefine size[b][s];
+    endfor;
+    received[b] := 0;
+    configured[b] := true;
+    expected[b] := 0;
+    windows[b].lower := 0;
+    windows[b].highest := 0;
+    windows[b].timer := false;
+    undefine windows[b].timer_sn;
+  endfor;
+  duplicates := 0;
+  releases := 0;
+  for e: engine_t do
+    undefine engines[e];
+    engines[e].state := idle;
+  endfor;
+  order_count := 0;
+  free := POOL;
+  for w: way_t do
+    undefine directory[w];
+    directory[w].valid := false;
+  endfor;
+  delivering := 0;
+  configuring := false;
+  undefine config_bearer;
+end;
+
+invariant "every descriptor and page has one owner"
+  free + engine_pages() + held_pages() + delivering = POOL;
+
+liveness "the AM bearer can always go on to deliver every sn"
+  received[0] = NEW_SNS;
+
+liveness "every page comes back"
+  free = POOL;
