@@ -1,0 +1,34 @@
+source flow/settings.tcl
+read_db $build_dir/2_2_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $build_dir/tech/set_rc.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -density 0.62
+estimate_parasitics -placement
+repair_design
+
+source flow/scan_stitch.tcl
+
+# scan_en is held constant in functional timing, which leaves it out of repair; free it to get a buffer tree
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format full_clock_expanded
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,28 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+FLOW_BUILD := $(BUILD)/flow
+TECH_DIR := $(FLOW_BUILD)/tech
+TECH_LEF := $(TECH_DIR)/asap7_tech_m7.lef
+
+SC_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_NAMES := fakeram7_2048x39 fakeram_256x128 fakeregfile_64x64
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# slow corner, lvt and slvt
+SLOW_LIBS := $(foreach vt,LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+LIB_FILES := $(SLOW_LIBS) $(MACRO_LIBS)
+
+NETLIST ?= $(BUILD)/synth/$(TOP).v
+SDC_FILE ?= constraints/func.sdc
+FLOW_THREADS ?= 4
+
+export FLOW_HOME PLATFORM_DIR FLOW_BUILD TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES NETLIST SDC_FILE TOP
