@@ -28,7 +28,9 @@ module descriptor_pool
 
   input  logic [1:0]             free_valid,
   input  logic [21:0]            free_index,
-  output logic [11:0]            free_count
+  output logic [11:0]            free_count,
+  output logic                   pool_low,
+  output logic                   pool_empty
 );
 
   // descriptor index = bank * 256 + row
@@ -61,20 +63,14 @@ module descriptor_pool
     return {|word_free, word_code, bit_code};
   endfunction
 
-  function automatic logic [ROWS-1:0] row_decode(input logic [7:0] row);
-    logic [ROWS-1:0] decoded;
-    decoded = '0;
-    decoded[row] = 1'b1;
-    return decoded;
-  endfunction
-
   // free map and per-bank candidates
   logic [ROWS-1:0] free_map [BANKS];
-  logic [ROWS-1:0] clear_map [BANKS];
-  logic [ROWS-1:0] set_map [BANKS];
+  logic [BANKS-1:0] map_changed;
   logic [BANKS-1:0] candidate_valid;
   logic [7:0]       candidate_row [BANKS];
   logic [11:0]      free_count_q;
+  logic             pool_low_q;
+  logic             pool_empty_q;
   logic [2:0]       bank_pointer;
   logic [CLIENT_BITS-1:0] allocate_pointer;
 
@@ -113,7 +109,7 @@ module descriptor_pool
     end
   end
 
-  assign above_reserve = free_count_q > 12'(DESC_RESERVE);
+  assign above_reserve = !pool_low_q;
   assign allocate_eligible = allocate_request & (allocate_reserve | {CLIENTS{above_reserve}});
 
   // round robin: lowest eligible client at or above the pointer, else lowest
@@ -164,16 +160,20 @@ module descriptor_pool
     free_index_q[1] <= free_index[21:11];
   end
 
+  // map updates
+  logic [ROWS-1:0] clear_map [BANKS];
+  logic [ROWS-1:0] set_map [BANKS];
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       clear_map[bank] = '0;
       set_map[bank] = '0;
       if (allocate_taken && bank_pick[bank]) begin
-        clear_map[bank] = row_decode(candidate_row[bank]);
+        clear_map[bank][candidate_row[bank]] = 1'b1;
       end
       for (int port = 0; port < 2; port++) begin
         if (free_valid_q[port] && free_index_q[port][10:8] == 3'(bank)) begin
-          set_map[bank] = set_map[bank] | row_decode(free_index_q[port][7:0]);
+          set_map[bank][free_index_q[port][7:0]] = 1'b1;
         end
       end
     end
@@ -183,34 +183,59 @@ module descriptor_pool
     for (int bank = 0; bank < BANKS; bank++) begin
       if (rst) begin
         free_map[bank] <= '1;
+        map_changed[bank] <= 1'b1;
       end else begin
         free_map[bank] <= (free_map[bank] & ~clear_map[bank]) | set_map[bank];
+        map_changed[bank] <= (allocate_taken && bank_pick[bank])
+                             || (free_valid_q[0] && free_index_q[0][10:8] == 3'(bank))
+                             || (free_valid_q[1] && free_index_q[1][10:8] == 3'(bank));
       end
     end
   end
 
-  // a granted candidate sits out one cycle while its bit clears
+  // a granted candidate sits out one cycle while its bit clears. a bank is searched again
+  // only in the cycle after its map changed, since an unchanged map gives the candidate
+  // already held, and skipping that search keeps simulation fast.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (rst) begin
         candidate_valid[bank] <= 1'b0;
       end else if (allocate_taken && bank_pick[bank]) begin
         candidate_valid[bank] <= 1'b0;
-      end else begin
+      end else if (map_changed[bank]) begin
         {candidate_valid[bank], candidate_row[bank]} <= first_free(free_map[bank]);
       end
     end
   end
 
+  // the frees are known early, the allocation late, so both outcomes are compared ahead
+  logic [11:0] free_count_freed;
+  logic        low_kept;
+  logic        low_taken;
+  logic        empty_kept;
+  logic        empty_taken;
+
+  assign free_count_freed = free_count_q + 12'(free_valid_q[0]) + 12'(free_valid_q[1]);
+  assign low_kept = free_count_freed <= 12'(DESC_RESERVE);
+  assign low_taken = free_count_freed <= 12'(DESC_RESERVE + 1);
+  assign empty_kept = free_count_freed == 12'd0;
+  assign empty_taken = free_count_freed == 12'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count_q <= 12'(DESCRIPTORS);
+      pool_low_q <= 1'b0;
+      pool_empty_q <= 1'b0;
     end else begin
-      free_count_q <= free_count_q - 12'(allocate_taken) + 12'(free_valid_q[0]) + 12'(free_valid_q[1]);
+      free_count_q <= free_count_freed - 12'(allocate_taken);
+      pool_low_q <= allocate_taken ? low_taken : low_kept;
+      pool_empty_q <= allocate_taken ? empty_taken : empty_kept;
     end
   end
 
   assign free_count = free_count_q;
+  assign pool_low = pool_low_q;
+  assign pool_empty = pool_empty_q;
 
   // writes wait in a two-entry queue, so write_ready never depends on the delivery index
   logic [CLIENTS-1:0]     write_pick;

@@ -1,6 +1,8 @@
 module ingress_front (
   input  logic         clk,
+  input  logic         stop,
   input  logic         rst,
+  input  logic         pointer_clear,
   input  logic         core_ready,
 
   input  logic         mac_valid,
@@ -20,6 +22,7 @@ module ingress_front (
 );
 
   // input register
+  logic         ready_q;
   logic         input_valid;
   logic [255:0] input_data;
   logic         input_sop;
@@ -27,12 +30,12 @@ module ingress_front (
   logic [5:0]   input_bytes;
   logic         input_kind;
   logic [10:0]  input_bearer;
-  logic         space;
   logic         accept;
 
-  assign mac_ready = space && core_ready && !rst;
-  assign accept = mac_valid && mac_ready;
+  assign mac_ready = ready_q;
+  assign accept = mac_valid && ready_q;
 
+  // a beat taken as the reset starts is discarded with the fifo
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
@@ -54,8 +57,10 @@ module ingress_front (
 
   // fifo write
   logic [6:0] write_pointer;
+  logic       write;
 
-  assign fifo_write = input_valid;
+  assign write = input_valid && !rst;
+  assign fifo_write = write;
   assign fifo_write_address = write_pointer[5:0];
   assign fifo_write_data = {44'd0, input_bearer, input_kind, input_bytes, input_eop, input_sop, input_data};
 
@@ -80,18 +85,21 @@ module ingress_front (
   logic [6:0] write_pointer_next;
   logic [6:0] used_next;
 
-  assign write_pointer_next = write_pointer + 7'(input_valid);
+  assign write_pointer_next = write_pointer + 7'(write);
   assign used_next = write_pointer_next - read_pointer + 7'(accept);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    ready_q <= !stop && core_ready && used_next < 7'd64;
+  end
+
+  // the pointer holds through the reset until the core side is in reset too
+  always_ff @(posedge clk) begin
+    if (pointer_clear) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
-      space <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
-      space <= used_next < 7'd64;
     end
   end
 

@@ -38,6 +38,8 @@ module parse_engine
   output logic          allocate_reserve,
   input  logic          allocate_grant,
   input  logic [10:0]   allocate_index,
+  input  logic          pool_low,
+  input  logic          pool_empty,
 
   output logic          descriptor_write_valid,
   input  logic          descriptor_write_ready,
@@ -455,6 +457,8 @@ module parse_engine
     end
   end
 
+  logic descriptor_refused;
+
   always_ff @(posedge clk) begin
     if (rst || start_event) begin
       drop <= 1'b0;
@@ -475,6 +479,9 @@ module parse_engine
         drop <= 1'b1;
       end
       if (received > 14'(MAX_PDU_BYTES)) begin
+        drop <= 1'b1;
+      end
+      if (descriptor_refused) begin
         drop <= 1'b1;
       end
     end
@@ -598,6 +605,9 @@ module parse_engine
   assign emit_unrequested = generating && !page_open && !page_ready_to_go && buffer_count == 3'd4 && !eop_seen && out_space;
   assign emit_requested = state == STATE_OUTPUT && page_requested && out_space && !length_stall;
   assign emit = request_now || emit_unrequested || emit_requested;
+
+  // a pdu that the pool refuses is dropped rather than left waiting, so the ingress keeps moving
+  assign descriptor_refused = generating && !page_requested && page_ready_to_go && index_count == 2'd0 && (pool_empty || (pool_low && !reserve));
 
   assign want_bytes = want > 8'd32 ? 6'd32 : want[5:0];
   assign rem_bytes = page_rem > 8'd32 ? 6'd32 : page_rem[5:0];

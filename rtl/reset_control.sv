@@ -7,7 +7,9 @@ module reset_control (
   input  logic init_done,
   output logic core_reset,
   output logic core_ingress_reset,
+  output logic l2_ingress_stop,
   output logic l2_ingress_reset,
+  output logic l2_pointer_clear,
   output logic l2_core_ready
 );
 
@@ -37,29 +39,69 @@ module reset_control (
     .data_out (core_reset_in_l2)
   );
 
-  logic l2_ingress_reset_q;
+  // core side acknowledgement into clk_l2
+  logic core_ingress_reset_q;
+  logic core_acknowledge;
 
-  always_ff @(posedge l2_clock) begin
-    l2_ingress_reset_q <= l2_reset_sync | core_reset_in_l2;
-  end
-
-  assign l2_ingress_reset = l2_ingress_reset_q | l2_reset_sync;
-
-  // the core side of the fifo stays in reset until the l2 side has left it
-  logic l2_ingress_reset_in_core;
-
-  rlc_sync #(.STAGES(2)) u_l2_reset_to_core (
-    .clk      (core_clock),
-    .data_in  (l2_ingress_reset_q),
-    .data_out (l2_ingress_reset_in_core)
+  rlc_sync #(.STAGES(2)) u_core_acknowledge_to_l2 (
+    .clk      (l2_clock),
+    .data_in  (core_ingress_reset_q),
+    .data_out (core_acknowledge)
   );
 
-  logic core_ingress_reset_q;
+  // l2 side of the ingress reset: stop, wait until the core side is in
+  // reset, clear the write pointer, and stay there while a request lasts.
+  // any state but wait and clear counts as run, so a reset from power-up
+  // always passes through clear
+  typedef enum logic [1:0] {
+    L2_RUN,
+    L2_WAIT,
+    L2_CLEAR
+  } l2_state_t;
+
+  l2_state_t l2_state;
+  logic      l2_request;
+
+  assign l2_request = l2_reset_sync | core_reset_in_l2;
+
+  always_ff @(posedge l2_clock) begin
+    case (l2_state)
+      L2_WAIT: begin
+        if (core_acknowledge) begin
+          l2_state <= L2_CLEAR;
+        end
+      end
+      L2_CLEAR: begin
+        if (!l2_request) begin
+          l2_state <= L2_RUN;
+        end
+      end
+      default: begin
+        if (l2_request) begin
+          l2_state <= L2_WAIT;
+        end
+      end
+    endcase
+  end
+
+  assign l2_ingress_stop = l2_request | (l2_state != L2_RUN);
+  assign l2_ingress_reset = l2_state != L2_RUN;
+  assign l2_pointer_clear = l2_state == L2_CLEAR;
+
+  // the core side stays in reset until the l2 side runs again
+  logic l2_busy_in_core;
+
+  rlc_sync #(.STAGES(2)) u_l2_busy_to_core (
+    .clk      (core_clock),
+    .data_in  (l2_ingress_reset),
+    .data_out (l2_busy_in_core)
+  );
+
   logic core_reset_q;
 
   always_ff @(posedge core_clock) begin
     core_reset_q <= core_reset_sync;
-    core_ingress_reset_q <= core_reset_sync | l2_ingress_reset_in_core;
+    core_ingress_reset_q <= core_reset_sync | l2_busy_in_core;
   end
 
   assign core_reset = core_reset_q;

@@ -1,7 +1,7 @@
 module rlc_ul
   import rlc_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_l2,
@@ -73,7 +73,9 @@ module rlc_ul
   // resets
   logic core_reset;
   logic core_ingress_reset;
+  logic l2_ingress_stop;
   logic l2_ingress_reset;
+  logic l2_pointer_clear;
   logic l2_core_ready;
   logic init_done;
 
@@ -86,7 +88,9 @@ module rlc_ul
     .init_done          (init_done),
     .core_reset         (core_reset),
     .core_ingress_reset (core_ingress_reset),
+    .l2_ingress_stop    (l2_ingress_stop),
     .l2_ingress_reset   (l2_ingress_reset),
+    .l2_pointer_clear   (l2_pointer_clear),
     .l2_core_ready      (l2_core_ready)
   );
 
@@ -102,7 +106,9 @@ module rlc_ul
 
   ingress_front u_ingress_front (
     .clk                (l2_clock),
+    .stop               (l2_ingress_stop),
     .rst                (l2_ingress_reset),
+    .pointer_clear      (l2_pointer_clear),
     .core_ready         (l2_core_ready),
     .mac_valid          (mac_valid),
     .mac_ready          (mac_ready),
@@ -270,6 +276,8 @@ module rlc_ul
       .allocate_reserve       (allocate_reserve[engine]),
       .allocate_grant         (allocate_grant[engine]),
       .allocate_index         (allocate_index),
+      .pool_low               (pool_low),
+      .pool_empty             (pool_empty),
       .descriptor_write_valid (descriptor_write_valid[engine]),
       .descriptor_write_ready (descriptor_write_ready[engine]),
       .descriptor_write_index (descriptor_write_index[engine*11 +: 11]),
@@ -331,6 +339,8 @@ module rlc_ul
   logic [1:0]    free_valid;
   logic [21:0]   free_index;
   logic [11:0]   free_count;
+  logic          pool_low;
+  logic          pool_empty;
 
   descriptor_pool #(
     .CLIENTS (CLIENTS)
@@ -355,7 +365,9 @@ module rlc_ul
     .manager_read_data      (manager_read_data),
     .free_valid             (free_valid),
     .free_index             (free_index),
-    .free_count             (free_count)
+    .free_count             (free_count),
+    .pool_low               (pool_low),
+    .pool_empty             (pool_empty)
   );
 
   // reorder manager

@@ -47,6 +47,8 @@ module engine_tb;
   logic          allocate_reserve;
   logic          allocate_grant;
   logic [10:0]   allocate_index = '0;
+  logic          pool_low = 1'b0;
+  logic          pool_empty = 1'b0;
   logic          descriptor_write_valid;
   logic          descriptor_write_ready;
   logic [10:0]   descriptor_write_index;
@@ -86,6 +88,8 @@ module engine_tb;
     .allocate_reserve       (allocate_reserve),
     .allocate_grant         (allocate_grant),
     .allocate_index         (allocate_index),
+    .pool_low               (pool_low),
+    .pool_empty             (pool_empty),
     .descriptor_write_valid (descriptor_write_valid),
     .descriptor_write_ready (descriptor_write_ready),
     .descriptor_write_index (descriptor_write_index),
@@ -119,6 +123,8 @@ module engine_tb;
   bit  pdu_lsf [MAX_PDUS];
   int  pdu_so [MAX_PDUS];
   int  pdu_reason [MAX_PDUS];
+  int  pdu_lower [MAX_PDUS];
+  bit  pdu_refused [MAX_PDUS];
   int  pdu_count = 0;
   int  build_lengths [200];
 
@@ -198,6 +204,8 @@ module engine_tb;
     pdu_lsf[seq] = mode == 2 && rf && lsf;
     pdu_so[seq] = (mode == 2 && rf) ? so : 0;
     pdu_reason[seq] = 0;
+    pdu_lower[seq] = sn;
+    pdu_refused[seq] = 1'b0;
     return seq;
   endfunction
 
@@ -256,7 +264,7 @@ module engine_tb;
       mode_valid <= 1'b1;
       mode_answer.configured <= pdu_configured[current_pdu];
       mode_answer.mode <= 2'(pdu_mode[current_pdu]);
-      mode_answer.lower <= 10'(pdu_sn[current_pdu]);
+      mode_answer.lower <= 10'(pdu_lower[current_pdu]);
       mode_pending <= 1'b0;
     end
     if (idle && current_pdu >= 0 && ready_again[current_pdu] == 0) begin
@@ -270,7 +278,11 @@ module engine_tb;
 
   assign pointer_valid = pointer_ready;
   assign pointer = POINTER_BASE + 32'(pointers_given);
-  assign allocate_grant = allocate_request;
+  // the pool refuses plain requests at its reserve and every request when empty, and
+  // grant_every spaces the grants as arbitration among engines would
+  int grant_every = 1;
+
+  assign allocate_grant = allocate_request && !pool_empty && (allocate_reserve || !pool_low) && cycle % grant_every == 0;
   assign descriptor_write_ready = 1'b1;
 
   always @(posedge clk) begin
@@ -439,8 +451,11 @@ module engine_tb;
     if ((pdu_reason[seq] == 0 || pdu_reason[seq] == 6) && got.pages == 0) begin
       fail($sformatf("pdu %0d: no pages", seq));
     end
-    if ((pdu_reason[seq] == 1) && got.pages != 0 && pdu_length[seq] < 9600) begin
+    if ((pdu_reason[seq] == 1) && !pdu_refused[seq] && got.pages != 0 && pdu_length[seq] < 9600) begin
       fail($sformatf("pdu %0d: dropped before its pages but holds %0d", seq, got.pages));
+    end
+    if (pdu_refused[seq] && got.pages >= pdu_pieces[seq]) begin
+      fail($sformatf("pdu %0d: refused by the pool but wrote all %0d pages", seq, got.pages));
     end
     pages_in_records += got.pages;
   endtask
@@ -576,6 +591,48 @@ module engine_tb;
     ingress_reset <= 1'b1;
     repeat (3) @(posedge clk);
     ingress_reset <= 1'b0;
+    seq = workload_pdu(1);
+    send_pdu(seq, -1);
+    wait_records(pdu_count);
+
+    // pool at its reserve: a plain pdu is dropped with the pages it wrote, a lower-edge pdu goes on
+    pool_low <= 1'b1;
+    grant_every = 16;
+    for (int index = 0; index < 3; index++) begin
+      build_lengths[index] = 100;
+    end
+    seq = build_pdu(1, 20, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1, 3, 400);
+    pdu_lower[seq] = 19;
+    pdu_reason[seq] = 1;
+    pdu_refused[seq] = 1'b1;
+    send_pdu(seq, -1);
+    seq = build_pdu(2, 21, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1, 3, 400);
+    pdu_lower[seq] = 21;
+    send_pdu(seq, -1);
+    seq = build_pdu(1, 22, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1, 3, 400);
+    pdu_lower[seq] = 19;
+    pdu_reason[seq] = 1;
+    pdu_refused[seq] = 1'b1;
+    send_pdu(seq, -1);
+
+    // pool empty: even a lower-edge pdu is dropped
+    pool_empty <= 1'b1;
+    seq = build_pdu(2, 23, 0, 1'b0, 1'b0, 1'b0, 0, 1'b1, 3, 400);
+    pdu_lower[seq] = 23;
+    pdu_reason[seq] = 1;
+    pdu_refused[seq] = 1'b1;
+    send_pdu(seq, -1);
+    wait_records(pdu_count);
+    pool_low <= 1'b0;
+    pool_empty <= 1'b0;
+    grant_every = 1;
+
+    // a refused pdu never waits for the pool
+    for (int index = seq - 3; index <= seq; index++) begin
+      if (pdu_refused[index] && ready_again[index] - starts[index] > 2 * BUDGET) begin
+        fail($sformatf("pdu %0d: engine busy %0d cycles with the pool at its reserve", index, ready_again[index] - starts[index]));
+      end
+    end
     seq = workload_pdu(1);
     send_pdu(seq, -1);
     wait_records(pdu_count);

@@ -26,6 +26,8 @@ module pool_delivery_tb;
   logic                   manager_free_valid;
   logic [10:0]            manager_free_index;
   logic [11:0]            free_count;
+  logic                   pool_low;
+  logic                   pool_empty;
 
   // delivery ports
   logic         job_valid;
@@ -64,7 +66,9 @@ module pool_delivery_tb;
     .manager_read_data   (manager_read_data),
     .free_valid          ({manager_free_valid, delivery_free_valid}),
     .free_index          ({manager_free_index, delivery_free_index}),
-    .free_count          (free_count)
+    .free_count          (free_count),
+    .pool_low            (pool_low),
+    .pool_empty          (pool_empty)
   );
 
   delivery u_delivery (
@@ -101,6 +105,8 @@ module pool_delivery_tb;
   longint       last_grant_cycle = -10;
   bit           previous_stalled = 1'b0;
   int           forward_uses = 0;
+  int           low_cycles = 0;
+  int           empty_cycles = 0;
   logic [10:0]  forced_index;
   logic [127:0] previous_data;
 
@@ -179,14 +185,18 @@ module pool_delivery_tb;
       end
     end else begin
       checks++;
-      if ($isunknown({allocate_grant, write_ready, manager_read_ready, free_count, job_ready, read_valid,
-                      delivery_free_valid, idle, pdcp_valid})) begin
+      if ($isunknown({allocate_grant, write_ready, manager_read_ready, free_count, pool_low, pool_empty, job_ready,
+                      read_valid, delivery_free_valid, idle, pdcp_valid})) begin
         fail("control output unknown");
       end
       if (u_pool.forward_select != 2'b00) begin
         forward_uses++;
       end
       expect_equal(free_count, model_free_count, "free_count");
+      expect_equal(pool_low, free_count <= DESC_RESERVE, "pool_low");
+      expect_equal(pool_empty, free_count == 0, "pool_empty");
+      low_cycles += int'(pool_low);
+      empty_cycles += int'(pool_empty);
 
       grants = 0;
       for (int client = 0; client < CLIENTS; client++) begin
@@ -771,6 +781,88 @@ module pool_delivery_tb;
     expect_equal(free_count, DESCRIPTORS, "free_count after all returned");
   endtask
 
+  // a full pool refilled through one free port at a time: every bank must offer its
+  // returned descriptor again, whichever port returned it
+  task automatic test_refill();
+    int granted [$];
+    int returned [$];
+    int index;
+    int guard;
+    ready_mode = 0;
+    @(negedge clk);
+    allocate_request[MANAGER] = 1'b1;
+    allocate_reserve[MANAGER] = 1'b1;
+    guard = 0;
+    while (granted.size() < DESCRIPTORS && guard < 3 * DESCRIPTORS) begin
+      #1;
+      if (allocate_grant[MANAGER]) begin
+        granted.push_back(int'(allocate_index));
+      end
+      guard++;
+      @(negedge clk);
+    end
+    allocate_request = '0;
+    allocate_reserve = '0;
+    expect_equal(granted.size(), DESCRIPTORS, "grants while emptying the pool");
+    repeat (2) @(negedge clk);
+    expect_equal(free_count, 0, "free_count with the pool emptied");
+
+    for (int port = 0; port < 2; port++) begin
+      returned.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        returned.push_back(256 * bank + 17 + 90 * port);
+      end
+      if (port == 0) begin
+        foreach (returned[position]) begin
+          expected_frees.push_back(returned[position]);
+        end
+        @(negedge clk);
+        forced_index = 11'(returned[0]);
+        force u_delivery.free_valid = 1'b1;
+        force u_delivery.free_index = forced_index;
+        for (int position = 1; position < returned.size(); position++) begin
+          @(negedge clk);
+          forced_index = 11'(returned[position]);
+        end
+        @(negedge clk);
+        force u_delivery.free_valid = 1'b0;
+        @(negedge clk);
+        release u_delivery.free_valid;
+        release u_delivery.free_index;
+      end else begin
+        foreach (returned[position]) begin
+          manager_free(returned[position]);
+        end
+      end
+      repeat (3) @(negedge clk);
+      expect_equal(free_count, 8, "free_count after returning one descriptor a bank");
+
+      @(negedge clk);
+      allocate_request[0] = 1'b1;
+      allocate_reserve[0] = 1'b1;
+      guard = 0;
+      while (returned.size() != 0 && guard < 40) begin
+        #1;
+        if (allocate_grant[0]) begin
+          index = int'(allocate_index);
+          foreach (returned[position]) begin
+            if (returned[position] == index) begin
+              returned.delete(position);
+              break;
+            end
+          end
+        end
+        guard++;
+        @(negedge clk);
+      end
+      allocate_request = '0;
+      allocate_reserve = '0;
+      expect_equal(returned.size(), 0, $sformatf("descriptors returned on free port %0d and not offered again", port));
+    end
+
+    return_both_ports(granted);
+  endtask
+
   task automatic builder(input int client, input int chains);
     int indices [$];
     page_desc_t descriptors [$];
@@ -876,11 +968,16 @@ module pool_delivery_tb;
     test_forwarding();
     test_allocation_rate();
     test_reserve();
+    test_refill();
     test_random(0, 60);
     test_random(1, 60);
     test_random(2, 40);
     test_reset_mid_traffic();
 
+    checks++;
+    if (low_cycles == 0 || empty_cycles == 0) begin
+      fail($sformatf("pool_low seen in %0d cycles, pool_empty in %0d", low_cycles, empty_cycles));
+    end
     $display("pool_delivery_tb: %0d checks, %0d errors, %0d cycles", checks, errors, cycle);
     if (errors != 0 || checks < 1000) begin
       $fatal(1, "FAIL");
