@@ -1150,66 +1150,105 @@ What the models find, and what their writer had to decide, is entered in this
 document, and each counterexample becomes a bench case.
 
 A Python reference model implements the receive rules atomically per PDU, the
-page and beat formats and the counters. The bench compares the beats of each
-bearer in order against it, with t-Reordering expiry allowed one tick late or
-early, since the block fixes the start within the millisecond.
+page and beat formats and the counters. It writes the directed cases in
+``tests/cases``, each a stimulus file and the beats that it must give. The
+testbench carries its own SystemVerilog copy of the same rules and feeds it
+every packet as its last beat is accepted. Both models agree on the cases.
 
 The top-level testbench is self-checking and written from this document and
-*Gallinule-RLC interface*. Each run has a watchdog. At every run's end it checks
-at the ports that every page pointer taken left exactly once, in a page or a
-release beat.
+*Gallinule-RLC interface*. It compares, for each bearer in order, the SDUs
+joined from the page beats and the abort beats, checks configuration responses
+and status beats in the order sent, and checks that each response leaves after
+every beat caused by earlier packets. Status beats of one tick are compared in
+bearer order. It sends ``ms_tick`` only while the block is quiet and sends no
+packet for 11,100 clk_core cycles after it, the 10 us in which the timer checks
+end, so expiries are compared exactly. At the end of each run, and of each case
+within a run, it checks at the ports that every page pointer taken and written
+left exactly once, in a page or a release beat.
+
+The bench also checks the port rules: valid and payload held until the
+transfer on AXI and PDCP, AXI burst shape and strobes, no page handed over
+before its write response, ``mac_ready`` changing only on ``clk_l2`` edges, and
+the port levels during each reset. The MAC model drops ``mac_valid`` as soon as
+``rst_l2_n`` falls and gives up a packet that it has begun, because the pin is
+the MAC's own reset. The resets are applied at their minimum lengths (12
+clk_core and 6 clk_l2 cycles) at a phase unrelated to either clock.
+
+The bench has twelve runs, each named by its plusargs (``+period_ns`` is added
+by the runner). Every run has a watchdog of 400,000 clk_core cycles, restarted
+for each directed case, and fails unless it has checked a minimum number of
+SDUs (at least one for each case). The last line of a run is ``BENCH PASS`` or
+``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - Run
      - Content
-   * - test=workload
-     - 96-byte PDUs with four pieces over many bearers, MAC valid and PDCP
-       ready always high, pages always offered, AXI latency of a NoC. Prints
-       ``FIGURE window_cycles`` and ``FIGURE window_pdus`` over its
-       steady-state window (at most 8 cycles per PDU) and gives the activity
-       for power.
-   * - test=random
-     - random traffic in all three modes with loss, duplicates, reordering
-       and AM segments
-   * - test=timers
+   * - ``+test=workload``
+     - 1,600 PDUs of 96 bytes with four pieces over 64 bearers of all modes,
+       MAC valid and PDCP ready always high, pages always offered, write
+       responses after 40 to 80 cycles. Prints ``FIGURE window_cycles`` and
+       ``FIGURE window_pdus`` over the middle 60% of the PDUs, fails above 8
+       cycles per PDU, and gives the activity for power.
+   * - ``+test=random +seed=1 +packets=480``
+     - random traffic on 12 bearers of all three modes with loss,
+       duplicates, reordering, AM segments with overlap, polls, MAC bubbles
+       and a tick every 100 packets, then a query of every bearer and the
+       counters
+   * - ``+test=timers``
      - t-Reordering expiry in each mode, status beats for expiry and poll, a
        UM expiry that skips a piece of an open SDU, a UM 5-bit window pushed
-       past a missing SN, two ticks within one round of checks
-   * - test=config
-     - set up, release, re-establish (with held SNs), query and counters amid
-       traffic, a mode change followed at once by a PDU, a release right
-       after an in-order PDU
-   * - test=backpressure
-     - stalls on PDCP, AXI and page pointers, in-order UM 5-bit traffic with
-       one engine's write responses 150 cycles late, a UM 5-bit bearer
-       running 40 PDUs with PDCP stalled
-   * - test=axi_error
-     - AXI error responses and the drops they cause
-   * - test=reset_core
-     - ``rst_core_n`` alone at its minimum length, in mid-traffic, in each
-       cycle of a beat's way into the core, and an access in the first cycle
-       after
-   * - test=reset_l2
-     - ``rst_l2_n`` alone as above, with a 47-beat PDU cut in an engine
-   * - test=reset_both
-     - both resets together from a random start state, at their minimum
-       lengths, released in either order
-   * - test=review
-     - a directed case for each design-review finding: back-to-back records
-       and duplicates one to four records behind, interleaved modes, an SDU
-       over 17 PDUs, segment orders, a fifth range and a held range inside a
-       segment, 9,600 and 9,601-byte PDUs, 127 and 128 LIs and a 153-SDU PDU,
-       long filed PDUs with a short lower-edge PDU behind them, malformed
-       PDUs
-   * - test=capacity
-     - the pool filled behind a missing AM SN, other bearers running, the
-       missing SN draining the window, and a lower-edge SN sent as two large
-       segments with the pool at its reserve
-   * - test=cases
-     - the cases in ``tests/cases``, written by the reference model
+       past a missing SN, two ticks within one round of checks, then random
+       traffic with ticks
+   * - ``+test=config``
+     - set up, release, re-establish (with held SNs), query, counters and an
+       unknown opcode amid traffic, a mode change followed at once by a PDU,
+       a release right after an in-order PDU
+   * - ``+test=backpressure``
+     - in-order UM 5-bit traffic at one PDU per 8 cycles with the write
+       responses of AXI ID 0 150 cycles late, a UM 5-bit bearer running 40
+       PDUs with PDCP stalled, random traffic against stalls on PDCP, AXI and
+       page pointers
+   * - ``+test=axi_error``
+     - AXI error responses on marked pages, the drops they cause (release
+       reason 6) and the retransmission of the AM SNs
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone three times in mid-traffic with a tick in the
+       first cycle after, and once in each of 14 cycles of a beat's way into
+       the core, each followed by new bearers and traffic
+   * - ``+test=reset_l2``
+     - ``rst_l2_n`` alone three times in mid-traffic, once in the middle of a
+       47-beat PDU, and once in each of 12 cycles of a beat's way into the
+       core. Packets that may have been lost in the FIFO are sent again.
+   * - ``+test=reset_both``
+     - both resets together, released in either order, in mid-traffic and in
+       each of 10 cycles of a beat's way into the core
+   * - ``+test=review +cases=LIST``
+     - a directed case for each design-review finding with the bench's model
+       (back-to-back records and duplicates one to four records behind,
+       interleaved modes, an SDU over 17 PDUs, segment orders, a fifth range
+       and a held range inside a segment, 9,600 and 9,601-byte PDUs, 127 and
+       128 LIs and a 153-SDU PDU, long filed PDUs with a short lower-edge PDU
+       behind them, malformed PDUs), then every case of ``tests/cases`` but
+       ``lower_edge_segments``, each from its own reset
+   * - ``+test=capacity``
+     - the pool filled behind a missing AM SN, in-order PDUs of another
+       bearer, the missing SN draining the window (``FIGURE drain_beats`` and
+       ``FIGURE drain_cycles``), and the refused PDUs sent again
+   * - ``+test=lower_edge +cases=lower_edge_segments``
+     - a lower-edge AM SN of 77 pages sent as two segments while the pool is
+       at its reserve, then the case ``lower_edge_segments``. This is the open
+       case of "Pool and directory capacity", and the run fails until it is
+       settled.
+
+``LIST`` is ``duplicates_back_to_back``, ``modes_interleaved``,
+``long_sdu_and_timeout``, ``segment_orders``, ``reestablish_held``,
+``um5_wrap_pdcp_stall``, ``release_after_pdu``, ``pdu_length_limit``,
+``um5_slow_axi_id``, ``many_lis``, ``segment_trim``, ``am_timer_poll`` and
+``clearing_and_status``, separated by commas. Each case and its file format
+are described in *Directed cases*.
 
 A unit bench of the parse engine, run from make, measures the 32-cycle limit
 for a 96-byte PDU with four pieces. The runs also work in the simulator with

@@ -345,6 +345,18 @@ def test_am_status_beats():
     assert model.window(12) == (5, 5, 5)
 
 
+
+def test_status_beats_of_one_tick_come_in_bearer_order():
+    model = rlc.RlcModel()
+    for bearer in (1500, 4, 300):
+        setup(model, bearer, rlc.MODE_AM, t_reordering=1)
+        send(model, bearer, rlc.MODE_AM, 1, 0, [b"after a gap"])
+    model.events.clear()
+    model.tick()
+    assert [event.bearer for event in model.events] == [4, 300, 1500]
+    assert all(event.beat >> 50 & 0x3FF == 0 for event in model.events)
+
+
 # configuration
 
 def test_response_layout():

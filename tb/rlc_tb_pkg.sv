@@ -69,6 +69,16 @@ package rlc_tb_pkg;
     bit poisoned;
     int index;
     longint done_beat;
+
+    function new();
+      kind = 0;
+      bearer = 0;
+      idle = 0;
+      axi_error = 0;
+      poisoned = 0;
+      index = 0;
+      done_beat = 0;
+    endfunction
   endclass
 
   // pdu header and pieces
@@ -128,9 +138,20 @@ package rlc_tb_pkg;
     int lis[$];
     bit start_at[];
     bit end_at[];
+
+    function new();
+      ok = 0;
+      sn = 0;
+      fi = 0;
+      dc = 0;
+      rf = 0;
+      poll = 0;
+      lsf = 0;
+      so = 0;
+    endfunction
   endclass
 
-  function automatic pdu_info parse_pdu(int mode, const ref bytes_t b);
+  function automatic pdu_info parse_pdu(int mode, bytes_t b);
     pdu_info p;
     int header;
     int bit_position;
@@ -212,6 +233,8 @@ package rlc_tb_pkg;
     end
     if (total >= length - header)
       return p;
+    if (p.so + length - header > MAX_PDU)
+      return p;
     for (int i = header; i < length; i++)
       p.data.push_back(b[i]);
     p.start_at = new[p.data.size() + 1];
@@ -272,6 +295,17 @@ package rlc_tb_pkg;
     bit optional;
     bit [127:0] beat;
     int group;
+
+    function new();
+      kind = E_SDU;
+      sn_first = -1;
+      sn_last = -1;
+      cause = 0;
+      source = -1;
+      optional = 0;
+      beat = '0;
+      group = -1;
+    endfunction
   endclass
 
   class bearer_state;
@@ -313,6 +347,7 @@ package rlc_tb_pkg;
     int release_beats;
     int release_by_reason[8];
     bit abort_sn_check;
+    bit strict_order;
 
     // expected
     expect_item expected[BEARERS][$];
@@ -339,8 +374,21 @@ package rlc_tb_pkg;
     localparam int P_WRITTEN = 4;
 
     function new();
+      errors = 0;
       max_errors = 20;
+      checked_sdus = 0;
+      checked_aborts = 0;
+      checked_responses = 0;
+      checked_status = 0;
+      page_beats = 0;
+      release_beats = 0;
+      foreach (release_by_reason[i])
+        release_by_reason[i] = 0;
       abort_sn_check = 1;
+      strict_order = 0;
+      pages_taken = 0;
+      for (int b = 0; b < BEARERS; b++)
+        open[b] = 0;
     endfunction
 
     function void error(string text);
@@ -366,7 +414,7 @@ package rlc_tb_pkg;
       int n;
       n = 0;
       for (int b = 0; b < BEARERS; b++)
-        foreach (expected[b][i])
+        for (int i = 0; i < expected[b].size(); i++)
           if (!expected[b][i].optional)
             n++;
       foreach (control[i])
@@ -377,7 +425,7 @@ package rlc_tb_pkg;
 
     function void make_optional(int source);
       for (int b = 0; b < BEARERS; b++)
-        foreach (expected[b][i])
+        for (int i = 0; i < expected[b].size(); i++)
           if (expected[b][i].source == source)
             expected[b][i].optional = 1;
     endfunction
@@ -424,6 +472,7 @@ package rlc_tb_pkg;
             error($sformatf("bearer %0d sdu of %0d bytes: sn %0d..%0d on the page beats, expected %0d..%0d",
                             bearer, sdu[bearer].size(), sdu_sn_first[bearer], sdu_sn_last[bearer],
                             item.sn_first, item.sn_last));
+          order_check(bearer, item);
           void'(expected[bearer].pop_front());
           checked_sdus++;
           return;
@@ -453,6 +502,7 @@ package rlc_tb_pkg;
         if (item.kind == E_ABORT) begin
           if (abort_sn_check && item.sn_first >= 0 && item.sn_first != sn)
             error($sformatf("bearer %0d: abort for sn %0d, expected sn %0d", bearer, sn, item.sn_first));
+          order_check(bearer, item);
           void'(expected[bearer].pop_front());
           checked_aborts++;
           return;
@@ -495,15 +545,34 @@ package rlc_tb_pkg;
       if (beat[127:124] == T_RESPONSE) begin
         checked_responses++;
         barrier(control[hit].cause, beat);
-      end else
+      end else begin
         checked_status++;
+        if (strict_order)
+          for (int i = 0; i < expected[beat[123:113]].size(); i++)
+            if (!expected[beat[123:113]][i].optional && expected[beat[123:113]][i].cause < control[hit].cause) begin
+              error($sformatf("status %032h left before %s", beat, describe(expected[beat[123:113]][i])));
+              break;
+            end
+      end
       control.delete(hit);
+    endfunction
+
+    // with strict order, an entry also waits for earlier responses and its bearer's earlier status beats
+    function void order_check(int bearer, expect_item item);
+      if (!strict_order || item.optional)
+        return;
+      foreach (control[i])
+        if (!control[i].optional && control[i].cause < item.cause &&
+            (control[i].beat[127:124] == T_RESPONSE || control[i].beat[123:113] == bearer)) begin
+          error($sformatf("bearer %0d: %s arrived before beat %032h", bearer, describe(item), control[i].beat));
+          return;
+        end
     endfunction
 
     // a response leaves after every beat caused by earlier packets
     function void barrier(int cause, bit [127:0] beat);
       for (int b = 0; b < BEARERS; b++)
-        foreach (expected[b][i])
+        for (int i = 0; i < expected[b].size(); i++)
           if (!expected[b][i].optional && expected[b][i].cause < cause) begin
             error($sformatf("response %032h left before %s on bearer %0d", beat, describe(expected[b][i]), b));
             return;
@@ -514,7 +583,7 @@ package rlc_tb_pkg;
       int shown;
       shown = 0;
       for (int b = 0; b < BEARERS; b++)
-        foreach (expected[b][i])
+        for (int i = 0; i < expected[b].size(); i++)
           if (!expected[b][i].optional) begin
             if (shown < 5)
               error($sformatf("bearer %0d: missing %s", b, describe(expected[b][i])));
@@ -559,11 +628,16 @@ package rlc_tb_pkg;
     int now;
     int event_index;
     int tick_group;
+    bit share_tick_group;
     scoreboard board;
     int pdus;
 
     function new(scoreboard sb);
       board = sb;
+      event_index = 0;
+      tick_group = 0;
+      share_tick_group = 0;
+      pdus = 0;
       for (int b = 0; b < BEARERS; b++)
         state[b] = new;
       reset();
@@ -685,19 +759,23 @@ package rlc_tb_pkg;
       beat[103:96] = b[3];
       case (opcode)
         1: begin
-          if (s.open)
-            emit_abort(bearer, s, -1);
-          s.clear();
-          s.configured = 1;
-          s.mode = b[1];
-          s.t_reordering = b[2];
+          if (b[1] > AM)
+            beat[95:94] = 2;
+          else begin
+            if (s.open)
+              emit_abort(bearer, s, s.high);
+            s.clear();
+            s.configured = 1;
+            s.mode = b[1];
+            s.t_reordering = b[2];
+          end
         end
         2: begin
           if (!s.configured)
             beat[95:94] = 1;
           else begin
             if (s.open)
-              emit_abort(bearer, s, -1);
+              emit_abort(bearer, s, s.high);
             s.clear();
             s.configured = 0;
           end
@@ -739,7 +817,7 @@ package rlc_tb_pkg;
         s.lower = modulo(s.lower + 1, modulus);
       end
       if (s.open)
-        emit_abort(bearer, s, -1);
+        emit_abort(bearer, s, s.lower);
       s.clear();
     endfunction
 
@@ -875,6 +953,8 @@ package rlc_tb_pkg;
       x = p.sn;
       if (modulo(x - s.lower, 1024) >= 512) begin
         count(2);
+        if (p.poll)
+          emit_status(bearer, s, 2, -1);
         return;
       end
       if (!s.held.exists(x)) begin
@@ -890,8 +970,17 @@ package rlc_tb_pkg;
       foreach (e.range_start[i])
         if (e.range_start[i] <= first && last <= e.range_end[i])
           covered = 1;
-      if (covered || e.complete()) begin
+      if (covered) begin
         count(1);
+        if (p.poll)
+          emit_status(bearer, s, 2, -1);
+        return;
+      end
+
+      // an end past the known one, or a known end below held bytes
+      if ((e.lsf_end >= 0 && last > e.lsf_end) ||
+          (p.lsf && e.range_end.size() > 0 && last < e.range_end[e.range_end.size() - 1])) begin
+        count(3);
         return;
       end
 
@@ -1006,12 +1095,14 @@ package rlc_tb_pkg;
         s.x = s.high;
         s.timer_start = now;
       end
-      emit_status(bearer, s, 1, tick_group);
+      emit_status(bearer, s, 1, share_tick_group ? tick_group : -1);
     endfunction
 
+    // status beats of one tick come in bearer order; two ticks inside one round of checks may mix
     function void tick();
       event_index++;
-      tick_group++;
+      if (!share_tick_group)
+        tick_group++;
       now = (now + 1) % 256;
       for (int b = 0; b < BEARERS; b++) begin
         bearer_state s;
@@ -1060,6 +1151,10 @@ package rlc_tb_pkg;
       sdu_min = 1;
       sdu_max = 300;
       big_percent = 5;
+      next_sn = 0;
+      position = 0;
+      have_current = 0;
+      sdus = 0;
     endfunction
 
     function void new_sdu();

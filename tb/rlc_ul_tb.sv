@@ -95,9 +95,11 @@ module rlc_ul_tb;
   rng random;
   rng jitter;
   string test_name;
+  string case_list;
   int seed;
   bit use_model;
   bit finished;
+  longint watchdog_base;
   longint core_cycle;
   longint l2_cycle;
   longint last_activity;
@@ -115,7 +117,6 @@ module rlc_ul_tb;
   int b_latency_max[16];
   int mac_bubble_percent;
   bit mac_garbage;
-  bit mac_abandon_on_l2_reset;
   int tick_wait;
   int quiet_cycles;
 
@@ -154,6 +155,8 @@ module rlc_ul_tb;
   bit mac_busy;
   longint mac_beats_accepted;
   int packets_accepted;
+  int packets_sent;
+  int packets_finished;
   int packet_index;
 
   function automatic void drive_beat(mac_packet p, int beat);
@@ -200,6 +203,7 @@ module rlc_ul_tb;
 
   function automatic void packet_done(mac_packet p);
     packets_accepted++;
+    packets_finished++;
     p.index = packet_index;
     p.done_beat = mac_beats_accepted;
     if (p.poisoned) begin
@@ -214,6 +218,10 @@ module rlc_ul_tb;
       model.configuration(p.bearer, p.bytes);
     else
       model.pdu(p.bearer, p.bytes, p.axi_error, p.index);
+    if (p.bearer == trace_bearer)
+      $display("trace %0t: model lower %0d high %0d ms %0d timer %0d at %0d for %0d, now %0d", $time,
+               model.state[p.bearer].lower, model.state[p.bearer].high, model.state[p.bearer].ms,
+               model.state[p.bearer].timer_on, model.state[p.bearer].timer_start, model.state[p.bearer].x, model.now);
     mac_recent.push_back(p);
     if (mac_recent.size() > 80)
       void'(mac_recent.pop_front());
@@ -239,20 +247,14 @@ module rlc_ul_tb;
       end
     end
 
-    // the mac itself resets with rst_l2_n in abandon mode
-    if (!rst_l2_n && mac_abandon_on_l2_reset && mac_current != null) begin
-      if (mac_beat > 0)
-        mac_current.poisoned = 1;
-      if (mac_beat > 0)
-        mac_current = null;
-    end
-
-    // next beat
-    if (mac_current == null) begin
+    // next beat; the mac shares rst_l2_n and offers nothing while it is low
+    if (!rst_l2_n)
+      mac_valid <= 0;
+    else if (mac_current == null) begin
       if (mac_gap > 0) begin
         mac_gap--;
         mac_valid <= 0;
-      end else if (mac_queue.size() > 0 && !(mac_abandon_on_l2_reset && !rst_l2_n)) begin
+      end else if (mac_queue.size() > 0) begin
         mac_current = mac_queue[0];
         if (mac_current.idle > 0 && !mac_busy) begin
           mac_gap = mac_current.idle - 1;
@@ -279,9 +281,20 @@ module rlc_ul_tb;
   end
 
   // a reset pin that falls cuts the packet on the port
-  always @(negedge rst_core_n or negedge rst_l2_n)
+  always @(negedge rst_core_n)
     if (mac_current != null && mac_beat > 0)
       mac_current.poisoned = 1;
+
+  // the mac drops its valid at once with rst_l2_n, and gives up a packet it has begun
+  always @(negedge rst_l2_n) begin
+    mac_valid <= 0;
+    if (mac_current != null && mac_beat > 0) begin
+      mac_current.poisoned = 1;
+      resend_list.push_back(mac_current);
+      mac_current = null;
+      packets_finished++;
+    end
+  end
 
   // page pointers
   bit [31:0] pointer_base;
@@ -366,6 +379,7 @@ module rlc_ul_tb;
   // reset observation
   int core_low_edges;
   int l2_low_edges;
+  int core_low_l2_edges;
   longint core_release_cycle;
   bit core_flushed;
 
@@ -373,9 +387,9 @@ module rlc_ul_tb;
     bit [31:0] page;
     int id;
 
-    // no transfer while the core is in reset
+    // core ports low from the second clk_core edge of rst_core_n; seen here one edge later
     core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
-    if (core_low_edges >= 2) begin
+    if (core_low_edges >= 3) begin
       if (pp_ready !== 1'b0)
         board.error("pp_ready not low during rst_core_n");
       if (axi_awvalid !== 1'b0)
@@ -574,7 +588,7 @@ module rlc_ul_tb;
         end
         case (board.page_state[ptr])
           scoreboard::P_TAKEN: board.error($sformatf("page %08h handed over but never written", ptr));
-          scoreboard::P_WRITING: board.error($sformatf("page %08h handed over start_beats its write response", ptr));
+          scoreboard::P_WRITING: board.error($sformatf("page %08h handed over before its write response", ptr));
           scoreboard::P_ERROR: board.error($sformatf("page %08h handed over after an error response", ptr));
           default: ;
         endcase
@@ -634,13 +648,16 @@ module rlc_ul_tb;
     endcase
   endfunction
 
-  // mac_ready against the resets
+  // mac_ready against the resets, as sampled before this edge updates it
   always @(posedge clk_l2) begin
-    l2_low_edges = (rst_core_n && rst_l2_n) ? 0 : l2_low_edges + 1;
-    if (l2_low_edges >= 4 && mac_ready !== 1'b0)
-      board.error("mac_ready not low three clk_l2 cycles into a reset");
+    l2_low_edges = rst_l2_n ? 0 : l2_low_edges + 1;
+    core_low_l2_edges = rst_core_n ? 0 : core_low_l2_edges + 1;
+    if (l2_low_edges >= 2 && mac_ready !== 1'b0)
+      board.error("mac_ready not low after the first clk_l2 edge of rst_l2_n");
+    if (core_low_l2_edges >= 5 && mac_ready !== 1'b0)
+      board.error("mac_ready not low four clk_l2 edges into rst_core_n");
     if (mac_ready === 1'b1 && core_release_cycle > 0 && core_cycle - core_release_cycle < 2048)
-      board.error($sformatf("mac_ready high %0d clk_core cycles after rst_core_n rose, start_beats the contexts can be cleared",
+      board.error($sformatf("mac_ready high %0d clk_core cycles after rst_core_n rose, before the contexts can be cleared",
                             core_cycle - core_release_cycle));
   end
 
@@ -672,6 +689,7 @@ module rlc_ul_tb;
   endfunction
 
   task automatic send(mac_packet p);
+    packets_sent++;
     mac_queue.push_back(p);
   endtask
 
@@ -683,8 +701,9 @@ module rlc_ul_tb;
     send(new_packet(1, bearer, config_bytes(opcode, mode, t_reordering, random.range(0, 255)), idle));
   endtask
 
+  // counted rather than read off the driver's queue and handle, which was seen to miss a packet on the port
   task automatic wait_sent();
-    while (mac_queue.size() > 0 || mac_current != null || mac_busy)
+    while (packets_finished < packets_sent)
       @(posedge clk_core);
   endtask
 
@@ -734,7 +753,8 @@ module rlc_ul_tb;
     wait_quiet();
   endtask
 
-  task automatic drain_timers(int most = 5);
+  // enough ticks for t-Reordering of 4 ms to expire twice over
+  task automatic drain_timers(int most = 12);
     for (int i = 0; i < most && model.any_timer(); i++)
       tick();
   endtask
@@ -748,8 +768,11 @@ module rlc_ul_tb;
       board.error("mac_ready never rose");
   endtask
 
-  // resets at a phase unrelated to either clock
-  task automatic pulse_core_reset(int cycles = 8);
+  // resets at a phase unrelated to either clock, by default at their specified minimum lengths
+  localparam int CORE_RESET_CYCLES = 12;
+  localparam int L2_RESET_CYCLES = 6;
+
+  task automatic pulse_core_reset(int cycles = CORE_RESET_CYCLES);
     #(core_period * random.range(0, 99) / 100.0);
     rst_core_n = 0;
     #(core_period * cycles);
@@ -757,7 +780,7 @@ module rlc_ul_tb;
     rst_core_n = 1;
   endtask
 
-  task automatic pulse_l2_reset(int cycles = 4);
+  task automatic pulse_l2_reset(int cycles = L2_RESET_CYCLES);
     #(l2_period * random.range(0, 99) / 100.0);
     rst_l2_n = 0;
     #(l2_period * cycles);
@@ -980,8 +1003,8 @@ module rlc_ul_tb;
     end
     mac_bubble_percent = 0;
     mac_garbage = 1;
-    mac_abandon_on_l2_reset = 0;
-    tick_wait = 4400;
+    // the timer checks are specified to end within about 10 us of the tick
+    tick_wait = 11100;
     quiet_cycles = 300;
     loss_percent = 0;
     reorder_percent = 0;
@@ -997,7 +1020,7 @@ module rlc_ul_tb;
   task automatic power_up();
     rst_core_n = 0;
     rst_l2_n = 0;
-    core_cycles(8);
+    core_cycles(CORE_RESET_CYCLES + 2);
     #(core_period * 0.37);
     rst_core_n = 1;
     #(l2_period * 0.21);
@@ -1009,10 +1032,33 @@ module rlc_ul_tb;
   int min_sdus;
 
   task automatic finish_run();
+    check_part();
+    $display("summary: %0d packets, %0d pages taken, %0d page beats, %0d release beats (%0d %0d %0d %0d %0d %0d %0d), %0d sdus, %0d aborts, %0d responses, %0d status beats checked, %0d interleavings, %0d core cycles",
+             packets_accepted, board.pages_taken, board.page_beats, board.release_beats,
+             board.release_by_reason[1], board.release_by_reason[2], board.release_by_reason[3],
+             board.release_by_reason[4], board.release_by_reason[5], board.release_by_reason[6],
+             board.release_by_reason[7], board.checked_sdus, board.checked_aborts,
+             board.checked_responses, board.checked_status, interleaved, core_cycle);
+    verdict();
+  endtask
+
+  // every expected beat seen and every written page gone
+  task automatic check_part();
     wait_quiet();
     board.check_end();
     if (board.pages_written_held() > 0) begin
       int shown;
+      int filed;
+      filed = 0;
+      if (use_model)
+        for (int b = 0; b < BEARERS; b++)
+          if (model.state[b].held.num() > 0) begin
+            filed += model.state[b].held.num();
+            $display("model bearer %0d (mode %0d) holds %0d sns, lower %0d high %0d timer %0d",
+                     b, model.state[b].mode, model.state[b].held.num(), model.state[b].lower,
+                     model.state[b].high, model.state[b].timer_on);
+          end
+      $display("%0d written pages still held, with %0d sns filed in the reference model", board.pages_written_held(), filed);
       shown = 0;
       foreach (board.page_state[p])
         if (board.page_state[p] != scoreboard::P_TAKEN && shown < 5) begin
@@ -1025,13 +1071,6 @@ module rlc_ul_tb;
       board.error($sformatf("%0d pages taken and never used", board.pages_held()));
     if (board.checked_sdus < min_sdus)
       board.error($sformatf("only %0d sdus checked, at least %0d expected", board.checked_sdus, min_sdus));
-    $display("summary: %0d packets, %0d pages taken, %0d page beats, %0d release beats (%0d %0d %0d %0d %0d %0d %0d), %0d sdus, %0d aborts, %0d responses, %0d status beats checked, %0d interleavings, %0d core cycles",
-             packets_accepted, board.pages_taken, board.page_beats, board.release_beats,
-             board.release_by_reason[1], board.release_by_reason[2], board.release_by_reason[3],
-             board.release_by_reason[4], board.release_by_reason[5], board.release_by_reason[6],
-             board.release_by_reason[7], board.checked_sdus, board.checked_aborts,
-             board.checked_responses, board.checked_status, interleaved, core_cycle);
-    verdict();
   endtask
 
   task automatic verdict();
@@ -1067,9 +1106,14 @@ module rlc_ul_tb;
       "reset_both": test_reset_both();
       "review": test_review();
       "capacity": test_capacity();
+      "lower_edge": test_lower_edge();
       "cases": test_cases();
       default: board.error($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name != "cases" && $value$plusargs("cases=%s", case_list)) begin
+      check_part();
+      play_cases(case_list, 1);
+    end
   endtask
 
   // pdu of complete sdus with the given lengths
@@ -1234,8 +1278,11 @@ module rlc_ul_tb;
       bytes.push_back(t.next_pdu(60, sn));
     send_pdu(43, bytes[1]);
     wait_quiet();
+    model.tick_group++;
+    model.share_tick_group = 1;
     model.tick();
     model.tick();
+    model.share_tick_group = 0;
     tick_now();
     core_cycles(30);
     tick_now();
@@ -1486,11 +1533,11 @@ module rlc_ul_tb;
     core_cycles(delay);
     fork
       if (core)
-        pulse_core_reset(8);
+        pulse_core_reset();
       if (l2) begin
         if (!core)
           collect_at_risk();
-        pulse_l2_reset(4);
+        pulse_l2_reset();
       end
     join
   endtask
@@ -1522,7 +1569,7 @@ module rlc_ul_tb;
         whole_traffic(60, 10);
         begin
           core_cycles(random.range(200, 700));
-          pulse_core_reset(8);
+          pulse_core_reset();
           @(posedge clk_core);
           ms_tick <= 1;
           @(posedge clk_core);
@@ -1557,13 +1604,12 @@ module rlc_ul_tb;
 
     // mid-traffic, the mac either reset with it or carrying on
     for (int k = 0; k < 3; k++) begin
-      mac_abandon_on_l2_reset = k % 2;
       fork
         whole_traffic(50, 10);
         begin
           core_cycles(random.range(150, 500));
           collect_at_risk();
-          pulse_l2_reset(4);
+          pulse_l2_reset();
         end
       join
       wait_sent();
@@ -1582,14 +1628,13 @@ module rlc_ul_tb;
       while (mac_beats_accepted < start_beats + 20)
         @(posedge clk_core);
       collect_at_risk();
-      pulse_l2_reset(4);
+      pulse_l2_reset();
       wait_sent();
       resend_at_risk();
       wait_done();
     end
 
     // each cycle of a beat's way into the core
-    mac_abandon_on_l2_reset = 0;
     for (int delay = 0; delay < 12; delay++) begin
       sweep_point(delay, 0, 1, probe);
       wait_sent();
@@ -1612,8 +1657,8 @@ module rlc_ul_tb;
         begin
           core_cycles(random.range(200, 700));
           fork
-            pulse_core_reset(8);
-            pulse_l2_reset(4);
+            pulse_core_reset();
+            pulse_l2_reset();
           join
         end
       join
@@ -1857,24 +1902,17 @@ module rlc_ul_tb;
   endtask
 
   // the descriptor pool filled behind a missing am sn
-  task automatic test_capacity();
+  task automatic fill_pool(int fill, bytes_t first, ref bytes_t held[$]);
     int sn;
-    bytes_t first;
-    bytes_t held[$];
-    longint start_cycle;
-    int start_pages;
-    int fill;
-    fill = 511;
-    void'($value$plusargs("fill=%d", fill));
-    power_up();
-    open_bearer(77, AM, 200);
-    open_bearer(78, UM10, 2);
-    wait_done();
+    held.delete();
     for (int i = 0; i <= fill; i++) begin
       int lengths[$];
       bytes_t b;
       lengths = '{100, 100, 100, 100};
-      b = whole_sdus(77, lengths, sn);
+      if (i == 0 && first.size() > 0)
+        b = first;
+      else
+        b = whole_sdus(77, lengths, sn);
       held.push_back(b);
       if (i > 0) begin
         wait_room(3);
@@ -1885,11 +1923,29 @@ module rlc_ul_tb;
     $display("pool filled: %0d pages held, %0d pdus dropped so far", board.pages_held(), board.release_by_reason[1] / 4);
     if (board.release_by_reason[1] == 0)
       board.error("no pdu was dropped with the pool at its reserve");
+  endtask
 
-    // other bearers still run
-    for (int i = 0; i < 20; i++)
+  task automatic test_capacity();
+    int sn;
+    bytes_t none;
+    bytes_t held[$];
+    longint start_cycle;
+    int start_pages;
+    int fill;
+    fill = 511;
+    void'($value$plusargs("fill=%d", fill));
+    power_up();
+    open_bearer(77, AM, 200);
+    open_bearer(78, UM10, 2);
+    wait_done();
+    fill_pool(fill, none, held);
+
+    // other bearers still run; each pdu is sent once its predecessor has passed the window, since
+    // one that follows within about 32 cycles sees a stale lower edge and may be refused
+    for (int i = 0; i < 20; i++) begin
       send_pdu(78, tx[78].next_pdu(random.range(20, 200), sn));
-    wait_quiet();
+      wait_quiet();
+    end
 
     // the missing sn drains the window
     start_pages = figure_pages;
@@ -1899,6 +1955,8 @@ module rlc_ul_tb;
     wait_quiet();
     $display("FIGURE drain_beats %0d", figure_pages - start_pages);
     $display("FIGURE drain_cycles %0d", last_activity - start_cycle);
+    if (figure_pages - start_pages < 4 * fill / 2)
+      board.error($sformatf("the missing sn let only %0d page beats out", figure_pages - start_pages));
 
     // whatever was dropped is sent again
     for (int i = 1; i <= fill; i++) begin
@@ -1906,28 +1964,29 @@ module rlc_ul_tb;
       send_pdu(77, held[i], 0);
     end
     wait_done();
+    send_config(77, 4);
+    wait_done();
+    min_sdus = 2000;
+  endtask
 
-    // a lower-edge sn that arrives as two large segments while the pool is at its reserve
-    held.delete();
-    for (int i = 0; i <= fill; i++) begin
-      int lengths[$];
-      bytes_t b;
-      lengths = '{100, 100, 100, 100};
-      if (i == 0) begin
-        lengths.delete();
-        for (int j = 0; j < 77; j++)
-          lengths.push_back(120);
-      end
-      b = whole_sdus(77, lengths, sn);
-      held.push_back(b);
-      if (i > 0) begin
-        wait_room(3);
-        send_pdu(77, b, 0);
-      end
-    end
-    wait_quiet();
-    send_pdu(77, tx[77].again(modulo(sn - fill, 1024), 0, 38 * 120));
-    send_pdu(77, tx[77].again(modulo(sn - fill, 1024), 38 * 120, 77 * 120));
+  // a lower-edge sn that arrives as two large segments while the pool is at its reserve
+  task automatic test_lower_edge();
+    int sn;
+    int lengths[$];
+    bytes_t first;
+    bytes_t held[$];
+    int fill;
+    fill = 511;
+    void'($value$plusargs("fill=%d", fill));
+    power_up();
+    open_bearer(77, AM, 200);
+    wait_done();
+    for (int j = 0; j < 77; j++)
+      lengths.push_back(120);
+    first = whole_sdus(77, lengths, sn);
+    fill_pool(fill, first, held);
+    send_pdu(77, tx[77].again(sn, 0, 38 * 120));
+    send_pdu(77, tx[77].again(sn, 38 * 120, 77 * 120));
     wait_quiet();
     for (int i = 1; i <= fill; i++) begin
       wait_room(3);
@@ -1936,11 +1995,12 @@ module rlc_ul_tb;
     wait_done();
     send_config(77, 4);
     wait_done();
-    min_sdus = 4000;
+    min_sdus = 2000;
   endtask
 
   // cases written by the reference model
   logic [63:0] case_words [0:262143];
+  int case_entries;
 
   task automatic load_expected(string name);
     int i;
@@ -1951,6 +2011,7 @@ module rlc_ul_tb;
     forever begin
       logic [63:0] w;
       w = case_words[i];
+      case_entries++;
       case (w[63:56])
         8'hE1: begin
           expect_item item;
@@ -1961,7 +2022,7 @@ module rlc_ul_tb;
           bearer = w[47:37];
           length = w[36:23];
           item.sn_first = -1;
-          item.cause = 0;
+          item.cause = case_entries;
           for (int k = 0; k < length; k++)
             item.data.push_back(case_words[i + 1 + k / 8][63 - 8 * (k % 8) -: 8]);
           board.expected[bearer].push_back(item);
@@ -1972,6 +2033,7 @@ module rlc_ul_tb;
           item = new;
           item.kind = E_ABORT;
           item.sn_first = w[9:0];
+          item.cause = case_entries;
           board.expected[w[47:37]].push_back(item);
           i++;
         end
@@ -1980,7 +2042,7 @@ module rlc_ul_tb;
           item = new;
           item.beat = {case_words[i + 1], case_words[i + 2]};
           item.group = -1;
-          item.cause = 0;
+          item.cause = case_entries;
           board.control.push_back(item);
           i += 3;
         end
@@ -1991,6 +2053,12 @@ module rlc_ul_tb;
         end
       endcase
     end
+  endtask
+
+  task automatic stall_pdcp(int cycles);
+    pdcp_hold = 1;
+    core_cycles(cycles);
+    pdcp_hold = 0;
   endtask
 
   task automatic play_stimulus(string name);
@@ -2022,6 +2090,18 @@ module rlc_ul_tb;
           tick_now();
           i++;
         end
+        8'hD1: begin
+          wait_sent();
+          fork
+            stall_pdcp(w[31:0]);
+          join_none
+          i++;
+        end
+        8'hD2: begin
+          b_latency_min[w[35:32]] = w[31:0];
+          b_latency_max[w[35:32]] = w[31:0];
+          i++;
+        end
         8'hFF: break;
         default: begin
           board.error($sformatf("tests/cases/%s.in: word %0d is %h", name, i, w));
@@ -2031,14 +2111,10 @@ module rlc_ul_tb;
     end
   endtask
 
-  task automatic test_cases();
-    string list;
+  // each case from its own reset, with its entries in the listed order
+  task automatic play_cases(string list, bit reset_first);
     string names[$];
     string current;
-    use_model = 0;
-    file_control = 1;
-    if (!$value$plusargs("cases=%s", list))
-      board.error("no +cases= list");
     current = "";
     for (int i = 0; i < list.len(); i++) begin
       if (list[i] == ",") begin
@@ -2049,19 +2125,36 @@ module rlc_ul_tb;
     end
     if (current != "")
       names.push_back(current);
-    power_up();
+    if (names.size() == 0)
+      board.error("empty +cases= list");
+    use_model = 0;
+    file_control = 1;
+    board.strict_order = 1;
+    min_sdus = 0;
     foreach (names[n]) begin
+      int sdus_before;
+      if (reset_first || n > 0) begin
+        pulse_core_reset();
+        wait_mac_ready();
+      end
+      default_knobs();
+      watchdog_base = core_cycle;
       $display("case %s", names[n]);
+      sdus_before = board.checked_sdus;
       load_expected(names[n]);
       play_stimulus(names[n]);
       wait_done();
-      board.check_end();
-      if (n < names.size() - 1) begin
-        pulse_core_reset(8);
-        wait_mac_ready();
-      end
+      check_part();
+      if (board.checked_sdus == sdus_before)
+        board.error($sformatf("case %s checked no sdu", names[n]));
     end
-    min_sdus = names.size();
+  endtask
+
+  task automatic test_cases();
+    if (!$value$plusargs("cases=%s", case_list))
+      board.error("no +cases= list");
+    power_up();
+    play_cases(case_list, 0);
   endtask
 
   // watchdog
@@ -2069,7 +2162,8 @@ module rlc_ul_tb;
     longint limit;
     limit = 400000;
     void'($value$plusargs("watchdog=%d", limit));
-    while (core_cycle <= limit)
+    #1;
+    while (core_cycle - watchdog_base <= limit)
       @(posedge clk_core);
     if (!finished) begin
       board.error($sformatf("watchdog: test %s still running after %0d clk_core cycles", test_name, limit));
@@ -2094,8 +2188,12 @@ module rlc_ul_tb;
     model = new(board);
     use_model = 1;
     file_control = 0;
+    check_drop_order = 0;
+    mac_ready_reported = 0;
     min_sdus = 1;
     core_cycle = 0;
+    watchdog_base = 0;
+    case_entries = 0;
     l2_cycle = 0;
     last_activity = 0;
     last_l2_edge = 0;
@@ -2106,6 +2204,8 @@ module rlc_ul_tb;
     mac_busy = 0;
     mac_beats_accepted = 0;
     packets_accepted = 0;
+    packets_sent = 0;
+    packets_finished = 0;
     packet_index = 0;
     pointer_base = 32'(random.next());
     pointer_count = 0;
@@ -2115,6 +2215,7 @@ module rlc_ul_tb;
       b_last_due[i] = 0;
     core_low_edges = 0;
     l2_low_edges = 0;
+    core_low_l2_edges = 0;
     core_release_cycle = 0;
     core_flushed = 0;
     interleaved = 0;

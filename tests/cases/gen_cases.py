@@ -13,6 +13,8 @@ import rlc_model as rlc  # noqa: E402
 WORD_PACKET = 0xA5
 WORD_WAIT = 0xB1
 WORD_TICK = 0xC3
+WORD_STALL = 0xD1
+WORD_LATENCY = 0xD2
 WORD_END = 0xFF
 WORD_SDU = 0xE1
 WORD_ABORT = 0xE2
@@ -20,9 +22,10 @@ WORD_RESPONSE = 0xE3
 WORD_STATUS = 0xE4
 
 # a tick is surrounded by waits so that every pdu before it has reached the
-# window update and the timer scan of all 2,048 bearers has finished after it
-SETTLE_BEFORE_TICK = 8000
-SETTLE_AFTER_TICK = 20000
+# window update and the timer scan of all 2,048 bearers has finished after it;
+# the scan is specified to end within about 10 us, which is 11,060 cycles
+SETTLE_BEFORE_TICK = 4000
+SETTLE_AFTER_TICK = 11100
 
 
 def payload_words(data):
@@ -69,7 +72,7 @@ def replay(stimulus):
             index += count
         elif code == WORD_TICK:
             model.tick()
-        elif code != WORD_WAIT:
+        elif code not in (WORD_WAIT, WORD_STALL, WORD_LATENCY):
             raise ValueError(f"unknown stimulus word {word:016x}")
     return expected_words(model.events)
 
@@ -150,6 +153,12 @@ class Case:
 
     def wait(self, cycles):
         self.stimulus.append((WORD_WAIT << 56) | cycles)
+
+    def stall_pdcp(self, cycles):
+        self.stimulus.append((WORD_STALL << 56) | cycles)
+
+    def write_latency(self, axi_id, cycles):
+        self.stimulus.append((WORD_LATENCY << 56) | (axi_id << 32) | cycles)
 
     def tick(self):
         self.wait(SETTLE_BEFORE_TICK)
@@ -362,12 +371,12 @@ def um5_wrap_pdcp_stall():
         "um5_wrap_pdcp_stall",
         "A UM5 bearer runs 40 in-order PDUs, wrapping its SN space, while PDCP is stalled. "
         "No SN may land on an entry that delivery has not removed, so every SDU comes out "
-        "once and in order.",
-        seed=111,
-        bench="The testbench holds pdcp_ready low for 20,000 clk_core cycles from the first "
-              "PDU, whether or not the MAC is held back meanwhile.")
+        "once and in order. PDCP is stalled for 6,000 clk_core cycles from the first PDU, "
+        "whether or not the MAC is held back meanwhile.",
+        seed=111)
     bearer = 30
     case.setup(bearer, rlc.MODE_UM5)
+    case.stall_pdcp(6000)
     source = SduSource(case.rng, lambda: case.rng.randrange(20, 200))
     for index in range(40):
         fi, pieces = source.take(case.rng.randrange(30, 130), close=index == 39)
@@ -443,10 +452,11 @@ def um5_slow_axi_id():
         "um5_slow_axi_id",
         "An in-order UM5 stream of 48 PDUs of 96 bytes with four pieces each, back to back, "
         "while the write responses of one AXI ID come late. Records must reach the window "
-        "in packet order, so every SDU comes out.",
-        seed=121,
-        bench="The testbench delays every write response of AXI ID 0 by 150 clk_core cycles.")
+        "in packet order, so every SDU comes out. Every write response of AXI ID 0 comes "
+        "150 clk_core cycles after its burst.",
+        seed=121)
     bearer = 60
+    case.write_latency(0, 150)
     case.setup(bearer, rlc.MODE_UM5)
     expected = []
     carry = None
@@ -588,6 +598,64 @@ def am_timer_poll():
     return case
 
 
+def clearing_and_status():
+    case = Case(
+        "clearing_and_status",
+        "Set up again and release of bearers with an SDU open behind a gap give an abort "
+        "at VR(UH) or VR(H). Polls on a PDU outside the window and on a duplicate give "
+        "status beats without an SN, and a segment whose end contradicts the held bytes "
+        "gives none. Three AM bearers that expire at one tick give their status beats in "
+        "bearer order.",
+        seed=131)
+    um, am, late, low, middle = 130, 131, 2000, 7, 700
+    case.setup(um, rlc.MODE_UM10)
+    case.setup(am, rlc.MODE_AM)
+    for bearer in (late, low, middle):
+        case.setup(bearer, rlc.MODE_AM, t_reordering=1)
+
+    # clearing with an open sdu
+    opened, held = sdus_of_sizes(case, [90, 40])
+    case.pdu(um, rlc.MODE_UM10, 0, 1, [opened[:50]])
+    case.pdu(um, rlc.MODE_UM10, 2, 0, [held])
+    case.setup(um, rlc.MODE_UM5)
+    check(case.aborts_of(um) == [3], "set up must abort at VR(UH)")
+    fresh = sdus_of_sizes(case, [20])
+    case.pdu(um, rlc.MODE_UM5, 0, 0, fresh)
+    case.pdu(am, rlc.MODE_AM, 0, 1, [opened[:60]])
+    case.pdu(am, rlc.MODE_AM, 3, 0, [held])
+    case.config(am, rlc.OP_RELEASE)
+    check(case.aborts_of(am) == [4], "release must abort at VR(H)")
+    case.pdu(am, rlc.MODE_AM, 1, 0, [held])
+    case.query(am)
+
+    # polls and a contradicting segment
+    first, fifth = sdus_of_sizes(case, [30, 64])
+    case.pdu(low, rlc.MODE_AM, 0, 0, [first])
+    case.pdu(low, rlc.MODE_AM, 0, 0, [first], poll=True)
+    case.pdu(low, rlc.MODE_AM, 5, 0, [fifth], poll=True)
+    case.pdu(low, rlc.MODE_AM, 5, 0, [fifth], poll=True)
+    fi, pieces = rlc.cut_pieces([fifth], 0, 10, 20)
+    case.pdu(low, rlc.MODE_AM, 5, fi, pieces, segment=True, so=10, lsf=False)
+    case.pdu(low, rlc.MODE_AM, 5, 1, [b"late" * 4], segment=True, so=60, lsf=True, poll=True)
+    status = [event for event in case.model.events if isinstance(event, rlc.Status)]
+    check(len(status) == 3, "polls must give three status beats")
+    check(case.model.counters == [1, 2, 1, 1], "counters after the polls")
+
+    # one tick, three expiries
+    case.pdu(middle, rlc.MODE_AM, 1, 0, sdus_of_sizes(case, [25]))
+    case.pdu(late, rlc.MODE_AM, 2, 0, sdus_of_sizes(case, [35]))
+    case.tick()
+    expired = [event.bearer for event in case.model.events
+               if isinstance(event, rlc.Status) and event.beat >> 100 & 15 == rlc.STATUS_EXPIRED]
+    check(expired == [low, middle, late], "expiry status beats must come in bearer order")
+    for bearer, sns in ((low, range(1, 5)), (middle, [0]), (late, [0, 1])):
+        for sn in sns:
+            case.pdu(bearer, rlc.MODE_AM, sn, 0, sdus_of_sizes(case, [case.rng.randrange(10, 80)]))
+        case.query(bearer)
+    case.counters()
+    return case
+
+
 CASES = [
     duplicates_back_to_back,
     modes_interleaved,
@@ -602,6 +670,7 @@ CASES = [
     lower_edge_segments,
     segment_trim,
     am_timer_poll,
+    clearing_and_status,
 ]
 
 
@@ -644,6 +713,10 @@ Word      Stimulus (``NAME.in``)
           packet; followed by ceil(length/8) payload words
 ``B1``    wait: bits 31:0 clk_core cycles
 ``C3``    one ``ms_tick`` pulse
+``D1``    stall: ``pdcp_ready`` held low for bits 31:0 clk_core cycles,
+          while the following words go on
+``D2``    latency: every write response of AXI ID bits 35:32 comes bits
+          31:0 clk_core cycles after the last W beat of its burst
 ``FF``    end
 ========= ==================================================================
 
@@ -668,13 +741,16 @@ Running a case
 
 Each case starts from reset with no bearer set up, the counters at 0 and the
 millisecond count at 0, and begins with the configuration packets that it
-needs. The stimulus words are carried out in order. A packet is finished
-when its last beat has been accepted, and a wait counts clk_core cycles from
-there. Configuration packets need no wait around them, because they take
-effect only after every earlier PDU has been processed and its beats have
-left. Every tick is preceded by a wait of {before} cycles, so that each PDU
-before it has reached the window update, and followed by a wait of {after}
-cycles, so that the timer scan of all 2,048 bearers has finished before the
+needs. The testbench's usual port behaviour applies unless a ``D1`` or
+``D2`` word changes it for the rest of the case. The stimulus words are
+carried out in order. A packet is finished when its last beat has been
+accepted, and a wait, a tick or a stall starts when every earlier packet
+is finished. A wait counts clk_core cycles from there. Configuration
+packets need no wait around them, because they take effect only after
+every earlier PDU has been processed and its beats have left. Every tick
+is preceded by a wait of {before} cycles, so that each PDU before it has
+reached the window update, and followed by a wait of {after} cycles, the
+10 us within which the timer checks of all 2,048 bearers end, before the
 next PDU.
 
 An SDU of a bearer is the bytes of its page beats from one with ``first``
