@@ -1,19 +1,19 @@
-module reorder_job_fifo
-  import rlc_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       push,
-  input  job_t       push_job,
-  output logic       job_valid,
-  input  logic       job_ready,
-  output job_t       job,
-  output logic [3:0] count
+module reorder_job_fifo #(
+  parameter int WIDTH = 67
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_job,
+  output logic             job_valid,
+  input  logic             job_ready,
+  output logic [WIDTH-1:0] job,
+  output logic [3:0]       count
 );
 
   localparam int DEPTH = 6;
 
-  job_t       entries [DEPTH];
+  logic [WIDTH-1:0] entries [DEPTH];
   logic [2:0] read_pointer;
   logic [2:0] write_pointer;
   logic       pop;

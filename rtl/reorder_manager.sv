@@ -128,6 +128,17 @@ module reorder_manager
     pdu_record_t record;
   } op_t;
 
+  // a queued job holds only what cannot be rebuilt at the fifo output
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [10:0] bearer;
+    logic [1:0]  beat_type;
+    logic        counters;
+    logic [52:0] payload;
+  } queued_job_t;
+
+  localparam int QUEUED_BITS = $bits(queued_job_t);
+
   function automatic logic [10:0] directory_set(input logic [10:0] bearer, input logic [9:0] sn);
     return {bearer[4:0], bearer[10:5]} ^ {1'b0, sn};
   endfunction
@@ -140,17 +151,21 @@ module reorder_manager
     return (mode == MODE_UM5) ? 10'h01f : 10'h3ff;
   endfunction
 
-  function automatic job_t stream_job(input logic [10:0] bearer, input logic [9:0] sn,
-                                      input logic [10:0] head, input logic continues, input logic open);
-    job_t result;
+  function automatic queued_job_t chain_job(input logic [2:0] kind, input logic [10:0] bearer,
+                                           input logic [9:0] sn, input logic [10:0] head,
+                                           input logic [3:0] reason, input logic abort_first,
+                                           input logic orphan_head);
+    queued_job_t result;
     result = '0;
-    result.kind = JOB_STREAM;
+    result.kind = kind[1:0];
     result.bearer = bearer;
-    result.sn = sn;
-    result.head = head;
-    result.abort_first = open && !continues;
-    result.orphan_head = !open && continues;
+    result.payload[26:0] = {sn, head, reason, abort_first, orphan_head};
     return result;
+  endfunction
+
+  function automatic queued_job_t stream_job(input logic [10:0] bearer, input logic [9:0] sn,
+                                             input logic [10:0] head, input logic continues, input logic open);
+    return chain_job(JOB_STREAM, bearer, sn, head, 4'd0, open && !continues, !open && continues);
   endfunction
 
   // a lone continuing piece with no open sdu is released whole, so nothing stays open
@@ -158,24 +173,37 @@ module reorder_manager
     return fi[0] && !(!open && fi[1] && !multi);
   endfunction
 
-  function automatic job_t release_job(input logic [10:0] bearer, input logic [9:0] sn,
-                                       input logic [10:0] head, input logic [3:0] reason);
-    job_t result;
+  function automatic queued_job_t release_job(input logic [10:0] bearer, input logic [9:0] sn,
+                                              input logic [10:0] head, input logic [3:0] reason);
+    return chain_job(JOB_RELEASE, bearer, sn, head, reason, 1'b0, 1'b0);
+  endfunction
+
+  // bits 127:113 are rebuilt from the type and the bearer, and bits 59:0 are 0 or the counters
+  function automatic queued_job_t beat_job(input logic [10:0] bearer, input logic [127:0] beat);
+    queued_job_t result;
     result = '0;
-    result.kind = JOB_RELEASE;
+    result.kind = JOB_BEAT[1:0];
     result.bearer = bearer;
-    result.sn = sn;
-    result.head = head;
-    result.reason = reason;
+    result.beat_type = 2'(beat[127:124] - BEAT_ABORT);
+    result.payload = beat[112:60];
     return result;
   endfunction
 
-  function automatic job_t beat_job(input logic [10:0] bearer, input logic [127:0] beat);
+  function automatic job_t unpack_job(input queued_job_t queued, input logic [63:0] counters);
     job_t result;
     result = '0;
-    result.kind = JOB_BEAT;
-    result.bearer = bearer;
-    result.beat = beat;
+    result.kind = {1'b0, queued.kind};
+    result.bearer = queued.bearer;
+    if (queued.kind == JOB_BEAT[1:0]) begin
+      result.beat[127:124] = BEAT_ABORT + 4'(queued.beat_type);
+      result.beat[123:113] = queued.bearer;
+      result.beat[112:60] = queued.payload;
+      if (queued.counters) begin
+        result.beat[63:0] = counters;
+      end
+    end else begin
+      {result.sn, result.head, result.reason, result.abort_first, result.orphan_head} = queued.payload[26:0];
+    end
     return result;
   endfunction
 
@@ -273,14 +301,13 @@ module reorder_manager
   logic        scan_active;
   logic        scan_again;
   logic [10:0] scan_bearer;
-  logic        timer_inflight;
 
   // stash
   entry_t      stash [STASH];
 
   // jobs
   logic [3:0]  job_count;
-  job_t        stage_job [2];
+  queued_job_t stage_job [2];
   logic [1:0]  stage_valid;
 
   // segment path
@@ -422,16 +449,24 @@ module reorder_manager
     if (r1_valid && r1_op.kind == OP_STEP) begin
       record_busy |= r1_op.bearer == record_buffer.bearer;
       retry_busy |= r1_op.bearer == retry_head.bearer;
-      timer_busy |= r1_op.bearer == scan_bearer;
     end
     if (r2_valid && r2_op.kind == OP_STEP) begin
       record_busy |= r2_op.bearer == record_buffer.bearer;
       retry_busy |= r2_op.bearer == retry_head.bearer;
-      timer_busy |= r2_op.bearer == scan_bearer;
     end
     if (r3_valid && r3_op.kind == OP_STEP) begin
       record_busy |= r3_op.bearer == record_buffer.bearer;
       retry_busy |= r3_op.bearer == retry_head.bearer;
+    end
+
+    // a timer check also waits for any record of its bearer that may still start a walk
+    if (r1_valid && r1_op.kind != OP_LOOKUP) begin
+      timer_busy |= r1_op.bearer == scan_bearer;
+    end
+    if (r2_valid && r2_op.kind != OP_LOOKUP) begin
+      timer_busy |= r2_op.bearer == scan_bearer;
+    end
+    if (r3_valid && r3_op.kind != OP_LOOKUP) begin
       timer_busy |= r3_op.bearer == scan_bearer;
     end
   end
@@ -454,13 +489,14 @@ module reorder_manager
     take_finish = 1'b0;
 
     config_pending = config_active && !config_issued;
-    config_ok = config_pending && pipeline_empty && walk_count == 3'd0 && retry_count == 2'd0 && job_room;
+    config_ok = config_pending && pipeline_empty && walk_count == 3'd0 && retry_count == 2'd0 && job_count == 4'd0;
     retry_ok = retry_count != 2'd0 && !retry_busy && walk_room && job_room;
     step_ok = walk_count != 3'd0 && job_room;
-    lookup_ok = lookup_buffer_valid && !config_pending;
+    // a configuration's walk rewrites the mode, so answers wait for its end
+    lookup_ok = lookup_buffer_valid && !config_active;
     record_ok = record_buffer_valid && retry_count == 2'd0 && !record_busy && walk_room && job_room
                 && !config_pending;
-    timer_ok = scan_active && !timer_inflight && !timer_busy && walk_room && !config_pending;
+    timer_ok = scan_active && !timer_busy && walk_room && !config_pending;
 
     if (init_done && issue_slot) begin
       if (segment_busy) begin
@@ -735,9 +771,9 @@ module reorder_manager
   logic        walk_push;
   walk_t       walk_push_value;
   logic        retry_push;
-  job_t        job_first;
+  queued_job_t job_first;
   logic        job_first_valid;
-  job_t        job_second;
+  queued_job_t job_second;
   logic        job_second_valid;
   logic        count_dropped;
   logic        count_duplicate;
@@ -748,13 +784,18 @@ module reorder_manager
   logic        segment_start;
   logic        segment_release;
   logic [10:0] segment_head;
+  logic        segment_complete;
   logic        segment_lower_edge;
-  logic        timer_advance;
   logic        config_complete;
+  logic        expiry_start;
+  logic        expiry_done;
+  logic [1:0]  expiry_issue;
+  logic [1:0]  expiry_serve;
   logic [15:0] counter_dropped;
   logic [15:0] counter_duplicate;
   logic [15:0] counter_outside;
   logic [15:0] counter_segment;
+  logic [63:0] counter_snapshot;
 
   pdu_record_t r3_record;
 
@@ -804,6 +845,8 @@ module reorder_manager
     logic        step_continue;
     logic        step_end;
     logic        step_advanced;
+    logic        step_hold;
+    logic [127:0] answer;
 
     c = r3_context;
     window = window_size(c.mode);
@@ -838,7 +881,8 @@ module reorder_manager
     keep_here = c.running && r3_x_sn != 10'd0 && r3_x_sn <= r3_high_sn;
     keep_next = c.running && r3_x_next != 10'd0 && r3_x_next <= r3_high_next;
     keep_lower = c.running && r3_x_lower != 10'd0 && r3_x_lower <= r3_span;
-    below_target = r3_target_sn != 10'd0;
+    // the target lies at most a window ahead, so a larger difference means the walk has passed it
+    below_target = r3_target_sn != 10'd0 && r3_target_sn <= window;
     whole_segment = r3_record.so_start == '0 && r3_record.lsf;
     segment_eof = !r3_record.rf || r3_record.lsf;
 
@@ -866,8 +910,8 @@ module reorder_manager
     segment_start = 1'b0;
     segment_release = 1'b0;
     segment_head = entry_head;
+    segment_complete = entry_complete;
     segment_lower_edge = at_lower;
-    timer_advance = 1'b0;
     config_complete = 1'b0;
 
     remove_entry = 1'b0;
@@ -887,6 +931,10 @@ module reorder_manager
     step_continue = 1'b0;
     step_end = 1'b0;
     step_advanced = 1'b0;
+    step_hold = 1'b0;
+    answer = '0;
+    expiry_start = 1'b0;
+    expiry_done = 1'b0;
 
     // accumulated framing of a segmented sn
     new_fi[1] = (r3_record.so_start == '0) ? r3_record.fi[1] : (hit && entry_fi[1]);
@@ -963,10 +1011,6 @@ module reorder_manager
               count_outside = 1'b1;
               job_first = release_job(r3_record.bearer, r3_record.sn, r3_record.head, REL_OUTSIDE);
               job_first_valid = 1'b1;
-            end else if (hit && entry_complete) begin
-              count_duplicate = 1'b1;
-              job_first = release_job(r3_record.bearer, r3_record.sn, r3_record.head, REL_DUPLICATE);
-              job_first_valid = 1'b1;
             end else if (hit || (r3_record.rf && !whole_segment)) begin
               if (hit || slot_free || (at_lower && stash_free)) begin
                 // the status beat follows the segment path's finish record
@@ -1021,7 +1065,8 @@ module reorder_manager
         end
 
         OP_FINISH: begin
-          status_request = r3_record.poll;
+          // a dropped segment gives no status beat
+          status_request = r3_record.poll && r3_op.outcome != SEGMENT_DROPPED;
           case (r3_op.outcome)
             SEGMENT_DUPLICATE: begin
               count_duplicate = 1'b1;
@@ -1129,6 +1174,17 @@ module reorder_manager
               end else begin
                 step_end = 1'b1;
               end
+
+              // expiry walks end in the order of their tickets, so status beats of one tick keep bearer order
+              if (step_end && r3_op.walk == WALK_EXPIRY && r3_op.target[1:0] != expiry_serve) begin
+                step_end = 1'b0;
+                step_continue = 1'b1;
+                step_hold = !step_advanced;
+              end
+              if (step_end && r3_op.walk == WALK_EXPIRY) begin
+                expiry_done = 1'b1;
+              end
+
               if (step_end) begin
                 context_next.walking = 1'b0;
                 if (r3_op.walk == WALK_EXPIRY) begin
@@ -1203,25 +1259,24 @@ module reorder_manager
             walk_push = 1'b1;
             walk_push_value.bearer = r3_op.bearer;
             walk_push_value.kind = r3_op.walk;
-            walk_push_value.sn = r3_sn_next;
+            walk_push_value.sn = step_hold ? r3_op.sn : r3_sn_next;
             walk_push_value.target = r3_op.target;
           end
         end
 
         OP_TIMER: begin
-          if (!c.walking) begin
-            timer_advance = 1'b1;
-            if (c.configured && c.running && expired) begin
-              context_next.running = 1'b0;
-              walk_start = 1'b1;
-              if (c.mode == MODE_AM) begin
-                walk_kind = WALK_EXPIRY;
-                walk_sn = (r3_x_lower > r3_ms_lower) ? c.timer_sn : c.ms;
-                context_next.ms = walk_sn;
-              end else begin
-                walk_sn = c.lower;
-                walk_target = c.timer_sn;
-              end
+          if (c.configured && c.running && expired) begin
+            context_next.running = 1'b0;
+            walk_start = 1'b1;
+            if (c.mode == MODE_AM) begin
+              walk_kind = WALK_EXPIRY;
+              walk_sn = (r3_x_lower > r3_ms_lower) ? c.timer_sn : c.ms;
+              walk_target = {8'd0, expiry_issue};
+              expiry_start = 1'b1;
+              context_next.ms = walk_sn;
+            end else begin
+              walk_sn = c.lower;
+              walk_target = c.timer_sn;
             end
           end
         end
@@ -1257,21 +1312,22 @@ module reorder_manager
               end
             end
             OP_QUERY: begin
-              job_second = beat_job(r3_op.bearer, response_beat(r3_op.bearer, held_opcode, held_tag,
-                                                                c.configured ? STATUS_DONE : STATUS_NOT_SET_UP));
+              answer = response_beat(r3_op.bearer, held_opcode, held_tag,
+                                     c.configured ? STATUS_DONE : STATUS_NOT_SET_UP);
               if (c.configured) begin
-                job_second.beat[93:92] = c.mode;
-                job_second.beat[89:80] = c.lower;
-                job_second.beat[79:70] = c.high;
-                job_second.beat[69:60] = (c.mode == MODE_AM) ? c.ms : c.lower;
+                answer[93:92] = c.mode;
+                answer[89:80] = c.lower;
+                answer[79:70] = c.high;
+                answer[69:60] = (c.mode == MODE_AM) ? c.ms : c.lower;
               end
+              job_second = beat_job(r3_op.bearer, answer);
               job_second_valid = 1'b1;
               config_complete = 1'b1;
             end
             OP_COUNTERS: begin
               job_second = beat_job(r3_op.bearer, response_beat(r3_op.bearer, held_opcode, held_tag,
                                                                 STATUS_DONE));
-              job_second.beat[63:0] = {counter_dropped, counter_duplicate, counter_outside, counter_segment};
+              job_second.counters = 1'b1;
               job_second_valid = 1'b1;
               counters_clear = 1'b1;
               config_complete = 1'b1;
@@ -1460,27 +1516,36 @@ module reorder_manager
     end
   end
 
-  // timer scan, one check in flight at a time
+  // expiry tickets
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expiry_issue <= '0;
+      expiry_serve <= '0;
+    end else begin
+      if (expiry_start) begin
+        expiry_issue <= expiry_issue + 2'd1;
+      end
+      if (expiry_done) begin
+        expiry_serve <= expiry_serve + 2'd1;
+      end
+    end
+  end
+
+  // timer scan, one bearer per free slot
   always_ff @(posedge clk) begin
     if (rst) begin
       now <= '0;
       scan_active <= 1'b0;
       scan_again <= 1'b0;
       scan_bearer <= '0;
-      timer_inflight <= 1'b0;
     end else begin
       if (ms_tick) begin
         now <= now + 8'd1;
       end
       if (take_timer) begin
-        timer_inflight <= 1'b1;
-      end else if (r3_valid && r3_op.kind == OP_TIMER) begin
-        timer_inflight <= 1'b0;
-      end
-      if (timer_advance) begin
         scan_bearer <= scan_bearer + 11'd1;
       end
-      if (timer_advance && scan_bearer == 11'h7ff) begin
+      if (take_timer && scan_bearer == 11'h7ff) begin
         scan_active <= scan_again || ms_tick;
         scan_again <= 1'b0;
       end else if (ms_tick) begin
@@ -1492,8 +1557,9 @@ module reorder_manager
 
   // r4: jobs staged for the job fifo, one per cycle
 
-  job_t job_push_data;
-  logic job_push;
+  queued_job_t job_push_data;
+  queued_job_t job_head;
+  logic        job_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1518,18 +1584,30 @@ module reorder_manager
 
   assign segment_job_taken = !stage_valid[0] && segment_job_valid && job_count < 4'(JOB_DEPTH);
   assign job_push = stage_valid[0] || segment_job_taken;
-  assign job_push_data = stage_valid[0] ? stage_job[0] : segment_job;
+  assign job_push_data = stage_valid[0] ? stage_job[0]
+                         : release_job(segment_job.bearer, segment_job.sn, segment_job.head, segment_job.reason);
 
-  reorder_job_fifo u_job_fifo (
+  reorder_job_fifo #(
+    .WIDTH (QUEUED_BITS)
+  ) u_job_fifo (
     .clk       (clk),
     .rst       (rst),
     .push      (job_push),
     .push_job  (job_push_data),
     .job_valid (job_valid),
     .job_ready (job_ready),
-    .job       (job),
+    .job       (job_head),
     .count     (job_count)
   );
+
+  // a configuration waits for an empty fifo, so one snapshot serves the queued counters response
+  always_ff @(posedge clk) begin
+    if (counters_clear) begin
+      counter_snapshot <= {counter_dropped, counter_duplicate, counter_outside, counter_segment};
+    end
+  end
+
+  assign job = unpack_job(job_head, counter_snapshot);
 
   // segment path
 
@@ -1542,6 +1620,7 @@ module reorder_manager
     .bearer                 (r3_op.bearer),
     .sn                     (r3_op.sn),
     .entry_exists           (r3_hit[0] || r3_hit[1] || r3_stash_hit),
+    .entry_complete         (segment_complete),
     .entry_head             (segment_head),
     .lower_edge             (segment_lower_edge),
     .pipeline_empty         (pipeline_empty),

@@ -10,6 +10,7 @@ module reorder_segment
   input  logic [10:0]  bearer,
   input  logic [9:0]   sn,
   input  logic         entry_exists,
+  input  logic         entry_complete,
   input  logic [10:0]  entry_head,
   input  logic         lower_edge,
   input  logic         pipeline_empty,
@@ -63,6 +64,9 @@ module reorder_segment
     WALK_FRONT,
     WALK_BACK,
     WALK_WRITE,
+    MEASURE,
+    CUT_READ,
+    CUT_DATA,
     CUT_WRITE,
     RELEASES,
     LEFT_READ,
@@ -90,6 +94,7 @@ module reorder_segment
   logic [9:0]  job_sn;
   logic        release_mode;
   logic        exists;
+  logic        measure;
   logic        reserve;
   logic [10:0] ranges_index;
   logic [10:0] heads_index;
@@ -104,6 +109,8 @@ module reorder_segment
   logic [10:0] range_tail [RANGES];
   logic        lsf_seen;
   logic [RANGES-1:0] range_valid;
+  logic        contradicts;
+  logic        contradicts_next;
 
   // classification
   logic [13:0] trim_start;
@@ -117,13 +124,54 @@ module reorder_segment
 
   // chain walk
   logic [10:0] current;
-  page_desc_t  page;
+  // page descriptor without its kind and spare bits, which are 0 on every page
+  typedef struct packed {
+    logic [SO_BITS-1:0]   so;
+    logic [DESC_BITS-1:0] next;
+    logic                 chain_end;
+    logic                 sdu_last;
+    logic                 sdu_first;
+    logic [7:0]           bytes;
+    logic [6:0]           offset;
+    logic [PTR_BITS-1:0]  ptr;
+  } page_t;
+
+  function automatic page_t page_of(input logic [127:0] word);
+    page_desc_t descriptor;
+    page_t result;
+    descriptor = page_desc_t'(word);
+    result.so = descriptor.so;
+    result.next = descriptor.next;
+    result.chain_end = descriptor.chain_end;
+    result.sdu_last = descriptor.sdu_last;
+    result.sdu_first = descriptor.sdu_first;
+    result.bytes = descriptor.bytes;
+    result.offset = descriptor.offset;
+    result.ptr = descriptor.ptr;
+    return result;
+  endfunction
+
+  function automatic logic [127:0] word_of(input page_t value);
+    page_desc_t descriptor;
+    descriptor = '0;
+    descriptor.kind = DESC_PAGE;
+    descriptor.so = value.so;
+    descriptor.next = value.next;
+    descriptor.chain_end = value.chain_end;
+    descriptor.sdu_last = value.sdu_last;
+    descriptor.sdu_first = value.sdu_first;
+    descriptor.bytes = value.bytes;
+    descriptor.offset = value.offset;
+    descriptor.ptr = value.ptr;
+    return descriptor;
+  endfunction
+
+  page_t       page;
   logic        page_modified;
   logic        front_done;
   logic        walk_done;
   logic        cut_any;
   logic [10:0] cut_last;
-  page_desc_t  cut_last_page;
   logic [10:0] remainder;
   logic [10:0] new_head;
   logic [10:0] new_tail;
@@ -253,6 +301,19 @@ module reorder_segment
     end
   end
 
+  // a segment may neither pass a known end nor give an end below a held byte
+  always_comb begin
+    logic reaches;
+    logic passed;
+    reaches = 1'b0;
+    passed = 1'b0;
+    for (int i = 0; i < RANGES; i++) begin
+      reaches |= range_valid[i] && range_end[i] >= segment_end;
+      passed |= range_valid[i] && range_end[i] > segment_end;
+    end
+    contradicts_next = (lsf_seen && !reaches) || (segment_last && passed);
+  end
+
   function automatic logic walk_done_next();
     return trim_end == segment_end || page_end >= 16'(trim_end);
   endfunction
@@ -300,7 +361,7 @@ module reorder_segment
     read_index = current;
     write_valid = 1'b0;
     write_index = current;
-    write_data = page;
+    write_data = word_of(page);
     allocate_request = 1'b0;
     allocate_reserve = reserve;
     free_valid = 1'b0;
@@ -328,10 +389,13 @@ module reorder_segment
       WALK_WRITE, LEFT_WRITE, RIGHT_WRITE: begin
         write_valid = 1'b1;
       end
+      CUT_READ: begin
+        read_valid = cut_any;
+        read_index = cut_last;
+      end
       CUT_WRITE: begin
-        write_valid = cut_any;
+        write_valid = 1'b1;
         write_index = cut_last;
-        write_data = cut_last_page;
       end
       ALLOCATE_RANGES, ALLOCATE_HEADS: begin
         allocate_request = 1'b1;
@@ -370,7 +434,7 @@ module reorder_segment
         end
         DRAIN: begin
           if (pipeline_empty) begin
-            state <= exists ? READ_RANGES : CLASSIFY;
+            state <= measure ? WALK_READ : (exists ? READ_RANGES : CLASSIFY);
           end
         end
         READ_RANGES: begin
@@ -401,7 +465,7 @@ module reorder_segment
           if (trim_start >= trim_end) begin
             state <= RELEASES;
             after_releases <= FINISH;
-          end else if (classify_kept >= 3'(RANGES)
+          end else if (contradicts || classify_kept >= 3'(RANGES)
                        || (!exists && free_count < (reserve ? 12'd2 : 12'(DESC_RESERVE + 2)))) begin
             state <= RELEASES;
             after_releases <= FINISH;
@@ -418,7 +482,15 @@ module reorder_segment
           end
         end
         WALK_DATA: begin
-          state <= WALK_FRONT;
+          state <= measure ? MEASURE : WALK_FRONT;
+        end
+        MEASURE: begin
+          if (page.chain_end) begin
+            state <= RELEASES;
+            after_releases <= FINISH;
+          end else begin
+            state <= WALK_READ;
+          end
         end
         WALK_FRONT: begin
           if (!front_done && page_end <= 16'(trim_start)) begin
@@ -429,18 +501,29 @@ module reorder_segment
         end
         WALK_BACK: begin
           if (walk_done_next()) begin
-            state <= (page_modified || back_cut()) ? WALK_WRITE : CUT_WRITE;
+            state <= (page_modified || back_cut()) ? WALK_WRITE : CUT_READ;
           end else begin
             state <= page_modified ? WALK_WRITE : WALK_READ;
           end
         end
         WALK_WRITE: begin
           if (write_ready) begin
-            state <= walk_done ? CUT_WRITE : WALK_READ;
+            state <= walk_done ? CUT_READ : WALK_READ;
           end
         end
+        CUT_READ: begin
+          if (!cut_any) begin
+            state <= RELEASES;
+            after_releases <= LEFT_READ;
+          end else if (read_ready) begin
+            state <= CUT_DATA;
+          end
+        end
+        CUT_DATA: begin
+          state <= CUT_WRITE;
+        end
         CUT_WRITE: begin
-          if (!cut_any || write_ready) begin
+          if (write_ready) begin
             state <= RELEASES;
             after_releases <= LEFT_READ;
           end
@@ -533,6 +616,7 @@ module reorder_segment
         job_sn <= sn;
         release_mode <= release_entry;
         exists <= entry_exists;
+        measure <= entry_exists && entry_complete;
         reserve <= lower_edge;
         ranges_index <= entry_head;
         segment_start <= record.rf ? record.so_start[13:0] : 14'd0;
@@ -556,7 +640,7 @@ module reorder_segment
         cut_any <= 1'b0;
         new_head <= record.head;
         new_tail <= record.tail;
-        current <= record.head;
+        current <= (entry_exists && entry_complete) ? entry_head : record.head;
       end
       RANGES_DATA: begin
         lsf_seen <= read_data[125];
@@ -580,6 +664,7 @@ module reorder_segment
       CLASSIFY: begin
         trim_start <= classify_start;
         trim_end <= classify_end;
+        contradicts <= contradicts_next;
       end
       DECIDE: begin
         covered <= classify_covered;
@@ -593,7 +678,7 @@ module reorder_segment
           pending <= 7'b0000001;
           whole_reason <= REL_DUPLICATE;
           finish_outcome <= SEGMENT_DUPLICATE;
-        end else if (classify_kept >= 3'(RANGES)
+        end else if (contradicts || classify_kept >= 3'(RANGES)
                      || (!exists && free_count < (reserve ? 12'd2 : 12'(DESC_RESERVE + 2)))) begin
           pending <= 7'b0000001;
           whole_reason <= REL_DROPPED;
@@ -603,15 +688,26 @@ module reorder_segment
         end
       end
       WALK_DATA: begin
-        page <= page_desc_t'(read_data);
+        page <= page_of(read_data);
+      end
+      MEASURE: begin
+        current <= page.next;
+        if (page.chain_end) begin
+          pending <= 7'b0000001;
+          if (16'(segment_end) > page_end) begin
+            whole_reason <= REL_DROPPED;
+            finish_outcome <= SEGMENT_DROPPED;
+          end else begin
+            whole_reason <= REL_DUPLICATE;
+            finish_outcome <= SEGMENT_DUPLICATE;
+          end
+        end
       end
       WALK_FRONT: begin
         if (!front_done) begin
           if (page_end <= 16'(trim_start)) begin
             cut_any <= 1'b1;
             cut_last <= current;
-            cut_last_page <= page;
-            cut_last_page.chain_end <= 1'b1;
             current <= page.next;
           end else begin
             if (15'(trim_start) > page.so) begin
@@ -652,10 +748,12 @@ module reorder_segment
           end
         end
       end
+      CUT_DATA: begin
+        page <= page_of(read_data);
+        page.chain_end <= 1'b1;
+      end
       CUT_WRITE: begin
-        if (cut_any) begin
-          pending[1] <= 1'b1;
-        end
+        pending[1] <= 1'b1;
       end
       RELEASES: begin
         if (job_taken) begin
@@ -666,7 +764,7 @@ module reorder_segment
         current <= range_tail[left_index];
       end
       LEFT_DATA: begin
-        page <= page_desc_t'(read_data);
+        page <= page_of(read_data);
         page.next <= new_head;
         page.chain_end <= 1'b0;
       end
@@ -674,7 +772,7 @@ module reorder_segment
         current <= new_tail;
       end
       RIGHT_DATA: begin
-        page <= page_desc_t'(read_data);
+        page <= page_of(read_data);
         page.next <= right_valid ? range_head[right_index] : '0;
         page.chain_end <= 1'b0;
       end
