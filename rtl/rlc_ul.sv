@@ -240,6 +240,9 @@ module rlc_ul
   logic [CLIENTS*11-1:0]        descriptor_write_index;
   logic [CLIENTS*128-1:0]       descriptor_write_data;
 
+  logic                     pool_low;
+  logic                     pool_empty;
+
   logic [ENGINES-1:0]       record_valid;
   logic [ENGINES-1:0]       record_ready;
   pdu_record_t              records [ENGINES];
@@ -339,8 +342,6 @@ module rlc_ul
   logic [1:0]    free_valid;
   logic [21:0]   free_index;
   logic [11:0]   free_count;
-  logic          pool_low;
-  logic          pool_empty;
 
   descriptor_pool #(
     .CLIENTS (CLIENTS)
