@@ -16,9 +16,11 @@ the grid's share of M6 and M7, the SLVT share and the sign-off capacity at
 80,000 cells.
 
 Rows 1 to 16 come from the first review, S1 to S6 from the second, and A to F
-are the architecture changes made since. A test or run marked "planned" has
-not run yet. Bench runs are named as in the specification's section on
-verification.
+are the architecture changes made since. G and H are faults found after the
+first integration, by the Murphi message model and by the four-state
+simulation. Each test is marked "run" when it has been run, whatever its
+result, and "planned" when it has not. Bench runs are named as in the
+specification's section on verification.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +41,8 @@ verification.
        cycles. R3 forwards the result of the record just before it from a
        write-done register. A second PDU of one bearer reaches R3 two cycles
        after the first.
-     - Murphi pipeline model; test=review, back-to-back records of one
-       bearer and duplicates one to four records behind (planned)
+     - Murphi pipeline model (run); ``+test=review``, back-to-back records
+       of one bearer and duplicates one to four records behind (run)
    * - 2
      - The engine needs the bearer's mode to decode a header, but the mode
        lived only in the context. A UM 5-bit PDU decoded as UM 10-bit put
@@ -49,8 +51,8 @@ verification.
      - The dispatcher sends a mode lookup through the reorder pipeline at
        dispatch, and the engine decodes when the answer arrives, within its
        32 cycles.
-     - test=review with the three modes interleaved; test=config with a mode
-       change followed at once by a PDU (planned)
+     - ``+test=review`` with the three modes interleaved (run);
+       ``+test=config`` with a mode change followed at once by a PDU (run)
    * - 3
      - Delivery followed descriptor chains at three cycles per descriptor,
        12 cycles for a workload PDU against 8, so the backlog grew until PDUs
@@ -59,8 +61,8 @@ verification.
      - Chains are read at one descriptor per cycle. The next link reaches the
        bank address in the same cycle, the macro's input register is the
        pipeline register, and the read multiplexers sit in the bank channels.
-     - test=workload (at most 8 cycles per PDU); drain rate in
-       test=capacity; placed timing of the link path (planned)
+     - ``+test=workload``, at most 8 cycles per PDU (run); drain rate in
+       ``+test=capacity`` (run); placed timing of the link path (planned)
    * - 4
      - With one descriptor per page, the pool held 512 workload PDUs (3.7 us)
        against an 8 ms HARQ round trip, so it ran out in normal operation.
@@ -68,7 +70,7 @@ verification.
      - In-sequence PDUs hold their descriptors only until delivery has sent
        them, a few hundred cycles, so the pool bounds the out-of-order backlog.
        The specification gives the drop rule and its counter.
-     - test=capacity, with loss that fills the pool (planned)
+     - ``+test=capacity``, with loss that fills the pool (run)
    * - 5
      - Only the descriptor writer could link chains, so an SDU over more than
        two PDUs lost its middle (a 1,500-byte SDU over 96-byte PDUs).
@@ -76,8 +78,8 @@ verification.
      - Delivery streams pieces as they come into sequence, with first and
        last flags, and sends an abort beat when an open SDU is abandoned. The
        context keeps one open-SDU bit.
-     - test=review with an SDU over 17 PDUs; test=timers with a UM expiry
-       that skips a piece of an open SDU (planned)
+     - ``+test=review`` with an SDU over 17 PDUs (run); ``+test=timers``
+       with a UM expiry that skips a piece of an open SDU (run)
    * - 6
      - With the pool full of PDUs waiting behind a missing AM SN, its
        retransmission was refused every time and the bearer stopped for good.
@@ -86,8 +88,8 @@ verification.
      - A reserve of 64 descriptors and a four-entry directory stash for PDUs
        at their bearer's lower edge. A lower-edge PDU larger than the free
        reserve is still refused (row S4).
-     - Murphi message model (deadlock); test=capacity, pool filled and the
-       missing SN sent (planned)
+     - Murphi message model, deadlock (run); ``+test=capacity``, pool filled
+       and the missing SN sent (run)
    * - 7
      - A segment state of "contiguous from SO 0" cannot hold a hole. With
        [0, 100) and [200, 300) held, [100, 300) delivered bytes 200 to 299
@@ -96,27 +98,28 @@ verification.
      - Up to four SO ranges per SN, read, trimmed against and written back by
        a slow path. A segment that adds nothing is a duplicate, and one that
        would need a fifth range is dropped and counted.
-     - test=review with both orders and a fifth range (planned)
+     - ``+test=review`` with both orders and a fifth range (run)
    * - 8
      - ``rst_core_n`` reached ``clk_l2`` only through a synchroniser, so
        ``mac_ready`` stayed high for up to three beats into a FIFO being
        cleared. PDCP was left with a cut SDU and the page source with pages
        the block had lost.
      - serious
-     - Either pin resets both FIFO sides through the handshake of change F,
-       and ``mac_ready`` falls within four ``clk_l2`` cycles. Beats accepted
-       meanwhile are discarded, as the interface states. PDCP's receive side
-       and the page source share ``rst_core_n``.
-     - test=reset_core in mid-traffic and in each cycle of a FIFO transfer,
-       with an access in the first cycle after (planned)
+     - Either pin resets both FIFO sides through the handshake of row F.
+       ``mac_ready`` is a register and is low from at most the fourth
+       ``clk_l2`` edge after ``rst_core_n`` falls. Beats accepted meanwhile
+       are discarded, as the interface states. PDCP's receive side and the
+       page source share ``rst_core_n``.
+     - ``+test=reset_core`` in mid-traffic and in each cycle of a FIFO
+       transfer, with an access in the first cycle after (run)
    * - 9
      - ``rst_l2_n`` alone cleared the FIFO under an engine halfway through a
        47-beat PDU, which then took another bearer's beats as its own.
      - serious
      - The engine drops a PDU cut by the ingress reset and releases its pages
        (reason 7). The dispatcher discards beats up to the next first beat.
-     - test=reset_l2 in mid-PDU, checking that every page taken leaves once
-       (planned)
+     - ``+test=reset_l2`` in mid-PDU, checking that every page taken leaves
+       once (run)
    * - 10
      - Directory entries outlived their window. After a re-establishment a
        new SN 3 hit the stale SN 3, and a UM 5-bit bearer with PDCP stalled
@@ -126,8 +129,9 @@ verification.
        before later traffic. A record of a bearer waits while the bearer has a
        walk queued or running, and a step waits while delivery's queue is
        full, so no record passes an entry that is still there.
-     - test=config, re-establishment with held SNs; test=backpressure, a UM
-       5-bit bearer running 40 PDUs with PDCP stalled (planned)
+     - ``+test=config``, re-establishment with held SNs (run);
+       ``+test=backpressure``, a UM 5-bit bearer running 40 PDUs with PDCP
+       stalled (run)
    * - 11
      - Channels of 10 and 12 um fell under the 14 um blockage rule, leaving
        the interface registers no legal site, and R90 put the long macros'
@@ -166,15 +170,15 @@ verification.
        before delivery had handled the PDU ahead of it.
      - moderate
      - Configuration also waits until delivery is idle.
-     - test=config and test=review, release right after an in-order PDU of
-       that bearer (planned)
+     - ``+test=config`` and ``+test=review``, release right after an
+       in-order PDU of that bearer (run)
    * - 16
      - A PDU limit of 8,192 bytes fell short of the 9,422-byte uplink
        transport block of one 20 MHz carrier.
      - moderate
      - PDUs up to 9,600 bytes. A longer one is dropped and its pages
        released.
-     - test=review with 9,600 and 9,601-byte PDUs (planned)
+     - ``+test=review`` with 9,600 and 9,601-byte PDUs (run)
    * - S1
      - Records waited only for their own write responses, so they overtook
        each other between engines. With engine 0's responses 150 cycles late,
@@ -183,8 +187,8 @@ verification.
      - serious
      - Change C. Records enter R0 in dispatch order through the order FIFO,
        and dropped PDUs still send a record.
-     - test=backpressure with one engine's responses 150 cycles late; Murphi
-       message model (planned)
+     - ``+test=backpressure`` with one engine's responses 150 cycles late
+       (run); Murphi message model (run)
    * - S2
      - A legal 9,410-byte AM PDU of 153 SDUs has a 230-byte header ahead of
        its payload and fills 153 pages. The engine had no room for its LIs
@@ -196,8 +200,8 @@ verification.
        any page is written and counted. It is legal, so in AM its SN
        completes only if the transmitting side resegments it into segments
        of at most 127 LIs.
-     - test=review with 127 and 128 LIs and the 153-SDU PDU; engine unit
-       bench (planned)
+     - ``+test=review`` with 127 and 128 LIs and the 153-SDU PDU (run);
+       engine unit bench (planned)
    * - S3
      - Delivery could read a filed PDU's descriptors before they were written.
        SN 7 and SN 6 of 74 pages each were filed, and SN 5 went straight out,
@@ -207,9 +211,9 @@ verification.
      - Change D. A record leaves its engine only when every page's write
        response has returned, and its chain is complete in the pool before
        then.
-     - test=review with SN 7 and SN 6 of 74 pages and then SN 5; an
-       assertion that delivery reads no descriptor that has not been written
-       since its allocation (planned)
+     - ``+test=review`` with SN 7 and SN 6 of 74 pages and then SN 5 (run);
+       an assertion that delivery reads no descriptor that has not been
+       written since its allocation (planned)
    * - S4
      - The lower-edge reserve of 64 descriptors is smaller than a large
        lower-edge PDU. An AM bearer that lost a 153-SDU SN, with the pool down
@@ -223,8 +227,10 @@ verification.
        part of the reserve) can still block its bearer for good. This stays
        open until the design delivers lower-edge bytes without a descriptor
        or sizes the reserve for the largest lower-edge PDU (202 descriptors).
-     - test=capacity, a lower-edge SN sent as two large segments with the
-       pool at its reserve (planned; expected to fail while open)
+     - ``+test=lower_edge``, a lower-edge SN of 77 pages sent as two
+       segments with the pool at its reserve (run, fails while the case is
+       open); ``make model-faults``, a lower-edge PDU larger than the reserve
+       in the message model (run)
    * - S5
      - Each reset reached the other, running domain asynchronously.
        ``mac_ready`` fell at any point of a ``clk_l2`` cycle while the MAC
@@ -232,12 +238,12 @@ verification.
        running logic at any point of a ``clk_core`` cycle.
      - serious
      - Change F. Each pin has its own three-stage synchroniser, and the other
-       domain sees it only through two flops, so ``mac_ready`` and the core
-       side's reads stop from registers. The minimum reset lengths are
-       derived from this handshake.
-     - test=reset_core, test=reset_l2 and test=reset_both at the minimum
-       lengths and in each cycle of a crossing; the sign-off clock-domain
-       crossing check (planned)
+       domain sees it only through two flops. ``mac_ready`` is a register,
+       and the core side's reads stop from registers. The minimum reset
+       lengths are derived from this handshake.
+     - ``+test=reset_core``, ``+test=reset_l2`` and ``+test=reset_both`` at
+       the minimum lengths and in each cycle of a crossing (run); the
+       sign-off clock-domain crossing check (planned)
    * - S6
      - Bytes 40 to 59 of an AM SN were held in page Q, and a segment with
        bytes 0 to 99 arrived in page P. Trimming it against the held range
@@ -246,7 +252,7 @@ verification.
      - A new segment is trimmed only at its two ends. A held range that lies
        wholly inside it is removed and its pages released, and the new bytes
        are kept, so no page is split.
-     - test=review with this case (planned)
+     - ``+test=review`` with this case (run)
    * - A
      - Engines write page descriptors into the pool as each page is written,
        and every PDU holds descriptors until delivery. The reserve decision
@@ -259,8 +265,8 @@ verification.
        out-of-order PDUs are dropped too, and AM recovers by retransmission.
        Using the reserve for an SN within the bearer's PDUs in flight would
        remove it.
-     - test=capacity with in-sequence traffic of another bearer while the
-       pool is at its reserve (planned)
+     - ``+test=capacity`` with in-sequence traffic of another bearer while
+       the pool is at its reserve (run)
    * - B
      - A new unit, ``descriptor_pool``, with a free bitmap, allocation round
        robin over the eight banks and a delivery read port that is always
@@ -270,8 +276,8 @@ verification.
      - The read wins and the write waits. Consecutive pages of a chain lie in
        different banks, so delivery never reads one bank in two consecutive
        cycles, and a write waits at most one cycle.
-     - test=workload (at most 8 cycles per PDU); test=capacity drain rate
-       (planned)
+     - ``+test=workload``, at most 8 cycles per PDU (run); ``+test=capacity``
+       drain rate (run)
    * - C
      - Records enter R0 in dispatch order (row S1). A dropped PDU that sent
        no record would stop the order FIFO for good, and one long PDU holds
@@ -280,18 +286,19 @@ verification.
      - Every PDU, dropped or not, sends one record. PDUs behind a long PDU are
        dispatched only after its last beat, so their records wait only for
        its last write responses, and no throughput is lost.
-     - test=review with malformed PDUs amid traffic; test=backpressure
-       (planned)
+     - ``+test=review`` with malformed PDUs amid traffic (run);
+       ``+test=backpressure`` (run)
    * - D
      - Each engine keeps up to eight finished records waiting for their
-       write responses (row S3). At one PDU per 32 cycles, the queue covers
-       write latencies up to about 256 cycles (230 ns), and a longer latency
-       stalls the engine.
+       write responses (row S3). At the workload rate each of the three
+       engines takes one PDU per 24 cycles, so the queue covers write
+       latencies up to about 190 cycles (170 ns), and a longer latency stalls
+       the engine.
      - moderate
      - None in the block. The limit is stated for integration, which must
        confirm that the NoC's write latency stays below it.
-     - test=workload with NoC-like latency; test=backpressure with 150-cycle
-       responses (planned)
+     - ``+test=workload`` with responses after 40 to 80 cycles (run);
+       ``+test=backpressure`` with 150-cycle responses (run)
    * - E
      - Each engine keeps up to 127 LIs (row S2). A legal PDU with 128 or more
        LIs is dropped, and an AM bearer stalls if the transmitting side never
@@ -299,15 +306,41 @@ verification.
      - moderate
      - None. A larger store would cost 11 flops per LI in every engine. Such
        PDUs need SDUs of 72 bytes or less on average at the largest PDU size.
-     - test=review with 127 and 128 LIs (planned)
+     - ``+test=review`` with 127 and 128 LIs (run)
    * - F
      - The reset handshake (row S5). If the ``clk_l2`` side cleared its write
        pointer at the start of its reset, the core side, not yet in reset,
        would see the pointer move back and read stale beats for a cycle or
        two.
      - serious
-     - The ingress front keeps its write pointer until the core's ready
-       signal has fallen in ``clk_l2``, and ``rst_l2_n`` is at least 6
-       ``clk_l2`` cycles long so that this happens within the reset.
-     - test=reset_l2 in each cycle of a beat's way into the core, checking
-       that no beat reaches an engine twice (planned)
+     - The ``clk_l2`` side stops, waits until it sees the core side's
+       ingress reset through a two-flop synchroniser, then clears its write
+       pointer, and runs again when the request has gone. The core side stays
+       in ingress reset until it sees the ``clk_l2`` side run. The handshake
+       then completes on its own after the pins rise, and the minimum reset
+       lengths only cover the way of each request.
+     - ``+test=reset_l2`` and ``+test=reset_both`` in each cycle of a beat's
+       way into the core, checking that no beat reaches an engine twice (run)
+   * - G
+     - An engine whose PDU was not at the lower edge waited for a descriptor
+       while the pool was at its reserve. Records leave in dispatch order, so
+       the record of the lower-edge PDU dispatched after it never reached the
+       reorder manager, the window never moved, and no descriptor was freed.
+       Found as a deadlock by the Murphi message model.
+     - serious
+     - An engine never waits on the pool. The pool sends registered
+       ``pool_low`` and ``pool_empty`` flags, and an engine that needs a
+       descriptor while the pool is empty, or at its reserve for a PDU not at
+       the lower edge, drops the PDU (release reason 1) and releases its
+       pages.
+     - Murphi message model (run); ``make model-faults``, an engine that
+       waits (run); ``+test=capacity`` (run)
+   * - H
+     - The ``clk_l2`` reset state machine has three states in a 2-bit
+       register. In the four-state simulation it could power up in the
+       unused code, which skipped the pointer clear, so the write pointer
+       kept its unknown power-up value after the first reset.
+     - serious
+     - Every state but wait and clear behaves as run, so the first reset
+       request from any start passes through clear.
+     - four-state runs of the simulator from an unknown start state (planned)

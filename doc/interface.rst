@@ -70,7 +70,7 @@ AXI4 write master (east edge, ``clk_core``)
 ============= ===== ===== ====================================================
 Port          Dir   Width Description
 ============= ===== ===== ====================================================
-axi_awid      out   4     engine number
+axi_awid      out   4     number of the engine, 0 to 2
 axi_awaddr    out   39    byte address, page number times 128
 axi_awlen     out   8     beats minus one, 0 to 3
 axi_awsize    out   3     always 5 (32 bytes)
@@ -165,8 +165,8 @@ Byte  Field        Values
 4-7   reserved     0
 ===== ============ ===========================================================
 
-Set up clears the bearer's state, releases anything it holds, aborts an open
-SDU and sets the mode and timer. Release clears the bearer's state, releases
+Set up aborts an open SDU, clears the bearer's state, releases anything it
+holds and sets the mode and timer. Release clears the bearer's state, releases
 everything it holds, aborts an open SDU and marks it not set up. Re-establish
 delivers, in SN order, every SDU that can be reassembled from what the bearer
 holds, releases the rest, aborts an open SDU and then restarts the bearer's
@@ -247,7 +247,9 @@ Abort beat (type 3)
 Bits        Field  Meaning
 =========== ====== ============================================================
 123:113     bearer bearer
-112:103     sn     first SN that was skipped or cleared
+112:103     sn     the SN that was skipped, the SN whose first page starts the
+                   next SDU, or, when a configuration packet clears the bearer,
+                   VR(UH) or VR(H), where the clearing ended
 =========== ====== ============================================================
 
 The SDU that was open on the bearer (pages sent with ``first`` but without a
@@ -277,8 +279,10 @@ dropped. Each saturates at 65,535.
 Status beat (type 5)
 ~~~~~~~~~~~~~~~~~~~~
 
-Sent for an AM bearer when t-Reordering expires and when a PDU with the poll
-bit P is received, so that the transmitting side can build a STATUS PDU.
+Sent for an AM bearer when t-Reordering expires, and at once after every AM
+PDU with the poll bit P that is not dropped, so that the software that builds
+the STATUS PDU has the receiving state. That software applies the protocol's
+delay of a status report.
 
 =========== ====== ============================================================
 Bits        Field  Meaning
@@ -288,7 +292,6 @@ Bits        Field  Meaning
 89:80       lower  VR(R)
 79:70       high   VR(H)
 69:60       ms     VR(MS)
-59:50       sn     SN of the PDU that carried the poll (reason 2), else 0
 =========== ====== ============================================================
 
 Page ownership
@@ -304,9 +307,9 @@ Resets
 
 ``rst_core_n`` resets everything on ``clk_core``: the AXI, page pointer and
 PDCP sides, the engines, the reorder manager with its context and directory,
-and the delivery unit. ``rst_l2_n`` resets the MAC side of the ingress FIFOs.
-Either reset also resets the ingress FIFOs on both sides, through a
-handshake that is synchronised into each clock.
+and the delivery unit. ``rst_l2_n`` resets the MAC side of the ingress FIFO.
+Either reset also resets both sides of the ingress FIFO, through a handshake
+between the two clocks.
 
 =================== ===========================================================
 Reset               Minimum length while both clocks run
@@ -317,19 +320,26 @@ rst_l2_n            6 clk_l2 cycles (10.9 ns)
 
 The specification derives these lengths from the synchronisers and the
 handshake. When both resets are asserted together, each must meet its own
-minimum, and they may be released in either order. ``rst_l2_n`` is also the
-reset of the MAC's sending side.
+minimum, and they may be released in either order.
+
+``rst_l2_n`` is also the reset of the MAC's sending side, and the MAC offers
+no beat while it is low. The page source, PDCP's receive side and the NoC
+port on the AXI side share ``rst_core_n`` in the same way. No transfer can
+therefore happen in the part of a cycle between a pin's fall and the edge at
+which the block's ports go low.
 
 While the logic behind a port is in reset, the port neither accepts nor
-offers a transfer. ``mac_ready`` is low while either side of the ingress FIFO
-is in reset. It falls at once when ``rst_l2_n`` falls, and at most four
-``clk_l2`` cycles after ``rst_core_n`` falls, from registers. Beats accepted
-in those cycles are discarded with the FIFO. ``mac_ready`` rises only when
-both FIFO sides are out of reset and the core has cleared its 2,048 contexts
-and directory sets, about 2,060 clk_core cycles after ``rst_core_n`` rises.
-``pp_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and
-``pdcp_valid`` are low from the first ``clk_core`` edge after ``rst_core_n``
-falls until the core reset ends. ``rst_l2_n`` alone leaves them running.
+offers a transfer. ``mac_ready`` is the output of a register. It is low from
+the first ``clk_l2`` edge after ``rst_l2_n`` falls, and from at most the
+fourth ``clk_l2`` edge after ``rst_core_n`` falls, because the core's request
+reaches ``clk_l2`` through a two-flop synchroniser. Beats accepted between the
+fall of ``rst_core_n`` and that edge are discarded with the FIFO. ``mac_ready``
+rises only when both FIFO sides are out of reset and the core has cleared its
+2,048 contexts and directory sets, about 2,060 clk_core cycles after
+``rst_core_n`` rises. ``pp_ready``, ``axi_awvalid``, ``axi_wvalid``,
+``axi_bready`` and ``pdcp_valid`` are low from the second ``clk_core`` edge
+after ``rst_core_n`` falls until the core reset ends. ``rst_l2_n`` alone
+leaves them running.
 
 An ingress reset, caused by either pin, discards every packet still in the
 ingress FIFO, without a response, release beat or counter. A PDU that an
@@ -338,10 +348,10 @@ are discarded up to the next first beat of a packet. After ``rst_l2_n`` alone,
 bearer state and filed PDUs are kept. After ``rst_core_n``, no bearer is set
 up.
 
-The NoC port on the AXI side must share ``rst_core_n``, because a burst can be
-cut by it, so no write response for a burst issued before the reset can
-arrive after it. A write response for an ID that has no burst outstanding is
-accepted and ignored.
+The NoC port must share ``rst_core_n`` because a burst can be cut by it, so
+that no write response for a burst issued before the reset can arrive after
+it. A write response for an ID that has no burst outstanding is accepted and
+ignored.
 
 Where requests meet
 -------------------
@@ -365,6 +375,8 @@ Where requests meet
      - the drop's release beats come first
    * - ms_tick while a timer check is pending
      - the tick is counted, none lost
+   * - Status beats of several bearers caused by one tick
+     - in bearer order, from bearer 0 up
    * - Write responses of different engines
      - any order
    * - Two AM segments of one SN

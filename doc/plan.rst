@@ -52,8 +52,8 @@ Resource             Capacity                     Workload need per 8 cycles
 ==================== ============================ ==============================
 Ingress              16 bytes per core cycle      96 bytes in 6 cycles
                      (32 bytes per clk_l2 cycle)
-Parse engines        4 engines, 32 cycles each    one PDU
-                     per workload PDU
+Parse engines        3 engines, measured 6.45     one PDU
+                     cycles per workload PDU
 AXI W channel        one beat per cycle           4 beats (4 one-beat bursts)
 Page pointers        one per cycle                4
 Reorder pipeline     one record per 2 cycles      mode lookup and PDU record,
@@ -74,7 +74,7 @@ Ingress back         ``ingress_back``     clk_core   FIFO read side, Gray read p
                                                      unpacking
 Dispatcher           ``dispatcher``       clk_core   whole PDUs to idle engines, order FIFO,
                                                      mode lookups, configuration barrier
-Parse engine (x4)    ``parse_engine``     clk_core   header decode, LI store and walk, piece
+Parse engine (x3)    ``parse_engine``     clk_core   header decode, LI store and walk, piece
                                                      realignment, page and descriptor writes,
                                                      record queue
 Write master         ``axi_write_master`` clk_core   page pointer queue, AW and W arbitration
@@ -94,9 +94,24 @@ Clock and test       ``rlc_clock_mux``,   all        clock muxes, clock gates, s
                      wrappers                        gating
 ==================== ==================== ========== =========================================
 
-The engine count is the parameter ``ENGINES``, 2 to 6, set to 4 until the
-first synthesis. It is then set to bring the level nearest 80,000 cells. Every
-engine carries the same logic and is instantiated without overrides.
+The engine count is the parameter ``ENGINES``, 2 to 6, and is 3. Every
+engine carries the same logic and is instantiated without overrides. The first
+synthesis, at four engines, gave 119,826 cells against the level's target of
+about 80,000. The workload run measured the sustained rate at each count.
+
+======= ============================
+ENGINES Cycles per workload PDU
+======= ============================
+2       9.55
+3       6.45
+4       6.0
+======= ============================
+
+Three is the smallest count that keeps within 8 cycles. With three engines,
+one PDU per 8 cycles needs each engine to finish a workload PDU in 24 cycles
+on average, which is less than the 32-cycle limit of a single PDU, so the
+workload run, not the engine's limit, shows the rate. Four engines gain little
+because the ingress carries a workload PDU in 6 cycles.
 
 Memories
 ~~~~~~~~
@@ -139,10 +154,12 @@ record leaves only after the last descriptor and link of its chain have been
 written, delivery never reads a descriptor before it holds its page.
 
 An engine asks for descriptors with ``allocate_reserve`` when the PDU's SN
-equals the lower window edge returned by the mode lookup. An engine never
-waits for a descriptor. When a request is refused, the PDU is dropped, its
-pages are released, and the engine goes on. This keeps the ingress moving when
-the pool is full.
+equals the lower window edge returned by the mode lookup. It never waits on
+the pool beyond the cycle or two of arbitration. When it needs a descriptor
+and the pool's flags show the pool empty, or at its reserve while the PDU may
+not use the reserve, the engine drops the PDU (release reason 1), releases the
+pages that it has written, and goes on with its next PDU. Waiting could
+deadlock the block, as the message model showed (see "Verification").
 
 The offset loop is the engine's critical loop. The running payload offset is
 updated every cycle as the offset plus two masked LIs, a 14-bit three-input
@@ -168,7 +185,10 @@ The pool holds 2,048 descriptors in eight banks of 256. A free bitmap of 8 x
 banks, so consecutive pages of a chain land in different banks. Allocation
 requests come from the engines and from the reorder manager. A request without
 ``allocate_reserve`` is granted only while more than 64 descriptors are free.
-A request with it is granted while any descriptor is free.
+A request with it is granted while any descriptor is free. Two registered
+flags go to every engine: ``pool_low`` while 64 or fewer descriptors are free,
+and ``pool_empty`` while none is. They are registered together with the free
+count, and ``pool_low`` also gates the pool's own grants.
 
 Writes from the engines and the reorder manager are arbitrated per bank.
 Delivery has a read port of fixed latency that is always granted. Its read data
@@ -299,6 +319,11 @@ FIFO write               ingress front to macros    ``fifo_write``, ``fifo_write
 FIFO pointers            ingress front, ingress     7-bit Gray ``write_pointer_gray`` and
                          back                       ``read_pointer_gray``, each synchronised by
                                                     two flops in the reading domain
+Ingress reset            reset control to ingress   ``l2_ingress_stop``, ``l2_ingress_reset``
+                         front (clk_l2)             and ``l2_pointer_clear`` from the state
+                                                    machine, ``l2_core_ready``
+Resets                   reset control to clk_core  ``core_reset``, and ``core_ingress_reset``
+                         units                      to the ingress back, dispatcher and engines
 Ingress beats            ingress back to            ``ingress_valid``, ``ingress_ready``,
                          dispatcher                 ``ingress_beat_t``
 Engine beats             dispatcher to engines      ``engine_start``, per-engine valid and
@@ -319,7 +344,8 @@ Page writes              engines to write master    page pointer and beat count,
                                                     ``response_error`` back, one cycle each
 Allocation               engines and reorder        per-client request, reserve and grant, one
                          manager to pool            shared ``allocate_index`` for the granted
-                                                    client
+                                                    client, ``pool_low`` and ``pool_empty`` to
+                                                    every engine
 Descriptor writes        engines and reorder        per-client index and 128-bit data
                          manager to pool
 Delivery reads           delivery to pool           ``delivery_read_valid`` and index, data in
@@ -549,9 +575,9 @@ never moves VR(R) on expiry.
 
 After an AM PDU with the poll bit P set has been handled, whether it was
 accepted or discarded as a duplicate or outside the window, a status beat with
-reason 2 is sent with the PDU's SN and the state that results. The software
-that builds the STATUS PDU applies the protocol's delay of a triggered status
-report from these fields. A PDU that is dropped for one of the faults in the
+reason 2 is sent at once with the state that results. It carries no SN. The
+software that builds the STATUS PDU applies the protocol's delay of a
+triggered status report. A PDU that is dropped for one of the faults in the
 table of drops sends no status beat.
 
 Duplicate discard
@@ -611,8 +637,9 @@ t-Reordering
 
 An 8-bit millisecond count is incremented by every ``ms_tick`` pulse. Starting
 t-Reordering stores the count in the context and sets its running bit. After
-each tick, every set-up bearer is checked once by a timer record, and its timer
-has expired when it is running and ``(count - start) mod 256 >=
+each tick, every set-up bearer is checked once by a timer record, in bearer
+order from bearer 0 up, so the status beats of one tick leave in bearer order.
+A timer has expired when it is running and ``(count - start) mod 256 >=
 t_reordering``. The expiry is then handled as above. A timer therefore expires
 at the check after the t-th tick that follows its start, which is between t -
 1 and t milliseconds after it started, and t-Reordering 0 expires at the first
@@ -660,7 +687,7 @@ PDCP, that is, whether the last page sent ended without ``last``.
 * When UM skips an SN while an SDU is open, an abort beat with the skipped SN
   is sent, and the open bit is cleared.
 * When a configuration packet clears a bearer that has an SDU open, an abort
-  beat with the lower edge is sent.
+  beat is sent with the SN where the clearing ended, VR(UH) or VR(H).
 
 The open bit is set when the last page sent for the bearer has no ``last``
 flag, and cleared when it has one or when an abort beat is sent.
@@ -784,8 +811,9 @@ bounds the out-of-order backlog of all bearers together. At the peak rate the
 whole pool is about 4,100 cycles (3.7 us) of traffic.
 
 A PDU whose SN was not the bearer's lower edge at its mode lookup is refused a
-descriptor while 64 or fewer are free. It is then dropped, its pages are
-released and the PDUs-dropped counter is incremented. An AM bearer recovers
+descriptor while 64 or fewer are free, and any PDU is refused while none is
+free. The engine then drops it at once, its pages are released (reason 1) and
+the PDUs-dropped counter is incremented. An AM bearer recovers
 such a PDU by retransmission, and a UM bearer loses it. Note that the lower
 edge seen at the lookup does not yet include PDUs of the bearer that are still
 in other engines. While the pool is at its reserve, an in-sequence PDU that
@@ -822,30 +850,54 @@ Resets
 Each clock domain has its own reset pin, asserted asynchronously and released
 through a three-stage synchroniser (``rlc_reset_sync``). All logic uses
 synchronous resets from the synchronised signals, because the kit's scan flops
-have no asynchronous reset. The FIFO's two sides are reset together as the
-ingress reset, through a handshake in ``reset_control`` in which each side's
-request reaches the other only through a two-flop synchroniser, so that a
-domain that is not itself being reset never sees an asynchronous edge.
+have no asynchronous reset. The two sides of the ingress FIFO are reset
+together as the ingress reset, through a handshake in ``reset_control``. Every
+signal of the handshake that crosses between the clocks passes a two-flop
+synchroniser, so a domain that is not itself being reset never sees an
+asynchronous edge.
 
 Handshake
 ~~~~~~~~~
 
-The handshake runs as follows.
+The ``clk_l2`` side has a reset request while ``rst_l2_n`` is asserted, as its
+synchroniser gives it, or while the core request (``rst_core_n``
+synchronised) is seen through a two-flop synchroniser. A state machine of
+three states runs the write side of the FIFO.
 
-* The core request (``rst_core_n`` synchronised) resets the core logic and the
-  core side of the FIFO at the next ``clk_core`` edge. It reaches ``clk_l2``
-  through two flops and sets the l2 ingress reset register there.
-* ``rst_l2_n`` resets the l2 side of the FIFO at once, together with the
-  MAC, and sets the l2 ingress reset register at the next edges.
-* The l2 ingress reset register reaches ``clk_core`` through two flops and
-  keeps the core side of the FIFO in reset until the l2 side has left it.
-* The core reports that it is ready (both sides out of reset and the context
-  and directory cleared) to ``clk_l2`` through two flops. ``mac_ready`` is the
-  FIFO space register AND that ready signal AND NOT the l2 ingress reset.
-* While the l2 side is in reset, the ingress front keeps its Gray write
-  pointer until the core's ready signal has fallen, and only then clears it.
-  The core side therefore never sees the write pointer move back while it is
-  still reading.
+======= =============================================== ===========================
+State   Write side                                      Next state
+======= =============================================== ===========================
+run     takes beats and writes them                     wait, on a request
+wait    discards the input register, writes nothing,    clear, once the core
+        holds the write pointer                         side's ingress reset is
+                                                        seen through a two-flop
+                                                        synchroniser
+clear   as wait, and clears the write pointer           run, when the request has
+                                                        gone
+======= =============================================== ===========================
+
+The write pointer is held until the core side is itself in reset, so the core
+side never sees it move back while it reads. The fourth code of the state
+register is not used, and every code other than wait and clear behaves as
+run. A machine that powers up in that code therefore takes the first reset
+request through clear like any other.
+
+``ingress_front`` receives three signals from the machine: ``stop`` (the
+request, or any state but run), ``rst`` (wait or clear) and ``pointer_clear``
+(clear). ``mac_ready`` is a register loaded with FIFO space AND the core's
+ready signal AND NOT ``stop``, and nothing else drives the port.
+
+The core side of the FIFO is in ingress reset while the core request is
+asserted or while the l2 side's ``rst`` is seen through a two-flop
+synchroniser, so it stays in reset until it sees the l2 side run again. The
+core's ready signal (both sides out of reset, the core reset ended, and the
+context and directory cleared) reaches ``clk_l2`` through two flops.
+
+Once the l2 side has left run, the handshake completes on its own. The l2
+side waits for the core side whatever the pins do, stays in clear while a
+request lasts, and the core side leaves its ingress reset only after the l2
+side runs. When both pins are low, the l2 side leaves clear only when both
+requests have gone, so the pins may rise in either order.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -859,7 +911,8 @@ rst_core_n    every clk_core register: dispatcher, engines,     nothing of the b
               counters and millisecond count. Then clears the
               context and directory (2,048 cycles), so no
               bearer is set up. Causes the ingress reset.
-rst_l2_n      the ingress front. Causes the ingress reset.      bearer state, filed SNs, records, counters
+rst_l2_n      the ingress front, through the ingress reset that bearer state, filed SNs, records, counters
+              it causes
 Ingress reset both FIFO sides. Packets still in the FIFO are    everything else in clk_core
               lost without a response or counter. The PDU that
               an engine was receiving is dropped (reason 7) and
@@ -867,8 +920,9 @@ Ingress reset both FIFO sides. Packets still in the FIFO are    everything else 
               first beat of a packet.
 ============= ================================================= ==========================================
 
-Pages taken by the block are lost with ``rst_core_n``. The page source and the
-NoC port on the AXI side share that reset, because a burst can be cut by it.
+Pages taken by the block are lost with ``rst_core_n``. The page source, PDCP's
+receive side and the NoC port on the AXI side share that reset, the NoC port
+because a burst can be cut by it. The MAC shares ``rst_l2_n``.
 
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
@@ -883,53 +937,64 @@ offers a transfer.
    * - Port
      - Held low
    * - ``mac_ready``
-     - from the fall of ``rst_l2_n`` at once, or at most four ``clk_l2``
-       cycles after ``rst_core_n`` falls (from registers), until both FIFO
-       sides are out of reset and the core is ready
+     - from the first ``clk_l2`` edge after a request reaches ``clk_l2``,
+       which is the first edge after ``rst_l2_n`` falls, or at most the
+       fourth edge after ``rst_core_n`` falls, until the l2 side runs and the
+       core's ready signal has arrived
    * - ``pp_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
        ``pdcp_valid``
-     - from the first ``clk_core`` edge after ``rst_core_n`` falls until the
-       core reset ends
+     - from the second ``clk_core`` edge after ``rst_core_n`` falls until the
+       core reset ends (the synchroniser asserts as the pin falls, the core
+       reset register takes it at the first edge, and the port registers at
+       the second)
 
+The partners of these ports share the pins, and offer or take nothing while
+a pin is low, so no transfer happens between a pin's fall and the edge at
+which the ports go low. Beats accepted in the ``clk_l2`` cycles after
+``rst_core_n`` falls and before ``mac_ready`` falls are lost with the FIFO.
 ``mac_ready`` rises about 2,060 ``clk_core`` cycles after ``rst_core_n`` rises
-(release, 2,048 initialisation cycles, and the crossing to ``clk_l2``). Beats
-accepted by ``mac_ready`` in the cycles before it falls after ``rst_core_n``
-are lost with the FIFO.
+(release, 2,048 initialisation cycles, and the crossing to ``clk_l2``).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The bounds below take the worst case of each synchroniser, in which the first
-flop resolves late and adds one cycle. Tc = 0.9042 ns and
-Tl = 1.8084 ns.
+Tc = 0.9042 ns and Tl = 1.8084 ns. The bounds take the worst case of each
+synchroniser, in which the first flop resolves late and adds one cycle. A
+reset synchroniser asserts its output as its pin falls and holds it until the
+third edge after the pin rises, which comes at least 2 cycles after it. Because the handshake
+completes on its own, a pin's minimum length only has to carry its own request
+to the place where it must be taken.
 
-``rst_core_n`` must stay low until the l2 ingress reset has come back into
-``clk_core``, so that the core side of the FIFO never leaves reset before the
-l2 side has entered it. The request reaches the l2 register at most 4 Tl after
-the pin falls, and its echo is seen in ``clk_core`` at most 4 Tc later. The
-core request ends at least 2 Tc after the pin rises. The pin must therefore be
-low for at least 4 Tl + 2 Tc = 9.04 ns (10 Tc).
+``rst_l2_n`` must stay low until ``mac_ready`` has fallen, because the MAC
+shares the pin and must not leave reset and offer a beat while ``mac_ready``
+is still high. The ready register takes ``stop`` at the first ``clk_l2`` edge
+after the pin falls, or at the second when the pin falls so close to the first
+that the register resolves late. The bound is 2 Tl = 3.62 ns. The ingress
+reset itself needs no more, since the synchroniser holds the request for two
+edges after the pin rises and the state machine has left run by then.
 
-``rst_l2_n`` must stay low until the core's ready signal has fallen in
-``clk_l2``, so that ``mac_ready`` cannot rise on a stale ready and the write
-pointer is cleared. The l2 register is set at most 2 Tl after the pin falls,
-the core side sees it and drops ready at most 5 Tc later, and that reaches
-``clk_l2`` at most 3 Tl later. The l2 ingress reset ends at least 3 Tl after
-the pin rises. The pin must therefore be low for at least 2 Tl + 5 Tc = 8.14
-ns (4.5 Tl).
+``rst_core_n`` must hold the core side in ingress reset until the l2 side's
+``rst`` arrives back in ``clk_core``. A gap would let the core side run with
+its cleared read pointer against the old write pointer and read stale beats.
+The core request passes two flops into ``clk_l2``, and the state machine
+leaves run at most 4 Tl after the pin falls. Its ``rst`` is seen in
+``clk_core`` at most 3 Tc later. The synchronised core request ends at least
+2 Tc after the pin rises. The pin must therefore be low for at least 4 Tl +
+3 Tc - 2 Tc = 4 Tl + Tc = 8.14 ns (9 Tc). This also covers the two
+``clk_core`` edges that take the core ports low.
 
 ============= ==================== =================== ==========================
 Reset         Derived bound        Specified minimum   Margin
 ============= ==================== =================== ==========================
-rst_core_n    9.04 ns (10 Tc)      12 clk_core cycles  2 Tc
+rst_core_n    8.14 ns (9 Tc)       12 clk_core cycles  3 Tc
                                    (10.9 ns)
-rst_l2_n      8.14 ns (4.5 Tl)     6 clk_l2 cycles     1.5 Tl
+rst_l2_n      3.62 ns (2 Tl)       6 clk_l2 cycles     4 Tl
                                    (10.9 ns)
 ============= ==================== =================== ==========================
 
 Both clocks must run during a reset. When both pins are low together, each
-must meet its own minimum, and they may rise in either order. In ``shift``
-mode the synchronisers are bypassed and the pins drive the resets directly.
+must meet its own minimum. In ``shift`` mode the synchronisers are bypassed
+and the pins drive the resets directly.
 
 Clocks and modes
 ----------------
@@ -947,8 +1012,10 @@ scan_clk     100 MHz      tester                   54 / 10 ps     every scan flo
 
 Only three things cross between ``clk_l2`` and ``clk_core``: the FIFO macros
 (written on one clock, read on the other), the two 7-bit Gray pointers, and
-the reset handshake. Each pointer and handshake bit passes two flops in the
-receiving domain. The crossings are constrained by a maximum delay without
+the four signals of the reset handshake (the core request, the core side's
+ingress reset and the core's ready signal into ``clk_l2``, and the l2 side's
+``rst`` into ``clk_core``). Each pointer and handshake bit passes two flops in
+the receiving domain. The crossings are constrained by a maximum delay without
 clock latency, and hold is not checked on them.
 
 ============ ============= =========== =================================================
@@ -1001,8 +1068,8 @@ Arrangement
 
 The 256-bit data path runs west to east through the southern part of the core,
 which holds no macros. The input register strip and the FIFOs lie at the west
-edge, the four engines form a 2 x 2 block in the middle, and the write master
-sits in the south-east corner beside its AXI and page pointer pins. The long
+edge, the three engines in the middle, and the write master in the south-east
+corner beside its AXI and page pointer pins. The long
 context and directory macros fill the north-west, and the descriptor banks the
 north-east. The reorder manager is placed at the inner corner of the two
 groups, at the east mouths of the context and directory channels, and
@@ -1046,9 +1113,8 @@ South    clocks, resets, test and     M5, M7                2.5 ns in shift
          scan (39 pins)
 ======== ============================ ===================== ===================
 
-Every port is driven or sampled by a register next to its pin, except
-``mac_ready``, which is the AND of three registers. Port budgets are taken
-from the mean clock arrival at the port registers.
+Every port is driven or sampled by a register next to its pin. Port budgets
+are taken from the mean clock arrival at the port registers.
 
 Power grid
 ~~~~~~~~~~
@@ -1131,23 +1197,44 @@ through every chain of the final netlist.
 Verification
 ------------
 
-The reorder protocol is model-checked before the reorder manager is written,
-with two Murphi models (``make model``, outside CI).
+The reorder protocol is model-checked with two Murphi models (``make model``,
+outside CI). They were written alongside the reorder manager's RTL rather than
+before it.
 
 * The message model has two bearers, four SNs with a window of two, two
-  engines, a pool of four descriptors with a reserve of two, and two directory
-  ways. It covers new PDUs, duplicates, loss, UM timer expiry, release by
-  configuration and the drop rule of the pool. It checks that every page is
-  either free, held or delivered exactly once, that each bearer delivers its
-  SNs in order, and that every page comes back (no deadlock). AM segments are
-  outside it, and are covered by the bench and the reference model.
-* The pipeline model runs R0 to R4 cycle by cycle with two bearers, two sets of
-  two ways and five records, with the write-done forwarding and nothing else.
+  engines, a pool of three descriptors with a reserve of two, and two
+  directory ways. It covers new PDUs, AM retransmissions (the same PDU, with
+  its page count fixed at first transmission), loss, UM timer expiry, release
+  of the UM bearer by configuration and the drop rule of the pool. HARQ
+  duplicates of UM PDUs are switched off (``DUPLICATES`` is 0), because with
+  them the model ran past five minutes; duplicates are covered by the pipeline
+  model and the bench. It checks that
+  every page is either free, held or delivered exactly once, that each bearer
+  delivers its SNs in order, and that every page comes back (no deadlock). AM
+  segments are outside it, and are covered by the bench and the reference
+  model.
+* The pipeline model runs R0 to R4 cycle by cycle with two bearers, eight SNs
+  with a window of four, two sets of two ways and six records (duplicates and
+  out-of-order SNs among them), with the write-done forwarding and nothing
+  else. The stash, the segment slow path and timers are left out.
   It compares context and directory after every record with the atomic rule,
   and checks one record every second cycle and that every walk ends.
 
 What the models find, and what their writer had to decide, is entered in this
-document, and each counterexample becomes a bench case.
+document, and each counterexample becomes a bench case. The message model
+found a deadlock when an engine waited for a descriptor. With the pool at its
+reserve, an engine whose PDU was not at the lower edge waited, and since
+records leave in dispatch order, the record of the lower-edge PDU dispatched
+after it could not reach the reorder manager. The window never moved and no
+descriptor was freed. The engine's drop rule under "Parse engine" removes the
+deadlock, and ``+test=capacity`` fills the pool and sends the refused PDUs
+again.
+
+``make model-faults`` checks that the models can fail. It plants three faults
+in copies of the models and fails unless each is found: an engine that waits
+for a descriptor and a lower-edge PDU larger than the reserve (the open case
+of "Pool and directory capacity") in the message model, and the pipeline
+without its forwarding in the pipeline model.
 
 A Python reference model implements the receive rules atomically per PDU, the
 page and beat formats and the counters. It writes the directed cases in
@@ -1253,5 +1340,6 @@ are described in *Directed cases*.
 A unit bench of the parse engine, run from make, measures the 32-cycle limit
 for a 96-byte PDU with four pieces. The runs also work in the simulator with
 four-state values, and a short four-state run checks that no control output is
-unknown after reset. Coverage of lines and branches is measured over the runs
-from RTL freeze on.
+unknown after reset. These runs start the l2 reset state machine from an
+unknown code, so they cover its power-up. Coverage of lines and branches is
+measured over the runs from RTL freeze on.

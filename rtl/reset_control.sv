@@ -64,28 +64,35 @@ module reset_control (
 
   assign l2_request = l2_reset_sync | core_reset_in_l2;
 
+  // the busy flag crosses into clk_core, so it is a register of its own
+  // rather than a decode of the state
+  logic l2_busy_q;
+
   always_ff @(posedge l2_clock) begin
     case (l2_state)
       L2_WAIT: begin
         if (core_acknowledge) begin
           l2_state <= L2_CLEAR;
         end
+        l2_busy_q <= 1'b1;
       end
       L2_CLEAR: begin
         if (!l2_request) begin
           l2_state <= L2_RUN;
         end
+        l2_busy_q <= l2_request;
       end
       default: begin
         if (l2_request) begin
           l2_state <= L2_WAIT;
         end
+        l2_busy_q <= l2_request;
       end
     endcase
   end
 
   assign l2_ingress_stop = l2_request | (l2_state != L2_RUN);
-  assign l2_ingress_reset = l2_state != L2_RUN;
+  assign l2_ingress_reset = l2_busy_q;
   assign l2_pointer_clear = l2_state == L2_CLEAR;
 
   // the core side stays in reset until the l2 side runs again
