@@ -246,6 +246,13 @@ module parse_engine
   end
 
   // byte rotator: bytes position..position+31 of the four-beat window
+  logic [5:0] select_64;
+  logic [3:0] select_32;
+  logic [2:0] select_16;
+  logic [2:0] select_8;
+  logic [2:0] select_4;
+  logic [2:0] select_2;
+  logic [1:0] select_1;
   logic [7:0] window [128];
   logic [7:0] rotate_64 [95];
   logic [7:0] rotate_32 [63];
@@ -261,25 +268,25 @@ module parse_engine
       window[index] = slots[index / 32][8*(index % 32) +: 8];
     end
     for (int index = 0; index < 95; index++) begin
-      rotate_64[index] = position[6] ? window[(index + 64) % 128] : window[index];
+      rotate_64[index] = select_64[index / 16] ? window[(index + 64) % 128] : window[index];
     end
     for (int index = 0; index < 63; index++) begin
-      rotate_32[index] = position[5] ? rotate_64[index + 32] : rotate_64[index];
+      rotate_32[index] = select_32[index / 16] ? rotate_64[index + 32] : rotate_64[index];
     end
     for (int index = 0; index < 47; index++) begin
-      rotate_16[index] = position[4] ? rotate_32[index + 16] : rotate_32[index];
+      rotate_16[index] = select_16[index / 16] ? rotate_32[index + 16] : rotate_32[index];
     end
     for (int index = 0; index < 39; index++) begin
-      rotate_8[index] = position[3] ? rotate_16[index + 8] : rotate_16[index];
+      rotate_8[index] = select_8[index / 16] ? rotate_16[index + 8] : rotate_16[index];
     end
     for (int index = 0; index < 35; index++) begin
-      rotate_4[index] = position[2] ? rotate_8[index + 4] : rotate_8[index];
+      rotate_4[index] = select_4[index / 16] ? rotate_8[index + 4] : rotate_8[index];
     end
     for (int index = 0; index < 33; index++) begin
-      rotate_2[index] = position[1] ? rotate_4[index + 2] : rotate_4[index];
+      rotate_2[index] = select_2[index / 16] ? rotate_4[index + 2] : rotate_4[index];
     end
     for (int index = 0; index < 32; index++) begin
-      rotate_1[index] = position[0] ? rotate_2[index + 1] : rotate_2[index];
+      rotate_1[index] = select_1[index / 16] ? rotate_2[index + 1] : rotate_2[index];
       rotated[8*index +: 8] = rotate_1[index];
     end
   end
@@ -328,6 +335,10 @@ module parse_engine
   logic [14:0] offset_sum;
   logic [13:0] offset;
   logic        offset_overflow;
+  logic [14:0] total_bits;
+  logic [14:0] total_majority;
+  logic [14:0] total_sum;
+  logic [14:0] setup_total;
 
   always_ff @(posedge clk) begin
     if (rst || start_event) begin
@@ -366,6 +377,21 @@ module parse_engine
     end
   end
 
+  // header plus offset, ready when setup checks it
+  assign total_bits = sum_bits ^ sum_carries ^ {1'b0, position};
+  assign total_majority = (sum_bits & sum_carries) | (sum_bits & {1'b0, position})
+                          | (sum_carries & {1'b0, position});
+  assign total_sum = total_bits + {total_majority[13:0], 1'b0};
+
+  // position is 0 until decode and holds in setup, so the last update before setup leaves the sum
+  always_ff @(posedge clk) begin
+    if (decode) begin
+      setup_total <= 15'(decoded_length);
+    end else if (pair_valid) begin
+      setup_total <= total_sum;
+    end
+  end
+
   // length store
   logic [10:0] lengths [127];
   logic [5:0]  pair;
@@ -375,7 +401,8 @@ module parse_engine
   always_ff @(posedge clk) begin
     if (walk_step) begin
       lengths[{pair, 1'b0}] <= walk_li1;
-      if (walk_e1 && pair != 6'd63) begin
+      // written even without e1, since the entry past the last length is never read
+      if (pair != 6'd63) begin
         lengths[{pair, 1'b1}] <= walk_li2;
       end
     end
@@ -440,20 +467,20 @@ module parse_engine
 
   // drop conditions
   logic [14:0] header_and_sum;
-  logic [14:0] setup_sum;
+  logic [14:0] segment_base;
   logic        setup_bad;
   logic [13:0] header_length;
   logic        setup;
 
-  assign setup_sum = {1'b0, position} + {1'b0, offset};
-  assign setup_bad = offset_overflow || (eop_seen && setup_sum >= {1'b0, received});
+  assign setup_bad = offset_overflow || (eop_seen && setup_total >= {1'b0, received});
 
   assign setup = state == STATE_SETUP && !pair_valid;
 
   always_ff @(posedge clk) begin
     if (setup) begin
       header_length <= position;
-      header_and_sum <= setup_sum;
+      header_and_sum <= setup_total;
+      segment_base <= segment_offset - 15'(position);
     end
   end
 
@@ -636,7 +663,10 @@ module parse_engine
   assign next_pop = piece_done && lis_left != 7'd0;
 
   // position advance
-  logic [5:0] consumed;
+  logic [5:0]  consumed;
+  logic [6:0]  position_low;
+  logic [7:0]  position_high;
+  logic [13:0] position_next;
 
   always_comb begin
     consumed = '0;
@@ -649,6 +679,11 @@ module parse_engine
     end
   end
 
+  // consumed comes late, so its carry only selects a high part summed ahead
+  assign position_low = {1'b0, position[5:0]} + {1'b0, consumed};
+  assign position_high = position[13:6] + 8'd1;
+  assign position_next = {position_low[6] ? position_high : position[13:6], position_low[5:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
@@ -657,8 +692,29 @@ module parse_engine
       position <= '0;
       avail <= 8'(beat.bytes);
     end else begin
-      position <= position + 14'(consumed);
+      position <= position_next;
       avail <= avail + 8'(in_bytes) - 8'(consumed);
+    end
+  end
+
+  // the rotator selects drive some 2,000 muxes, so each group of 16 bytes has its own copy of position
+  always_ff @(posedge clk) begin
+    if (rst || start_event) begin
+      select_64 <= '0;
+      select_32 <= '0;
+      select_16 <= '0;
+      select_8 <= '0;
+      select_4 <= '0;
+      select_2 <= '0;
+      select_1 <= '0;
+    end else begin
+      select_64 <= {6{position_next[6]}};
+      select_32 <= {4{position_next[5]}};
+      select_16 <= {3{position_next[4]}};
+      select_8 <= {3{position_next[3]}};
+      select_4 <= {3{position_next[2]}};
+      select_2 <= {3{position_next[1]}};
+      select_1 <= {2{position_next[0]}};
     end
   end
 
@@ -828,7 +884,7 @@ module parse_engine
   assign request_start = page_open ? page_start : position;
   assign request_first = (page_open ? page_first : piece_fresh) && (!first_piece || !fi[1]);
   assign request_last = piece_fits && (!last_piece || !fi[0]);
-  assign request_so = segment_offset + 15'(request_start) - 15'(header_length);
+  assign request_so = segment_base + 15'(request_start);
 
   assign finish = state == STATE_FINAL && (eop_seen || cut) && !(pending_valid && descriptor_skid_valid) && record_count != 4'(RECORDS);
   assign final_write = finish && pending_valid;

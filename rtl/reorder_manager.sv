@@ -396,8 +396,6 @@ module reorder_manager
   // r0: selection
 
   logic       issue_slot;
-  logic [2:0] in_flight;
-  logic [2:0] emitting;
   logic [4:0] jobs_committed;
   logic       job_room;
   logic       walk_room;
@@ -421,55 +419,27 @@ module reorder_manager
   endfunction
 
   // two jobs at most per record, reserved at issue so that a full fifo never loses one
-  assign in_flight = 3'(r1_valid) + 3'(r2_valid) + 3'(r3_valid);
-  assign emitting = 3'(emits_jobs(r1_valid, r1_op.kind)) + 3'(emits_jobs(r2_valid, r2_op.kind))
-                    + 3'(emits_jobs(r3_valid, r3_op.kind));
-  assign jobs_committed = 5'(job_count) + 5'(stage_valid[0]) + 5'(stage_valid[1]) + {1'b0, emitting, 1'b0};
+  // records issue every second cycle, so in an issue slot r1 and r3 are empty and only r2 is in flight
+  assign jobs_committed = 5'(job_count) + 5'(stage_valid[0]) + 5'(stage_valid[1])
+                          + (emits_jobs(r2_valid, r2_op.kind) ? 5'd2 : 5'd0);
   assign job_room = jobs_committed <= 5'(JOB_DEPTH - 2);
-  assign walk_room = (walk_count + in_flight) < 3'(WALKS);
+  assign walk_room = (walk_count + 3'(r2_valid)) < 3'(WALKS);
   assign pipeline_empty = !r1_valid && !r2_valid && !r3_valid && !r4_valid && stage_valid == 2'b00;
   assign retry_head = retry_entry[retry_read];
 
-  // bearers with a walk queued or a step in flight
-  always_comb begin
-    record_busy = 1'b0;
-    retry_busy = 1'b0;
-    timer_busy = 1'b0;
-    for (int i = 0; i < WALKS; i++) begin
-      if (walk_used[i] && walk_entry[i].bearer == record_buffer.bearer) begin
-        record_busy = 1'b1;
-      end
-      if (walk_used[i] && walk_entry[i].bearer == retry_head.bearer) begin
-        retry_busy = 1'b1;
-      end
-      if (walk_used[i] && walk_entry[i].bearer == scan_bearer) begin
-        timer_busy = 1'b1;
-      end
-    end
-    if (r1_valid && r1_op.kind == OP_STEP) begin
-      record_busy |= r1_op.bearer == record_buffer.bearer;
-      retry_busy |= r1_op.bearer == retry_head.bearer;
-    end
-    if (r2_valid && r2_op.kind == OP_STEP) begin
-      record_busy |= r2_op.bearer == record_buffer.bearer;
-      retry_busy |= r2_op.bearer == retry_head.bearer;
-    end
-    if (r3_valid && r3_op.kind == OP_STEP) begin
-      record_busy |= r3_op.bearer == record_buffer.bearer;
-      retry_busy |= r3_op.bearer == retry_head.bearer;
-    end
+  // bearers with a walk queued or a step in flight, formed the cycle before each issue slot; a walk that
+  // r3 pushes in that cycle is added in the slot
+  logic record_queued;
+  logic retry_queued;
+  logic timer_queued;
+  logic record_after_r3;
+  logic retry_after_r3;
+  logic timer_after_r3;
+  logic walk_pushed;
 
-    // a timer check also waits for any record of its bearer that may still start a walk
-    if (r1_valid && r1_op.kind != OP_LOOKUP) begin
-      timer_busy |= r1_op.bearer == scan_bearer;
-    end
-    if (r2_valid && r2_op.kind != OP_LOOKUP) begin
-      timer_busy |= r2_op.bearer == scan_bearer;
-    end
-    if (r3_valid && r3_op.kind != OP_LOOKUP) begin
-      timer_busy |= r3_op.bearer == scan_bearer;
-    end
-  end
+  assign record_busy = record_queued || (record_after_r3 && walk_pushed);
+  assign retry_busy = retry_queued || (retry_after_r3 && walk_pushed);
+  assign timer_busy = timer_queued || (timer_after_r3 && walk_pushed);
 
   always_comb begin
     logic config_pending;
@@ -522,35 +492,46 @@ module reorder_manager
   assign issue = take_record || take_lookup || take_step || take_retry || take_timer || take_config || take_finish;
   assign finish_taken = take_finish;
 
+  // registers alone pick the record and the step that may issue, and their sets are formed ahead of the
+  // choice, so the late take signals only select kind, bearer, sn and set
+  logic        take_pdu;
+  pdu_record_t issue_record;
+  walk_t       issue_step;
+  logic [10:0] record_set;
+  logic [10:0] step_set;
+
+  assign take_pdu = take_record || take_retry || take_finish;
+  assign issue_record = segment_busy ? finish_record : ((retry_count != 2'd0) ? retry_head : record_buffer);
+  assign issue_step = walk_entry[walk_read];
+  assign record_set = directory_set(issue_record.bearer, issue_record.sn);
+  assign step_set = directory_set(issue_step.bearer, issue_step.sn);
+
   always_comb begin
-    walk_t step;
-    step = walk_entry[walk_read];
     issue_op = '0;
-    if (take_record || take_retry || take_finish) begin
-      issue_op.kind = take_finish ? OP_FINISH : OP_PDU;
-      issue_op.record = take_finish ? finish_record : (take_retry ? retry_head : record_buffer);
-      issue_op.bearer = issue_op.record.bearer;
-      issue_op.sn = issue_op.record.sn;
-      issue_op.outcome = finish_outcome;
-      issue_op.result_head = finish_head;
-    end else if (take_step) begin
-      issue_op.kind = OP_STEP;
-      issue_op.bearer = step.bearer;
-      issue_op.sn = step.sn;
-      issue_op.walk = step.kind;
-      issue_op.target = step.target;
-    end else if (take_lookup) begin
-      issue_op.kind = OP_LOOKUP;
-      issue_op.bearer = lookup_buffer_bearer;
-      issue_op.engine = lookup_buffer_engine;
-    end else if (take_timer) begin
-      issue_op.kind = OP_TIMER;
-      issue_op.bearer = scan_bearer;
-    end else if (take_config) begin
-      issue_op.kind = OP_CONFIG;
-      issue_op.bearer = held_bearer;
-    end
-    issue_op.set = directory_set(issue_op.bearer, issue_op.sn);
+    issue_op.record = issue_record;
+    issue_op.outcome = finish_outcome;
+    issue_op.result_head = finish_head;
+    issue_op.walk = issue_step.kind;
+    issue_op.target = issue_step.target;
+    issue_op.engine = lookup_buffer_engine;
+
+    issue_op.kind = ({3{take_pdu}} & (segment_busy ? OP_FINISH : OP_PDU))
+                    | ({3{take_step}} & OP_STEP)
+                    | ({3{take_lookup}} & OP_LOOKUP)
+                    | ({3{take_timer}} & OP_TIMER)
+                    | ({3{take_config}} & OP_CONFIG);
+    issue_op.bearer = ({11{take_pdu}} & issue_record.bearer)
+                      | ({11{take_step}} & issue_step.bearer)
+                      | ({11{take_lookup}} & lookup_buffer_bearer)
+                      | ({11{take_timer}} & scan_bearer)
+                      | ({11{take_config}} & held_bearer);
+    issue_op.sn = ({10{take_pdu}} & issue_record.sn)
+                  | ({10{take_step}} & issue_step.sn);
+    issue_op.set = ({11{take_pdu}} & record_set)
+                   | ({11{take_step}} & step_set)
+                   | ({11{take_lookup}} & directory_set(lookup_buffer_bearer, 10'd0))
+                   | ({11{take_timer}} & directory_set(scan_bearer, 10'd0))
+                   | ({11{take_config}} & directory_set(held_bearer, 10'd0));
   end
 
   always_ff @(posedge clk) begin
@@ -562,6 +543,7 @@ module reorder_manager
   end
 
   // macros: reads in r1, writes in r4, never in the same cycle
+  // the addresses and r1 load in every issue slot, since the macros and r1 ignore them without an issue
 
   context_t    context_write_data;
   entry_t      way_write_data [2];
@@ -595,7 +577,7 @@ module reorder_manager
     if (rst || !init_done) begin
       context_address <= init_address;
       directory_address <= init_address;
-    end else if (issue) begin
+    end else if (issue_slot) begin
       context_address <= issue_op.bearer;
       directory_address <= issue_op.set;
     end else if (r3_valid) begin
@@ -679,7 +661,7 @@ module reorder_manager
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (issue_slot) begin
       r1_op <= issue_op;
     end
     r2_op <= r1_op;
@@ -1436,6 +1418,91 @@ module reorder_manager
     if (walk_push) begin
       walk_entry[walk_write] <= walk_push_value;
     end
+  end
+
+  // busy flags for the next cycle, which no issue can precede; r1 and r2 move on to r2 and r3
+  function automatic logic walk_ahead(input logic [10:0] bearer, input walk_t entries [WALKS],
+                                      input logic [WALKS-1:0] used, input logic r1_step,
+                                      input logic [10:0] r1_bearer, input logic r2_step,
+                                      input logic [10:0] r2_bearer);
+    logic found;
+    found = (r1_step && r1_bearer == bearer) || (r2_step && r2_bearer == bearer);
+    for (int i = 0; i < WALKS; i++) begin
+      found |= used[i] && entries[i].bearer == bearer;
+    end
+    return found;
+  endfunction
+
+  logic              r1_step;
+  logic              r2_step;
+  logic [10:0]       next_retry_bearer;
+  logic [ENGINES:0]  candidate_queued;
+  logic [ENGINES:0]  candidate_after_r3;
+  logic              next_record_queued;
+  logic              next_record_after_r3;
+  logic              next_retry_queued;
+  logic              next_timer_queued;
+
+  assign r1_step = r1_valid && r1_op.kind == OP_STEP;
+  assign r2_step = r2_valid && r2_op.kind == OP_STEP;
+  assign next_retry_bearer = (retry_push && retry_write == retry_read) ? r3_op.bearer : retry_head.bearer;
+
+  // the record buffer and each engine's record are compared apart, so the order fifo only picks a result
+  always_comb begin
+    candidate_queued[ENGINES] = walk_ahead(record_buffer.bearer, walk_entry, walk_used, r1_step, r1_op.bearer,
+                                           r2_step, r2_op.bearer);
+    candidate_after_r3[ENGINES] = r3_valid && r3_op.bearer == record_buffer.bearer;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      candidate_queued[engine] = walk_ahead(records[engine].bearer, walk_entry, walk_used, r1_step, r1_op.bearer,
+                                            r2_step, r2_op.bearer);
+      candidate_after_r3[engine] = r3_valid && r3_op.bearer == records[engine].bearer;
+    end
+    next_record_queued = candidate_queued[ENGINES];
+    next_record_after_r3 = candidate_after_r3[ENGINES];
+    if (order_ready) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (order_engine == 3'(engine)) begin
+          next_record_queued = candidate_queued[engine];
+          next_record_after_r3 = candidate_after_r3[engine];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    next_retry_queued = walk_ahead(next_retry_bearer, walk_entry, walk_used, r1_step, r1_op.bearer, r2_step,
+                                   r2_op.bearer);
+    next_timer_queued = 1'b0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (walk_used[i] && walk_entry[i].bearer == scan_bearer) begin
+        next_timer_queued = 1'b1;
+      end
+    end
+
+    // a timer check also waits for any record of its bearer that may still start a walk
+    if (r1_valid && r1_op.kind != OP_LOOKUP) begin
+      next_timer_queued |= r1_op.bearer == scan_bearer;
+    end
+    if (r2_valid && r2_op.kind != OP_LOOKUP) begin
+      next_timer_queued |= r2_op.bearer == scan_bearer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_pushed <= 1'b0;
+    end else begin
+      walk_pushed <= walk_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_queued <= next_record_queued;
+    retry_queued <= next_retry_queued;
+    timer_queued <= next_timer_queued;
+    record_after_r3 <= next_record_after_r3;
+    retry_after_r3 <= r3_valid && r3_op.bearer == next_retry_bearer;
+    timer_after_r3 <= r3_valid && r3_op.bearer == scan_bearer;
   end
 
   // retry queue
