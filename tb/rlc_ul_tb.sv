@@ -280,14 +280,26 @@ module rlc_ul_tb;
     end
   end
 
-  // a reset pin that falls cuts the packet on the port
-  always @(negedge rst_core_n)
+  // a reset pin that falls cuts the packet on the port; the page source, pdcp and the noc share
+  // rst_core_n, so they stop offering and taking at once
+  always @(negedge rst_core_n) begin
     if (mac_current != null && mac_beat > 0)
       mac_current.poisoned = 1;
+    pp_valid <= 0;
+    pdcp_ready <= 0;
+    axi_awready <= 0;
+    axi_wready <= 0;
+    axi_bvalid <= 0;
+  end
 
   // the mac drops its valid at once with rst_l2_n, and gives up a packet it has begun
+  bit resend_after_l2_reset;
+
   always @(negedge rst_l2_n) begin
     mac_valid <= 0;
+    // taken at the pin's fall, because a packet may still end in the clk_l2 cycle before it
+    if (resend_after_l2_reset && rst_core_n)
+      collect_at_risk();
     if (mac_current != null && mac_beat > 0) begin
       mac_current.poisoned = 1;
       resend_list.push_back(mac_current);
@@ -310,10 +322,10 @@ module rlc_ul_tb;
       last_activity = core_cycle;
       pointer_count++;
       pp_ptr <= pointer_value(pointer_count);
-      pp_valid <= !pp_hold && jitter.chance(pp_percent);
+      pp_valid <= rst_core_n && !pp_hold && jitter.chance(pp_percent);
     end else if (pp_valid !== 1'b1) begin
       pp_ptr <= pointer_value(pointer_count);
-      pp_valid <= !pp_hold && jitter.chance(pp_percent);
+      pp_valid <= rst_core_n && !pp_hold && jitter.chance(pp_percent);
     end
   end
 
@@ -527,18 +539,22 @@ module rlc_ul_tb;
       end else
         axi_bvalid <= 0;
     end
-    axi_awready <= jitter.chance(aw_percent);
-    axi_wready <= jitter.chance(w_percent);
+    axi_awready <= rst_core_n && jitter.chance(aw_percent);
+    axi_wready <= rst_core_n && jitter.chance(w_percent);
 
     // pdcp
     if (pdcp_valid === 1'b1 && pdcp_ready === 1'b1) begin
       last_activity = core_cycle;
       pdcp_beat(pdcp_data);
     end
-    pdcp_ready <= !pdcp_hold && jitter.chance(pdcp_ready_percent);
+    pdcp_ready <= rst_core_n && !pdcp_hold && jitter.chance(pdcp_ready_percent);
 
     // forget what rst_core_n takes away
     if (!rst_core_n) begin
+      aw_pending.delete();
+      foreach (b_pending[i])
+        b_pending[i].delete();
+      axi_bvalid <= 0;
       if (!core_flushed) begin
         board.core_reset();
         if (use_model)
@@ -768,12 +784,14 @@ module rlc_ul_tb;
       board.error("mac_ready never rose");
   endtask
 
-  // resets at a phase unrelated to either clock, by default at their specified minimum lengths
+  // resets at their specified minimum lengths by default. a pin falls strictly between two edges
+  // of its own clock, since a fall in the time step of an edge leaves their order to the simulator;
+  // pulse_core_reset is always called on a clk_core edge
   localparam int CORE_RESET_CYCLES = 12;
   localparam int L2_RESET_CYCLES = 6;
 
   task automatic pulse_core_reset(int cycles = CORE_RESET_CYCLES);
-    #(core_period * random.range(0, 99) / 100.0);
+    #(core_period * random.range(1, 98) / 100.0);
     rst_core_n = 0;
     #(core_period * cycles);
     #(core_period * random.range(0, 99) / 100.0);
@@ -781,7 +799,8 @@ module rlc_ul_tb;
   endtask
 
   task automatic pulse_l2_reset(int cycles = L2_RESET_CYCLES);
-    #(l2_period * random.range(0, 99) / 100.0);
+    @(posedge clk_l2);
+    #(l2_period * random.range(1, 98) / 100.0);
     rst_l2_n = 0;
     #(l2_period * cycles);
     #(l2_period * random.range(0, 99) / 100.0);
@@ -790,12 +809,22 @@ module rlc_ul_tb;
 
   // packets that may still sit in the ingress when rst_l2_n falls, and those it cut
 
+  function automatic bit response_pending(mac_packet p);
+    foreach (board.control[i])
+      if (board.control[i].beat[127:124] == T_RESPONSE && board.control[i].beat[123:113] == p.bearer &&
+          board.control[i].beat[111:104] == p.bytes[0] && board.control[i].beat[103:96] == p.bytes[3])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void collect_at_risk();
     foreach (mac_recent[i])
       if (mac_beats_accepted - mac_recent[i].done_beat <= 72) begin
-        if (mac_recent[i].kind)
-          board.error("bench: a configuration packet was in flight at a reset");
-        else
+        // a configuration packet whose response has left is past the ingress
+        if (mac_recent[i].kind) begin
+          if (response_pending(mac_recent[i]))
+            board.error("bench: a configuration packet was in flight at a reset");
+        end else
           resend_list.push_back(mac_recent[i]);
       end
     mac_recent.delete();
@@ -1534,11 +1563,8 @@ module rlc_ul_tb;
     fork
       if (core)
         pulse_core_reset();
-      if (l2) begin
-        if (!core)
-          collect_at_risk();
+      if (l2)
         pulse_l2_reset();
-      end
     join
   endtask
 
@@ -1599,6 +1625,7 @@ module rlc_ul_tb;
   task automatic test_reset_l2();
     mac_packet probe;
     int sn;
+    resend_after_l2_reset = 1;
     power_up();
     reset_bearers();
 
@@ -1608,7 +1635,6 @@ module rlc_ul_tb;
         whole_traffic(50, 10);
         begin
           core_cycles(random.range(150, 500));
-          collect_at_risk();
           pulse_l2_reset();
         end
       join
@@ -1627,7 +1653,6 @@ module rlc_ul_tb;
       send_pdu(bearers[1], whole_sdus(bearers[1], lengths, sn), 0);
       while (mac_beats_accepted < start_beats + 20)
         @(posedge clk_core);
-      collect_at_risk();
       pulse_l2_reset();
       wait_sent();
       resend_at_risk();
@@ -2222,6 +2247,7 @@ module rlc_ul_tb;
     last_page_bearer = -1;
     figure_pages = 0;
     finished = 0;
+    resend_after_l2_reset = 0;
     prev_awvalid = 0;
     prev_wvalid = 0;
     prev_pdcp_valid = 0;
