@@ -1,0 +1,61 @@
+# tool commands
+TOOL_THREADS ?= 4
+GATESYN := gatesyn
+EQCHECK := eqcheck
+POPPY := poppy
+PNR := laypnr
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: synth eqcheck sim sim-all
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+# the netlist must hold no flop without a scan twin, since layout swaps every flop for a scan flop
+$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(LIB_FILES)" \
+	  SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	! grep -E '\b(DFFHQx4|DFFLQN?x[0-9]|SDF[HL]x[0-9])_ASAP7_75t_' $@
+	grep -E 'Note: \[(FLOW-04[0-6]|PROOF-001|SEQ-011)\]' $(SYNTH_DIR)/synth.log || true
+
+# equivalence of a netlist with the rtl; the checker refuses linked paths and inputs in its own folder
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(TOOL_THREADS) \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(TOOL_THREADS)|g" -e "s|@LIBS@|$(EQ_LIB_LIST)|" \
+	  tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+
+# testbench in the simulator, one run a call: make sim RUN="+test=workload"
+RUN ?= +test=workload
+SEED ?= 1
+
+sim:
+	$(POPPY) sim --top rlc_ul_tb --seed $(SEED) --threads $(TOOL_THREADS) --timescale 1ns/1ps \
+	  $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(RUN)
+
+sim-all:
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  while read -r run; do $(MAKE) --no-print-directory sim RUN="$$run" || exit 1; done
