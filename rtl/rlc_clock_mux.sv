@@ -5,7 +5,22 @@ module rlc_clock_mux (
   output logic clk_out
 );
 
-  // select is static in each mode, so no glitch-free switch is needed
-  assign clk_out = select ? scan_clk : clk_in;
+  // select is static in each mode, so no glitch-free switch is needed; kit
+  // cells keep synthesis from adding a consensus term that case analysis
+  // cannot block
+  logic select_n;
+
+  INVx2_ASAP7_75t_L u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (select),
+    .A2 (scan_clk),
+    .B1 (select_n),
+    .B2 (clk_in),
+    .Y  (clk_out)
+  );
 
 endmodule
