@@ -27,3 +27,6 @@ model:
 
 model-faults:
 	sh model/murphi/run_faults.sh $(BUILD)/model/faults
+
+ci:
+	bash scripts/ci.sh

@@ -107,20 +107,8 @@ proc place_on_tracks {name orientation x y x_direction y_direction} {
 
 set channel 16.0
 
-# context and directory: lying east-west, pins into each pair's channel
-set table_macros [find_macros fakeram7_2048x39 u_reorder_manager]
-if {[llength $table_macros] != 4} {
-  error "expected 4 context and directory macros, found [llength $table_macros]"
-}
-lassign [master_size fakeram7_2048x39] table_short table_long
-set cursor $core_top
-foreach {upper lower} $table_macros {
-  set box [place_on_tracks $upper MXR90 $core_left [expr {$cursor - $table_short}] 1 -1]
-  set box [place_on_tracks $lower R270 $core_left [expr {[lindex $box 1] - $channel - $table_short}] 1 -1]
-  set cursor [lindex $box 1]
-}
-set table_right [lindex $box 2]
-set table_bottom $cursor
+# macros never abut: a supply rail ends 48 nm inside a macro's edge, too near the next one's obstruction
+set macro_gap 1.0
 
 # descriptor banks: a 2 x 2 grid of face-to-face pairs standing north-south
 set bank_macros [find_macros fakeram_256x128 u_descriptor_pool]
@@ -135,12 +123,27 @@ foreach row $bank_rows {
   foreach {east_bank west_bank} [lreverse $row] {
     set box [place_on_tracks $east_bank R0 [expr {$cursor - $bank_width}] [expr {$row_top - $bank_height}] -1 -1]
     set box [place_on_tracks $west_bank MY [expr {[lindex $box 0] - $channel - $bank_width}] [lindex $box 1] -1 -1]
-    set cursor [lindex $box 0]
+    set cursor [expr {[lindex $box 0] - $macro_gap}]
   }
-  set row_top [lindex $box 1]
+  set row_top [expr {[lindex $box 1] - $macro_gap}]
 }
-set bank_left $cursor
-set bank_bottom $row_top
+set bank_left [expr {$cursor + $macro_gap}]
+set bank_bottom [expr {$row_top + $macro_gap}]
+
+# context and directory: face-to-face pairs standing north-south, backed onto the banks
+# lying east-west put their m4 pins on a horizontal edge inside the m4 obstruction,
+# where the router found no legal way in
+set table_macros [find_macros fakeram7_2048x39 u_reorder_manager]
+if {[llength $table_macros] != 4} {
+  error "expected 4 context and directory macros, found [llength $table_macros]"
+}
+lassign [master_size fakeram7_2048x39] table_width table_height
+set cursor [expr {$bank_left - $macro_gap}]
+foreach {east_table west_table} [lreverse $table_macros] {
+  set box [place_on_tracks $east_table R0 [expr {$cursor - $table_width}] [expr {$core_top - $table_height}] -1 -1]
+  set box [place_on_tracks $west_table MY [expr {[lindex $box 0] - $channel - $table_width}] [lindex $box 1] -1 -1]
+  set cursor [expr {[lindex $box 0] - $macro_gap}]
+}
 
 # ingress fifos: a face-to-face pair of columns behind the input register strip
 set fifo_macros [find_macros fakeregfile_64x64 g_fifo]
@@ -153,13 +156,14 @@ set fifo_offset 10.0
 set cursor [expr {$core_bottom + $fifo_offset}]
 foreach fifo [lrange $fifo_macros 0 2] {
   set box [place_on_tracks $fifo MY [expr {$core_left + $input_strip}] $cursor 1 1]
-  set cursor [lindex $box 3]
+  set cursor [expr {[lindex $box 3] + $macro_gap}]
 }
+set fifo_top [lindex $box 3]
 set east_column_left [expr {[lindex $box 2] + $channel}]
 set cursor [expr {$core_bottom + $fifo_offset}]
 foreach fifo [lrange $fifo_macros 3 end] {
   set box [place_on_tracks $fifo R0 $east_column_left $cursor 1 1]
-  set cursor [lindex $box 3]
+  set cursor [expr {[lindex $box 3] + $macro_gap}]
 }
 
 # narrow gaps blocked for placement
@@ -245,7 +249,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # pins by edge
 set_io_pin_constraint -pin_names [get_ports mac_*] \
-  -region left:$core_bottom-[expr {$table_bottom - $macro_halo}]
+  -region left:$core_bottom-$fifo_top
 set_io_pin_constraint -pin_names [get_ports {axi_* pp_*}] \
   -region right:$core_bottom-[expr {$bank_bottom - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports {pdcp_* ms_tick}] \

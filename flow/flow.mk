@@ -2,7 +2,7 @@ include flow/platform.mk
 
 RUN_PNR = mkdir -p $(FLOW_BUILD)/logs && $(PNR) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: tech floorplan pdn place checks check-tests image
+.PHONY: tech floorplan pdn place cts route final gds checks check-tests layer-check-tests image layout-image
 
 tech: $(TECH_LEF)
 
@@ -27,6 +27,46 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/place.tcl 
 	rm -f $@
 	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
 	test -f $@
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(SDC_FILE) flow/cts.tcl
+	rm -f $@
+	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
+	test -f $@
+
+route: $(FLOW_BUILD)/5_route.odb
+
+# the router's own thread count is pinned, whatever FLOW_THREADS says
+ROUTE_THREADS := 8
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+	rm -f $@
+	mkdir -p $(FLOW_BUILD)/logs && $(PNR) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+	test -f $@
+
+final: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl
+	rm -f $@
+	$(RUN_PNR) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
+	test -f $@
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# stream out: cells from their own layouts, the macros as empty cells since they have none
+PYTHON_EXE ?= python3
+GDS_ALLOW_EMPTY := fakeram* fakeregfile*
+
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/merge_gds.py scripts/check_layers.py
+	mkdir -p $(FLOW_BUILD)/reports
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) \
+	  --layer-map $(LAYER_MAP) --allow-empty $(GDS_ALLOW_EMPTY) --output $@.new
+	$(PYTHON_EXE) scripts/check_layers.py --gds $@.new --layer-map $(LAYER_MAP) --top-layer M7 \
+	  > $(FLOW_BUILD)/reports/layers.txt; status=$$?; cat $(FLOW_BUILD)/reports/layers.txt; exit $$status
+	mv $@.new $@
 
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
@@ -53,8 +93,22 @@ check-tests: $(FLOW_BUILD)/2_1_floorplan.def $(FLOW_BUILD)/2_2_pdn.def $(FLOW_BU
 	  --scan --utilisation-tolerance 5
 	@echo "check-tests: every check failed on its bad input"
 
-# picture of the placed block
-image: doc/layout_place.png
+layer-check-tests:
+	$(PYTHON_EXE) scripts/bad_layers.py --layer-map $(LAYER_MAP) --output $(BAD_INPUTS)
+	$(PYTHON_EXE) scripts/check_layers.py --gds $(BAD_INPUTS)/layers_good.gds --layer-map $(LAYER_MAP) --top-layer M7
+	! $(PYTHON_EXE) scripts/check_layers.py --gds $(BAD_INPUTS)/layers_above.gds --layer-map $(LAYER_MAP) --top-layer M7
+	! $(PYTHON_EXE) scripts/check_layers.py --gds $(BAD_INPUTS)/layers_no_vias.gds --layer-map $(LAYER_MAP) --top-layer M7
+	@echo "layer-check-tests: the layer check failed on each bad input"
 
-doc/layout_place.png: $(FLOW_BUILD)/3_place.def flow/save_image.tcl
+# picture of the placed block, kept in the build folder
+image: $(FLOW_BUILD)/layout_place.png
+
+$(FLOW_BUILD)/layout_place.png: $(FLOW_BUILD)/3_place.def flow/save_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) flow/save_image.tcl
+
+# picture of the routed block
+layout-image: doc/layout.png
+
+doc/layout.png: $(FLOW_BUILD)/final.def flow/save_layout_image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/save_layout_image.tcl

@@ -19,16 +19,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the deck wants 45 nm between v6 cuts, and the default array leaves 34
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# upright banks and fifos: rails run east-west, under the m5 straps
+# upright macros: rails run east-west, under the m5 straps
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_2048x39 fakeram_256x128 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid upright_macros -layers {M4 M5}
-
-# context and directory lie on their side, so their rails run north-south
-# beside the m5 straps and are reached from m6 by stacked vias
-define_pdn_grid -name rotated_macros -voltage_domains CORE -macro \
-  -cells fakeram7_2048x39 -halo {2.0 2.0 2.0 2.0} -obstructions {M5}
-add_pdn_connect -grid rotated_macros -layers {M4 M6}
 
 pdngen
 

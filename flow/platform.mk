@@ -21,8 +21,22 @@ SLOW_LIBS := $(foreach vt,LVT SLVT, \
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 LIB_FILES := $(SLOW_LIBS) $(MACRO_LIBS)
 
+# fast corner for hold; the macros have one view, which serves both corners
+FAST_LIBS := $(foreach vt,LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+FAST_LIB_FILES := $(FAST_LIBS) $(MACRO_LIBS)
+
+# layout views of the cells; the macros have none
+SC_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+          $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 NETLIST ?= $(BUILD)/synth/$(TOP).v
 SDC_FILE ?= constraints/func.sdc
 FLOW_THREADS ?= 4
 
-export FLOW_HOME PLATFORM_DIR FLOW_BUILD TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES NETLIST SDC_FILE TOP
+export FLOW_HOME PLATFORM_DIR FLOW_BUILD TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES FAST_LIB_FILES NETLIST SDC_FILE TOP

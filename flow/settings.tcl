@@ -2,14 +2,62 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(FLOW_BUILD)
 set top $::env(TOP)
 
+# slow corner for setup, fast for hold
+define_corners slow fast
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
 }
 
 # routing and wire estimates
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_adjustment 0.25
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# hold margins for repair, in ps
+# the macros' inputs want 50 ps of hold from a typical view alone, and their pins
+# crowd one edge where routing detours, so they are padded further than registers
+set hold_margin 5
+set macro_hold_margin 20
+# a pin's uncertainty replaces the clock's 10 ps, so that is added back
+proc add_macro_hold_margin {margin} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend masters [[$inst getMaster] getName]
+    }
+  }
+  foreach master [lsort -unique $masters] {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set_clock_uncertainty -hold [expr {$margin + 10}] $pin
+      }
+    }
+  }
+}
+
+# register clock arrivals per clock: late, worst corner, derates included
+proc report_clock_arrivals {} {
+  foreach clock [get_clocks *] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock arrivals %s: %d pins, mean %.1f, min %.1f, max %.1f, spread %.1f" [get_name $clock] \
+      [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}

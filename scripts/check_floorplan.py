@@ -9,6 +9,7 @@ from layout import Def, PHYSICAL_CELLS, pin_centre, placed_size, read_lef
 HALO = 2.0
 MINIMUM_GAP = 14.0
 CHANNEL = 16.0
+MACRO_GAP = 1.0
 TOP_LAYER = 7
 TARGET_UTILISATION = 66.0
 
@@ -21,7 +22,7 @@ EDGES = {
 
 # orientation of each macro by the side its pins face
 ORIENTATIONS = {
-    "fakeram7_2048x39": {"south": "FW", "north": "E"},
+    "fakeram7_2048x39": {"east": "FN", "west": "N"},
     "fakeram_256x128": {"east": "FN", "west": "N"},
     "fakeregfile_64x64": {"east": "FN", "west": "N"},
 }
@@ -40,6 +41,11 @@ class Report:
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def separation(a, b):
+    """Distance between two boxes along the axis on which they lie apart; under 0 where they overlap."""
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
 
 
 def covered(box, blockages):
@@ -98,6 +104,10 @@ def check_macros(design, macros, report):
         for other_name, (other, other_box, other_side, _) in placed.items():
             if other_name == name:
                 continue
+            # a supply rail ends 48 nm inside a macro's edge, too near an abutting macro's obstruction
+            apart = separation(box, other_box)
+            if 0 <= apart < 0.9 * MACRO_GAP * units:
+                report.check(False, f"{name} lies {apart / units:.3f} um from {other_name}")
             if other.master != component.master:
                 if overlaps(box, other_box):
                     report.check(False, f"{name} overlaps {other_name}")
@@ -129,12 +139,15 @@ def check_macros(design, macros, report):
     tables = [entry for entry in placed.values() if entry[0].master == "fakeram7_2048x39"]
     banks = [entry for entry in placed.values() if entry[0].master == "fakeram_256x128"]
     if tables:
-        report.check(min(entry[1][0] for entry in tables) - core[0] <= tolerance
-                     and core[3] - max(entry[1][3] for entry in tables) <= tolerance,
-                     "context and directory flush with the west and north core edges")
+        report.check(core[3] - max(entry[1][3] for entry in tables) <= tolerance,
+                     "context and directory flush with the north core edge")
+        if banks:
+            gap = min(entry[1][0] for entry in banks) - max(entry[1][2] for entry in tables)
+            report.check(0 < gap <= round(MACRO_GAP * units) + tolerance,
+                         f"context and directory backed onto the banks ({gap / units:.2f} um)")
         for component, box, side, clock in tables:
-            report.check(clock[0] > (box[0] + box[2]) / 2,
-                         f"{component.name} clock pin at the east mouth of its channel")
+            report.check(clock[1] > (box[1] + box[3]) / 2,
+                         f"{component.name} clock pin at the north mouth of its channel")
     if banks:
         report.check(core[2] - max(entry[1][2] for entry in banks) <= tolerance
                      and core[3] - max(entry[1][3] for entry in banks) <= tolerance,
@@ -282,9 +295,10 @@ def check_scan(design, macros, report):
 
     def next_scan_input(net):
         """Scan inputs reached from a net, also through buffers and inverters."""
+        # repair can bury the next scan input deep in the buffer tree of a busy output
         found = []
         level = [net]
-        for depth in range(6):
+        for depth in range(16):
             following = []
             for current in level:
                 for instance, pin in design.nets.get(current, []):

@@ -1,0 +1,176 @@
+source flow/settings.tcl
+read_db $build_dir/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $build_dir/tech/set_rc.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_register_clock $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# macro clock pins off the tree
+# the builder puts macros on a tree of their own, which can clock them well ahead of
+# the registers, so they are hung on the register tree once it stands
+set macro_clocks {}
+set clock_roots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [is_register_clock $clock_pin] && [$clock_pin getNet] ne "NULL"} {
+      lappend clock_roots [[$clock_pin getNet] getName]
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || ![drives_registers $net]} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+set clock_roots [lsort -unique $clock_roots]
+puts "macro clock pins taken off the tree: [llength $macro_clocks], clock roots: $clock_roots"
+
+# clock wires are estimated on m5, where the trunks will run
+set_wire_rc -clock -layer M5
+
+# trees on the register clock nets, behind the clock muxes
+# built from the ports, the port nets got trees of their own with the mux pins as
+# sinks, and the registers lay 94 ps apart
+set clock_skew 30
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -max_skew $clock_skew -no_gate_clones -clk_nets $clock_roots
+
+# macro clock pins on buffers of their own, one level above the register leaves
+# a leaf net would take the macro's 25 ff and its wire, which made the macro and
+# that leaf's registers late; a twin of a leaf buffer keeps the macro on the leaf level
+proc leaf_nets {root_name} {
+  set block [ord::get_db_block]
+  set queue [list [$block findNet $root_name]]
+  set seen [dict create $root_name 1]
+  set leaves {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {[drives_registers $net]} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [is_register_clock $iterm] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc signal_pin {inst io_type} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $io_type && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set best {}
+  set best_distance 0
+  foreach leaf [leaf_nets $root_name] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set input [signal_pin $leaf_buffer INPUT]
+    if {$input eq {} || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$leaf_buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no leaf buffer of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name clock_macro_buffer_$macro_buffers
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block clock_macro_net_$macro_buffers]
+  $net setSigType CLOCK
+  [signal_pin $buffer INPUT] connect [[signal_pin $best INPUT] getNet]
+  [signal_pin $buffer OUTPUT] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr macro_buffers
+  puts [format "macro clock %s/%s behind %s, a twin of %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_clock_arrivals
+
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+
+estimate_parasitics -placement
+add_macro_hold_margin $macro_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_latency
+report_clock_arrivals
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock_expanded
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
