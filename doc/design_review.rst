@@ -18,9 +18,10 @@ the grid's share of M6 and M7, the SLVT share and the sign-off capacity at
 Rows 1 to 16 come from the first review, S1 to S6 from the second, and A to F
 are the architecture changes made since. G and H are faults found after the
 first integration, by the Murphi message model and by the four-state
-simulation. Each test is marked "run" when it has been run, whatever its
-result, and "planned" when it has not. Bench runs are named as in the
-specification's section on verification.
+simulation. I is the change of floorplan that the first routed layout forced.
+Each test is marked "run" when it has been run, whatever its result, and
+"planned" when it has not. Bench runs are named as in the specification's
+section on verification, and layout runs as in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -138,24 +139,34 @@ specification's section on verification.
        clock pins 89 to 163 um from any cell, far over the 60 ps clock slew.
      - serious
      - 16 um channels with rows and taps. MXR90 above and R270 below put the
-       clock, address and enable pins at the channel's east mouth.
-     - floorplan check in CI; clock slew at every macro pin from the first
-       clock tree (planned)
+       clock, address and enable pins at the channel's east mouth, but on
+       their side the macros' M4 pins could not be routed (row I). The
+       tables now stand upright in face-to-face pairs with those pins at the
+       north end of each channel, and every macro clock pin has a copy of
+       the nearest leaf buffer of its tree placed at the pin.
+     - floorplan check in CI, including the table clock pins at the north
+       end of their channels (run); route-r3, every macro clock pin within
+       43 um of a leaf buffer, the tables' within 27 um (run); clock slew at
+       every macro pin on the final layout (planned)
    * - 12
      - The rotated context and directory macros have north-south M4 rails,
        parallel to the M5 straps, so four macros had no supply connection.
      - serious
-     - Their rails are joined from M6 by stacked vias, with M6 straps at most
-       10 um apart over them.
-     - sign-off grid and macro checks on the first grid; the unconnected
-       supply check in CI (planned)
+     - At first, stacked vias from M6 with M6 straps at most 10 um apart. Since
+       row I every macro stands upright, so the tables' rails run east-west
+       like those of the banks and FIFOs and the M5 straps join them. The
+       stacked vias were dropped.
+     - route-r3, the grid joins M4 to M5 on all 17 macros (run); sign-off
+       grid and macro checks and the unconnected supply check in CI
+       (planned)
    * - 13
      - Each bank column's mouth carried 684 signals against about 535 usable
        tracks.
      - moderate
      - Read data is multiplexed inside each channel, and one write bus is
        shared.
-     - congestion map at the first global route (planned)
+     - congestion map at the first global route (run: route-r3, 384 tracks
+       over the derated capacity, tightest spot 104%, closed by the router)
    * - 14
      - The stage budget left out skew, clock derate and the scan flop's real
        delay (about 90 ps), and the delay cells for macro input hold (about
@@ -163,8 +174,9 @@ specification's section on verification.
      - moderate
      - About 700 ps of logic per stage, placement aimed at 640 ps, hold cells
        in the forecast, and macros clocked slightly early where setup allows.
-     - placed timing report; hold cell count after the first clock tree
-       repair (planned)
+     - placed timing report (run: route-r3, +39.7 ps estimated); hold cell
+       count after the first clock tree repair (run: route-r3, 8,955, and
+       about 12,600 with those of global routing)
    * - 15
      - A release packet waited only for R4, so it could clear the context
        before delivery had handled the PDU ahead of it.
@@ -344,3 +356,21 @@ specification's section on verification.
      - Every state but wait and clear behaves as run, so the first reset
        request from any start passes through clear.
      - four-state runs of the simulator from an unknown start state (planned)
+   * - I
+     - Context and directory macros upright. Laid on their side (row 11),
+       their M4 pins lay on a horizontal edge inside the macro's own M4
+       obstruction, and the router stopped at 922 violations, nearly all at
+       those pins, with extraction refused for two opens and a short
+       (route-r1). Upright beside the banks they leave the cells an L-shaped
+       region along the west and south edges, and on the same netlist the
+       routed wire grew by 20%.
+     - moderate
+     - The tables stand north-south in face-to-face pairs (MY west and R0
+       east of each 16 um channel), backed onto the banks and flush with the
+       north edge, and no two macros abut (1 um gaps, blocked for
+       placement), since abutting rails and pins left uncounted spacing
+       markers and a short (route-r2). The longer wire is accepted: the
+       layout routes clean and meets setup and hold at both corners.
+     - route-r3, no router violation, no unrouted net, extracted setup
+       +11.9 ps at SS and hold +6.9 ps at FF (run); floorplan check in CI
+       (run)

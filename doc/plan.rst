@@ -1047,60 +1047,90 @@ Ingress FIFO macros              1,170.4 um2    5 x 8.36 x 28 um (LEF)
 Context and directory macros     13,547.9 um2   4 x 20.33 x 166.6 um (LEF)
 Descriptor banks                 11,235.8 um2   8 x 16.72 x 84 um (LEF)
 Macro area                       25,954 um2     sum
-**Cell area**                    **not yet      **to be filled from the first
-                                 measured**     synthesis (scan-inserted netlist)**
-Core area                        (cells +       66% utilisation
-                                 25,954) / 0.66
-Core height H                    sqrt(core      width 1.25 H
-                                 area / 1.25)
-Planning estimate                272 x 217 um   13,000 um2 of cells from the cell
-                                                forecast, replaced at first synthesis
+Cell area                        16,175 um2     ``ENGINES`` = 3 netlist after the scan
+                                                swap, replaced at RTL freeze
+Core area                        63,836 um2     (cells + macros) / 0.66
+Core height H                    225.990 um     sqrt(core area / 1.25), in whole
+                                                rows of 0.27 um
+Core width                       282.474 um     1.25 H, in whole sites of 0.054 um
 ================================ ============== ======================================
 
-The table takes the core as the whole outline. The floorplan script keeps a
-margin of a few row heights between core and die, and sizes the die so that
-the ratio holds for the die and the utilisation for the core. The hold delay
-cells that the clock tree repair adds (up to about 8,500) are not in the
-measured cell area, and must fit into the remaining 34% of the core.
+The ratio holds for the core. The die adds a margin of 1.08 um (four rows) on
+every side, so it measures 284.634 x 228.150 um. The buffers and hold delay
+cells that repair adds after the outline is fixed are not counted in it. On
+the layout of the ``ENGINES`` = 3 netlist (run route-r3 in *Runs*) they
+brought the core to 70% utilisation (about 12,600 hold delay cells), which
+fits.
 
 Arrangement
 ~~~~~~~~~~~
 
-The 256-bit data path runs west to east through the southern part of the core,
-which holds no macros. The input register strip and the FIFOs lie at the west
-edge, the three engines in the middle, and the write master in the south-east
-corner beside its AXI and page pointer pins. The long
-context and directory macros fill the north-west, and the descriptor banks the
-north-east. The reorder manager is placed at the inner corner of the two
-groups, at the east mouths of the context and directory channels, and
-delivery between it and the south mouths of the bank channels.
+The macros form one block against the north and east core edges, with the
+descriptor banks in the north-east and the context and directory macros
+directly west of them. The standard cells fill the rest, an L-shaped region
+made of a strip about 57 um high along the south edge and a band about 67 um
+wide along the west edge. The 256-bit data path runs through it: the input
+register strip and the FIFOs in the south-west corner, the dispatcher and the
+three engines in the west band and the south strip, and the write master
+along the south edge beside its AXI and page pointer pins. The channels
+between the macros carry the macros' interface registers, part of the reorder
+manager and the descriptor pool, the bank read multiplexers and the leaf
+clock buffers.
 
 ====================== ========================================= =============== ===========================
-Group                  Arrangement                               Orientation     Place (planning estimate,
-                                                                                 x from west, y from south)
+Group                  Arrangement                               Orientation     Place on the present outline
+                                                                                 (um from the die's south-west
+                                                                                 corner)
 ====================== ========================================= =============== ===========================
-Context and directory  two face-to-face pairs lying east-west,   MXR90 above,    x 0 to 167, y 104 to 217
-                       a 16 um channel inside each pair, flush   R270 below
-                       with the north and west core edges
-Descriptor banks       four face-to-face pairs standing          MY and R0       x 173 to 272, y 49 to 217
-                       north-south in a 2 x 2 grid, 16 um
-                       channels, flush with the north and east
+Context and directory  two face-to-face pairs standing           MY west of each x 68 to 183, y 60 to 227
+                       north-south, a 16 um channel inside each  channel, R0
+                       pair, flush with the north core edge and  east of it
+                       backed onto the banks
+Descriptor banks       four face-to-face pairs standing          MY west of each x 184 to 284, y 58 to 227
+                       north-south in a 2 x 2 grid, 16 um        channel, R0
+                       channels, flush with the north and east   east of it
                        core edges
-Ingress FIFOs          face-to-face pairs around a 16 um         MY and R0       x 15 to 48, y 10 to 100
-                       channel, behind a 15 um strip of input
-                       registers
+Ingress FIFOs          two columns facing each other across a    MY west, R0     x 16 to 49, y 11 to 97
+                       16 um channel, behind a 15 um strip of    east
+                       input registers, 10 um above the south
+                       core edge
 ====================== ========================================= =============== ===========================
 
-The orientations turn every macro's pin edge towards its channel. Clock,
-address and enable pins of the context and directory macros lie at the east
-mouth of their channel, and those of the banks at the south end. The channels
-hold placement rows with taps and carry the macros' interface registers, the
-bank read multiplexers and the leaf clock buffers. Each bank column's read
-data is multiplexed inside its channel, and one write bus is shared. Every
-macro has a 2 um halo, and any other gap under 14 um between macros or against
-the core edge is blocked for placement, because such rows get no taps. The
-floorplan script places the macros by query from the outline, so the
-coordinates above scale with it.
+All three macro types have their signal pins on M4 along one long edge, the
+west edge in R0. The context, directory and bank macros have their read data
+at the south end of that edge and their clock, chip enable, write enable and
+address pins at the north end. Each pair is mirrored so that both pin edges
+face the channel between them. The clock, address and enable pins of the
+context and directory macros and of the upper bank row therefore lie at the
+north end of their channels, against the core edge, and those of the lower
+bank row half-way up the bank channels, which run through both rows.
+
+Every macro stands upright, so its M4 pins lie on a vertical edge and each
+is reached by an M4 track that runs straight into it. The context and
+directory macros were first laid on their side (MXR90 above and R270 below a
+horizontal channel) to bring their control pins to the channel's east end.
+On their side their pins lie on a horizontal edge, which the horizontal M4
+tracks only run along, inside the macro's own M4 obstruction, and the router
+left 922 violations, nearly all at those pins (run route-r1 in *Runs*).
+Upright, the same netlist routed without a violation (run route-r3).
+
+No two macros abut. Between the pairs, between the two bank rows, between
+the tables and the banks, and between the FIFOs of a column there is a gap
+of 1 um, which the snap of the pins to the M4 and M5 tracks widens by up to
+40 nm. A macro's M4 supply rails stop 48 nm short of its edge, which is too
+close to the obstruction of an abutting macro, and a pin at the end of an
+edge can touch the next macro. Abutting macros left spacing markers between
+rails and obstructions that the router does not count, and a short from a
+bank's first read data pin to the bank below (run route-r2).
+
+Every macro has a 2 um halo. Any other gap under 14 um between macros or
+against the core edge, the 1 um gaps included, is blocked for placement and
+holds no rows, because such rows would get no taps. The floorplan script
+places the macros by query from the outline, so the coordinates above scale
+with it. The floorplan check in CI holds the placed layout to this
+arrangement: orientation and pin side of every macro, the 16 um channels,
+the table clock pins at the north end of their channels, the blocked gaps
+and halos, the pin edges and the routing layers.
 
 ======== ============================ ===================== ===================
 Edge     Ports                        Layers                Budget
@@ -1119,20 +1149,32 @@ are taken from the mean clock arrival at the port registers.
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 follow-pin rails, M5 vertical straps, M6 horizontal
-straps and M7 vertical straps. The banks and FIFOs stand upright, so their M4
-supply rails run east-west and the M5 straps join them. The context and
-directory macros lie on their side, so their M4 rails run north-south,
-parallel to M5. They are joined from M6 by stacked vias, with M6 straps at a
-pitch of at most 10 um over them. Supply enters from the SoC grid through the
-block's M7 straps, which are its supply pins ``VDD`` and ``VSS``.
+The core grid is fed from the SoC grid through the block's M7 straps, which
+are its supply pins ``VDD`` and ``VSS``. Each strap layer carries pairs of a
+``VDD`` and a ``VSS`` strap.
+
+======= ============ =========== ============= ========== ==========
+Layer   Direction    Width (um)  Spacing in    Pitch of   Offset
+                                 a pair (um)   pairs (um) (um)
+======= ============ =========== ============= ========== ==========
+M1, M2  follow-pin   0.018       none          0.54       0
+M5      vertical     0.12        0.072         5.4        0.3
+M6      horizontal   0.288       0.096         5.4        0.513
+M7      vertical     0.544       0.128         10.8       2.0
+======= ============ =========== ============= ========== ==========
+
+Vias join M2 to M5, M5 to M6 and M6 to M7. The V6 arrays have a cut pitch of
+0.34 by 0.08 um, because the DRC deck asks for 45 nm between V6 cuts and the
+default array leaves 34 nm. Every macro stands upright, so its M4 supply
+rails run east-west, under the M5 straps, and a macro grid over the 2 um
+halo joins them from M5. No macro needs M6 straps or stacked vias of its own.
 
 M6 and M7 also carry signals, so straps may take at most 30% of their tracks.
-At the 64 nm track pitch of both layers, a ``VDD`` and ``VSS`` pair of straps
-of width w at pitch P takes about 2 (w + 0.064 um) / P of the tracks, so 1 um
-straps at a 10 um pitch take 21%. Static IR drop must stay within 3% per rail
-at the typical corner, with each macro taken at 3 mW. Signal and clock routing
-ends at M7.
+At the 64 nm track pitch of both layers, a pair of straps of width w at pitch
+P takes about 2 (w + 0.064 um) / P of the tracks, 13% on M6 and 11% on M7.
+The grid share check in CI measures 14.0% and 11.6% on the present outline.
+Static IR drop must stay within 3% per rail at the typical corner, with each
+macro taken at 3 mW. Signal and clock routing ends at M7.
 
 Timing budget
 -------------
@@ -1156,10 +1198,9 @@ The 60 ps between placement and the budget is kept for routing. The macros
 have only a typical timing view, which is derated by 10%, so a read costs 240
 ps. A read replaces the flop's clock-to-output, and about 530 ps of logic
 remain after it. These macro figures are estimates. Macro inputs need about 65
-ps of hold. The clock tree clocks the macros slightly ahead of the registers
-that drive them where setup allows, and delay cells cover the rest, up to
-about 8,500 cells that the area forecast includes. Cells are LVT, with SLVT on
-at most 25% of the cells where timing needs it.
+ps of hold. The clock tree clocks the macros at the level of the register
+leaves (see "Clock tree"), and delay cells cover their hold. Cells are LVT,
+with SLVT on at most 25% of the cells where timing needs it.
 
 Clock targets
 ~~~~~~~~~~~~~
@@ -1167,9 +1208,49 @@ Clock targets
 ``clk_core`` insertion delay is aimed at 300 ps and its skew at 30 ps, with
 the macro clock pins balanced on the register tree. ``clk_l2`` has the same
 targets on its smaller tree. Clock slew is limited to 60 ps at every pin of
-the trees (buffers, gates, muxes and clock pins) at the slow corner, and a
-project script measures it on the final layout at every corner and mode. The
-tree is built to meet the limit at the slow corner.
+the trees (buffers, gates, muxes and clock pins) at the slow corner, and must
+be measured on the final layout at every corner and mode. The tree is built
+to meet the limit at the slow corner.
+
+Clock tree
+~~~~~~~~~~
+
+Each domain has one tree, rooted at the output of its clock mux, where the
+register clock net begins. Built from the clock ports instead, the port nets
+got trees of their own with the mux pins as sinks, and the registers lay 94
+ps apart.
+
+========================= =====================================================
+Item                      Setting
+========================= =====================================================
+Roots                     the nets that drive register clock pins, found by
+                          query (one per domain, behind the clock muxes)
+Root buffer               BUFx24
+Buffers                   BUFx12f, BUFx16f, BUFx24
+Skew limit                30 ps
+Gate clones               none
+Layers                    M4 to M7, wires estimated on M5 before routing
+Macro clock pins          22 (the 12 context, directory and bank macros, and
+                          the write and read clocks of the five FIFOs)
+========================= =====================================================
+
+The macro clock pins are taken off their nets before the tree is built,
+because the tree builder would put them on a tree of their own and could
+clock them well ahead of the registers. Once the register tree stands, each
+macro clock pin gets a buffer of its own, a copy of the nearest leaf buffer
+of its domain, placed at the pin and driven from that leaf buffer's input.
+The macro thus sits at the level of the register leaves. Hung on a leaf net
+instead, it would add its 25 fF and its wire to that net and make the macro
+and the leaf's registers late.
+
+Repair after the tree and again on global routes sizes cells, fixes setup,
+and pads hold with delay cells at both corners. The hold margin is 5 ps at
+registers and 20 ps at macro inputs, because the macros' hold figures come
+from a typical view alone and their pins crowd one edge, where routing
+detours. The margin at a macro pin replaces the clock's 10 ps of hold
+uncertainty, so the repair adds that back. On global routes, repair keeps a
+margin of 10% on slew and capacitance, because routed wires came out up to 5%
+over the slew limit.
 
 The design is one flat level, so timing is closed on the whole block at once
 and no flat timing across a hierarchy is needed.

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner (SS,
+0.63 V, 100 C) unless a column says otherwise; "est." marks slack from
+synthesis's own layout estimate or from placement with estimated wires and
+ideal clocks, or timing on global routes where extraction refused the
+layout. Hold is at the fast corner (FF) where the column says so. Extracted
+layouts are timed one corner at a time. Overflow is the number of tracks by
+which the first global route exceeds the capacity derated by 25%, and DRC is
+the count of violations that the router leaves. Area is standard cells plus
+macros in um2. The records follow the table, and route-r2 is described in
+the record of route-r3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 10 10 8 8 8 20
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Netlist
+   * - synth-e4
+     - synthesis
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 45,397
+     - ENGINES 4, 119,826 cells
+   * - place-e4
+     - placement
+     - -145.4 est.
+     - -145.4 est.
+     - not run
+     - not run
+     - not run
+     - 67.8% util.
+     - ENGINES 4
+   * - engines
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ENGINES 2, 3, 4
+   * - synth-e3
+     - synthesis
+     - -156.8 est.
+     - -23,035 est.
+     - not run
+     - not run
+     - not run
+     - 40,006
+     - ENGINES 3, 99,221 cells
+   * - route-r1
+     - detailed route, stopped
+     - +6.8 est.
+     - 0 est.
+     - +7.3 est.
+     - 170
+     - 922, and 868 not counted
+     - 44,352
+     - ENGINES 3, no clock gates, tables on their side
+   * - route-r2
+     - detailed route, stopped
+     - -38.7 est.
+     - -515 est.
+     - +6.6 est.
+     - 468
+     - 19, and 868 not counted
+     - 44,604
+     - ENGINES 3, no clock gates, tables upright, macros abutting
+   * - route-r3
+     - final, GDS
+     - +11.9
+     - 0
+     - +6.9 (FF)
+     - 384
+     - 0
+     - 44,568
+     - ENGINES 3, no clock gates, tables upright, 1 um between macros
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   synth-e4
+   engines
+   synth-e3
+   route-r1
+   route-r3
