@@ -523,7 +523,7 @@ module parse_engine
   logic [1:0]  pointer_count;
   logic        pointer_take;
   logic        pointer_use;
-  logic [10:0] indexes [3];
+  logic [10:0] indexes [2];
   logic [1:0]  index_count;
   logic        index_use;
 
@@ -557,11 +557,11 @@ module parse_engine
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
+    for (int slot = 0; slot < 2; slot++) begin
       if (index_use) begin
         if (allocate_grant && 2'(slot) == index_count - 2'd1) begin
           indexes[slot] <= allocate_index;
-        end else if (slot < 2) begin
+        end else if (slot < 1) begin
           indexes[slot] <= indexes[slot+1];
         end
       end else if (allocate_grant && 2'(slot) == index_count) begin
