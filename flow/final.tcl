@@ -46,15 +46,26 @@ write_verilog -remove_cells [dict keys $physical_masters] $build_dir/final.v
 # timing on extracted wires, after the database is written since extraction drops the router's patches
 # a layout with opens or shorts is refused, and is then timed on its global routes
 define_process_corner -ext_model_index 0 X
+set extracted 1
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "extraction refused, timing on global routes: $message"
   estimate_parasitics -global_routing
+  set extracted 0
 } else {
   write_spef $build_dir/final.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final.spef
   }
 }
+# summary for the project's result check
+file mkdir $build_dir/reports
+set summary [open $build_dir/reports/final_summary.txt w]
+puts $summary "extracted $extracted"
+puts $summary "unrouted_nets [llength $unrouted]"
+puts $summary [format "setup_slack_ps %.2f" [worst_slack -max]]
+puts $summary [format "hold_slack_ps %.2f" [worst_slack -min]]
+close $summary
+
 report_clock_arrivals
 report_worst_slack -max
 report_tns -max

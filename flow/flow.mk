@@ -112,3 +112,17 @@ layout-image: doc/layout.png
 doc/layout.png: $(FLOW_BUILD)/final.def flow/save_layout_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/save_layout_image.tcl
+
+# routed results against the pending list
+flow-results: $(FLOW_BUILD)/final.odb
+	python3 scripts/check_flow_results.py --summary $(FLOW_BUILD)/reports/final_summary.txt \
+	  --drc $(FLOW_BUILD)/reports/5_route_drc.rpt --pending signoff/pending
+
+flow-results-tests:
+	mkdir -p $(BAD_INPUTS)
+	printf 'extracted 1\nunrouted_nets 0\nsetup_slack_ps -3.5\nhold_slack_ps 2.0\n' > $(BAD_INPUTS)/summary.txt
+	printf '  violation type: Short\n' > $(BAD_INPUTS)/drc.rpt
+	: > $(BAD_INPUTS)/pending
+	! python3 scripts/check_flow_results.py --summary $(BAD_INPUTS)/summary.txt --drc $(BAD_INPUTS)/drc.rpt \
+	  --pending $(BAD_INPUTS)/pending
+	@echo "flow-results-tests: the result check failed on its bad input"

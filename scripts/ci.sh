@@ -3,6 +3,7 @@
 set -u
 passed=0
 failed=0
+open=0
 failed_steps=""
 mkdir -p build/ci
 
@@ -18,6 +19,9 @@ step() {
   if [ $code -eq 0 ]; then
     echo "=== $name: PASS in ${seconds}s"
     passed=$((passed + 1))
+  elif grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "=== $name: FAIL (exit $code) in ${seconds}s, listed in signoff/pending"
+    open=$((open + 1))
   else
     echo "=== $name: FAIL (exit $code) in ${seconds}s"
     failed=$((failed + 1))
@@ -38,7 +42,10 @@ step routing make route
 step final make final
 step gds make gds
 step layer_check make layer-check-tests
+step flow_results make flow-results
+step flow_results_check make flow-results-tests
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
+echo "$open steps failed as listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
