@@ -32,7 +32,6 @@ step() {
 step model_tests python3 -m pytest -q -p no:cacheprovider model
 step bench signoff run signoff/rlc_ul.toml --only lock,design,bench --out build/signoff/ci_bench
 step synthesis make synth
-step equivalence make eqcheck
 step placement make place
 step floorplan_checks make checks
 step check_bad_inputs make check-tests
@@ -44,6 +43,7 @@ step gds make gds
 step layer_check make layer-check-tests
 step flow_results make flow-results
 step flow_results_check make flow-results-tests
+step equivalence make equivalence
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$open steps failed as listed in signoff/pending"
