@@ -9,7 +9,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: synth eqcheck sim sim-all
+.PHONY: synth equivalence eqcheck sim sim-all
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -36,7 +36,7 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))
 
-eqcheck: $(EQ_NETLIST)
+equivalence eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(TOOL_THREADS) \
