@@ -36,17 +36,34 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))
 
+# layout netlists (EQ_SCAN=1) hold scan flops and stitched chains: scan_en is held low and the
+# chain outputs are taken off both sides
+EQ_SCAN ?= 0
+EQ_SCAN_OUTPUTS := scan_out
+ifeq ($(EQ_SCAN),1)
+EQ_REF_OPTIONS := $(foreach port,$(EQ_SCAN_OUTPUTS),--remove-port $(port))
+EQ_COPY_NETLIST = python3 tools/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_SCAN_OUTPUTS)
+EQ_CONSTANTS := -e "s|@CONSTANTS@|{scan_en: 0}|"
+else
+EQ_REF_OPTIONS :=
+EQ_COPY_NETLIST = cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+EQ_CONSTANTS := -e "/@CONSTANTS@/d"
+endif
+
 equivalence eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(TOOL_THREADS) \
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(TOOL_THREADS) $(EQ_REF_OPTIONS) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
-	cp -r $(EQ_HINTS) $(EQ_DIR)/in/
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(TOOL_THREADS)|g" -e "s|@LIBS@|$(EQ_LIB_LIST)|" \
+	$(EQ_COPY_NETLIST)
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(TOOL_THREADS)|g" -e "s|@LIBS@|$(EQ_LIB_LIST)|" $(EQ_CONSTANTS) \
 	  tools/eqcheck.job > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+	sed -n 's/^# the job needs //p' $(EQ_DIR)/in/hints/hints.lec | while read -r need; do \
+	  grep -qxF "$$need" $(EQ_DIR)/job.yaml || { echo "the equivalence job lacks '$$need', which the hints ask for"; exit 1; }; \
+	done
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -v 'search is at work' eqcheck.log | tail -20; exit $$status
 
 # testbench in the simulator, one run a call: make sim RUN="+test=workload"
 RUN ?= +test=workload
