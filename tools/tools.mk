@@ -7,6 +7,8 @@ PNR := laypnr
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+# kit cells that the rtl instantiates; sign-off brings its own models of them
+CELL_MODELS := $(wildcard tb/cells/*.sv)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: synth equivalence eqcheck sim sim-all
@@ -71,7 +73,7 @@ SEED ?= 1
 
 sim:
 	$(POPPY) sim --top rlc_ul_tb --seed $(SEED) --threads $(TOOL_THREADS) --timescale 1ns/1ps \
-	  $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(RUN)
+	  $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) $(RUN)
 
 sim-all:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
