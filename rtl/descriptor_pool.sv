@@ -386,8 +386,8 @@ module descriptor_pool
     for (int slot = 0; slot < 2; slot++) begin
       forward_match[slot] = delivery_read_valid && queue_valid[slot] && queue_index[slot] == delivery_read_index;
     end
-    forward_take[queue_head] = forward_match[queue_head] && !forward_match[!queue_head];
-    forward_take[!queue_head] = forward_match[!queue_head];
+    forward_take[0] = forward_match[0] && (queue_head || !forward_match[1]);
+    forward_take[1] = forward_match[1] && (!queue_head || !forward_match[0]);
   end
 
   // read data one cycle later, selected by registered one-hot
