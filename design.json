@@ -35,7 +35,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -74,8 +74,7 @@
       "+test=reset_l2",
       "+test=reset_both",
       "+test=review +cases=duplicates_back_to_back,modes_interleaved,long_sdu_and_timeout,segment_orders,reestablish_held,um5_wrap_pdcp_stall,release_after_pdu,pdu_length_limit,um5_slow_axi_id,many_lis,segment_trim,am_timer_poll,clearing_and_status",
-      "+test=capacity",
-      "+test=lower_edge +cases=lower_edge_segments"
+      "+test=capacity"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,8 +9,13 @@ module rlc_ul_tb;
   logic scan_clk;
   logic rst_core_n;
   logic rst_l2_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
   real core_period;
   real l2_period;
+  bit clocks_stopped;
+  bit in_test;
 
   // ports
   logic [15:0]  scan_out;
@@ -52,9 +57,9 @@ module rlc_ul_tb;
     .scan_clk    (scan_clk),
     .rst_core_n  (rst_core_n),
     .rst_l2_n    (rst_l2_n),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0),
-    .scan_in     (16'h0000),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (scan_out),
     .mac_valid   (mac_valid),
     .mac_ready   (mac_ready),
@@ -132,8 +137,8 @@ module rlc_ul_tb;
     // clk_l2 runs a little off twice the core period so the phase keeps sliding
     l2_period = period_ns * 2.0 * 1.0011;
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
-      forever #(l2_period / 2.0) clk_l2 = ~clk_l2;
+      forever #(core_period / 2.0) clk_core = clocks_stopped ? 1'b0 : ~clk_core;
+      forever #(l2_period / 2.0) clk_l2 = clocks_stopped ? 1'b0 : ~clk_l2;
     join_none
   end
 
@@ -322,10 +327,10 @@ module rlc_ul_tb;
       last_activity = core_cycle;
       pointer_count++;
       pp_ptr <= pointer_value(pointer_count);
-      pp_valid <= rst_core_n && !pp_hold && jitter.chance(pp_percent);
+      pp_valid <= rst_core_n && !pp_hold && !in_test && jitter.chance(pp_percent);
     end else if (pp_valid !== 1'b1) begin
       pp_ptr <= pointer_value(pointer_count);
-      pp_valid <= rst_core_n && !pp_hold && jitter.chance(pp_percent);
+      pp_valid <= rst_core_n && !pp_hold && !in_test && jitter.chance(pp_percent);
     end
   end
 
@@ -400,7 +405,7 @@ module rlc_ul_tb;
     int id;
 
     // core ports low from the second clk_core edge of rst_core_n; seen here one edge later
-    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    core_low_edges = (rst_core_n || in_test) ? 0 : core_low_edges + 1;
     if (core_low_edges >= 3) begin
       if (pp_ready !== 1'b0)
         board.error("pp_ready not low during rst_core_n");
@@ -413,11 +418,11 @@ module rlc_ul_tb;
       if (pdcp_valid !== 1'b0)
         board.error("pdcp_valid not low during rst_core_n");
     end
-    if (core_cycle > 4 && scan_out !== 16'h0000)
+    if (core_cycle > 4 && test_mode === 1'b0 && scan_out !== 16'h0000)
       board.error("scan_out not 0 in functional mode");
 
     // stability
-    if (core_low_edges == 0 && rst_core_n) begin
+    if (core_low_edges == 0 && rst_core_n && !in_test) begin
       if (prev_awvalid === 1'b1 && prev_awready !== 1'b1 &&
           (axi_awvalid !== 1'b1 || prev_aw !== {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst}))
         board.error("aw changed before it was accepted");
@@ -530,7 +535,7 @@ module rlc_ul_tb;
     end else
       id = (axi_bvalid === 1'b1) ? 16 : -1;
     if (id < 0) begin
-      id = (jitter.chance(b_percent)) ? pick_response() : -1;
+      id = (jitter.chance(b_percent) && !in_test) ? pick_response() : -1;
       if (id >= 0) begin
         axi_bvalid <= 1;
         axi_bid <= 4'(id);
@@ -539,15 +544,15 @@ module rlc_ul_tb;
       end else
         axi_bvalid <= 0;
     end
-    axi_awready <= rst_core_n && jitter.chance(aw_percent);
-    axi_wready <= rst_core_n && jitter.chance(w_percent);
+    axi_awready <= rst_core_n && !in_test && jitter.chance(aw_percent);
+    axi_wready <= rst_core_n && !in_test && jitter.chance(w_percent);
 
     // pdcp
     if (pdcp_valid === 1'b1 && pdcp_ready === 1'b1) begin
       last_activity = core_cycle;
       pdcp_beat(pdcp_data);
     end
-    pdcp_ready <= rst_core_n && !pdcp_hold && jitter.chance(pdcp_ready_percent);
+    pdcp_ready <= rst_core_n && !pdcp_hold && !in_test && jitter.chance(pdcp_ready_percent);
 
     // forget what rst_core_n takes away
     if (!rst_core_n) begin
@@ -566,7 +571,7 @@ module rlc_ul_tb;
       end
     end else if (core_flushed) begin
       core_flushed = 0;
-      core_release_cycle = core_cycle;
+      core_release_cycle = in_test ? 0 : core_cycle;
     end
   end
 
@@ -666,13 +671,13 @@ module rlc_ul_tb;
 
   // mac_ready against the resets, as sampled before this edge updates it
   always @(posedge clk_l2) begin
-    l2_low_edges = rst_l2_n ? 0 : l2_low_edges + 1;
-    core_low_l2_edges = rst_core_n ? 0 : core_low_l2_edges + 1;
+    l2_low_edges = (rst_l2_n || in_test) ? 0 : l2_low_edges + 1;
+    core_low_l2_edges = (rst_core_n || in_test) ? 0 : core_low_l2_edges + 1;
     if (l2_low_edges >= 2 && mac_ready !== 1'b0)
       board.error("mac_ready not low after the first clk_l2 edge of rst_l2_n");
     if (core_low_l2_edges >= 5 && mac_ready !== 1'b0)
       board.error("mac_ready not low four clk_l2 edges into rst_core_n");
-    if (mac_ready === 1'b1 && core_release_cycle > 0 && core_cycle - core_release_cycle < 2048)
+    if (mac_ready === 1'b1 && !in_test && core_release_cycle > 0 && core_cycle - core_release_cycle < 2048)
       board.error($sformatf("mac_ready high %0d clk_core cycles after rst_core_n rose, before the contexts can be cleared",
                             core_cycle - core_release_cycle));
   end
@@ -681,7 +686,7 @@ module rlc_ul_tb;
   bit mac_ready_reported;
 
   always @(mac_ready)
-    if (l2_cycle > 2 && $realtime != last_l2_edge && !mac_ready_reported) begin
+    if (l2_cycle > 2 && !in_test && $realtime != last_l2_edge && !mac_ready_reported) begin
       board.error($sformatf("mac_ready changed between clk_l2 edges (rst_core_n %b, rst_l2_n %b)", rst_core_n, rst_l2_n));
       mac_ready_reported = 1;
     end
@@ -1055,6 +1060,86 @@ module rlc_ul_tb;
     #(l2_period * 0.21);
     rst_l2_n = 1;
     wait_mac_ready();
+  endtask
+
+  // test mode, with scan_clk at 100 MHz. a flush is longer than any chain of the scan-inserted
+  // netlist (about 1,900 flops), whose scan flops invert
+  localparam int SCAN_FLUSH = 4096;
+
+  task automatic scan_pulses(int count);
+    repeat (count) begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+    end
+  endtask
+
+  // the mode changes only while clk_core and clk_l2 are stopped
+  task automatic change_mode(bit test, bit shift, bit clocks_after);
+    clocks_stopped = 1;
+    #(l2_period * 2.0);
+    if (test)
+      in_test = 1;
+    test_mode = test;
+    scan_en = shift;
+    #(l2_period);
+    clocks_stopped = !clocks_after;
+    #(l2_period);
+  endtask
+
+  // from an idle block with mac_ready high, and back to it through a functional reset
+  task automatic test_mode_checks();
+    bit [15:0] zeros;
+    bit [15:0] ones;
+    bit [15:0] mixed;
+    int pulses;
+    if (mac_ready !== 1'b1)
+      board.error("bench: test mode checks need mac_ready high");
+
+    // clk_core and clk_l2 reach no register while test_mode is high
+    change_mode(1, 0, 1);
+    rst_core_n = 0;
+    core_cycles(20);
+    rst_core_n = 1;
+    core_cycles(20);
+    scan_pulses(4);
+    if (mac_ready !== 1'b1)
+      board.error("test mode: the block changed on clk_core or clk_l2 while scan_clk was still");
+
+    // the reset pins bypass their synchronisers
+    rst_l2_n = 0;
+    scan_pulses(2);
+    if (mac_ready !== 1'b0)
+      board.error("test mode: mac_ready still high two scan_clk edges into rst_l2_n");
+    rst_l2_n = 1;
+    pulses = 0;
+    while (mac_ready !== 1'b1 && pulses < 200) begin
+      scan_pulses(1);
+      pulses++;
+    end
+    if (mac_ready !== 1'b1)
+      board.error("test mode: mac_ready stayed low after rst_l2_n");
+
+    // each chain carries its input to its output after a flush, in either polarity
+    rst_core_n = 0;
+    rst_l2_n = 0;
+    change_mode(1, 1, 0);
+    scan_in = 16'h0000;
+    scan_pulses(SCAN_FLUSH);
+    zeros = scan_out;
+    scan_in = 16'hFFFF;
+    scan_pulses(SCAN_FLUSH);
+    ones = scan_out;
+    scan_in = 16'h36C9;
+    scan_pulses(SCAN_FLUSH);
+    mixed = scan_out;
+    if ((zeros ^ ones) !== 16'hFFFF || (zeros ^ mixed) !== 16'h36C9)
+      board.error($sformatf("scan chains: outputs %h, %h and %h after flushing 0000, ffff and 36c9", zeros, ones, mixed));
+    scan_in = 16'h0000;
+
+    // back to functional mode, in reset
+    change_mode(0, 0, 1);
+    in_test = 0;
+    power_up();
   endtask
 
   // final checks and verdict
@@ -1675,6 +1760,7 @@ module rlc_ul_tb;
   task automatic test_reset_both();
     mac_packet probe;
     power_up();
+    test_mode_checks();
     reset_bearers();
     for (int k = 0; k < 3; k++) begin
       fork
@@ -1704,6 +1790,50 @@ module rlc_ul_tb;
     min_sdus = 40;
   endtask
 
+  // both ways of a directory set hold entries and are hit. the set is {bearer[4:0], bearer[10:5]} xor
+  // sn, so sn s of bearer 24 shares a set with sn s ^ 1 of bearer 56
+  task automatic directory_ways();
+    bearer_tx a;
+    bearer_tx b;
+    bytes_t a_pdus[$];
+    bytes_t b_pdus[$];
+    int sn;
+    open_bearer(24, UM10, 50);
+    open_bearer(56, AM, 50);
+    wait_done();
+    a = tx[24];
+    b = tx[56];
+    for (int i = 0; i < 5; i++) begin
+      a_pdus.push_back(a.next_pdu(random.range(40, 200), sn));
+      b_pdus.push_back(b.next_pdu(random.range(40, 200), sn));
+    end
+
+    // a2 then b3 in one set, b2 then a3 in another, so each order of filing is hit
+    send_pdu(24, a_pdus[2]);
+    send_pdu(56, b.again(3, 0, 20));
+    send_pdu(56, b.again(3, 20));
+    send_pdu(56, b_pdus[3]);
+    send_pdu(24, a_pdus[2]);
+    send_pdu(56, b.again(2, 0, 30));
+    send_pdu(24, a_pdus[3]);
+    send_pdu(56, b.again(2, 30));
+    send_pdu(24, a_pdus[3]);
+    send_pdu(56, b.again(2, 10, 30));
+
+    // the gaps fill and each walk passes both ways
+    send_pdu(24, a_pdus[1]);
+    send_pdu(24, a_pdus[4]);
+    send_pdu(56, b_pdus[1]);
+    send_pdu(56, b_pdus[4]);
+    send_pdu(24, a_pdus[0]);
+    send_pdu(56, b_pdus[0]);
+    wait_done();
+    send_config(24, 4);
+    send_config(56, 4);
+    send_config(0, 5);
+    wait_done();
+  endtask
+
   // a case for each review finding
   task automatic test_review();
     int sn;
@@ -1724,6 +1854,7 @@ module rlc_ul_tb;
     open_bearer(20, UM10, 2);
     wait_done();
     send_config(0, 5);
+    directory_ways();
 
     // back-to-back records on one bearer, duplicates one to four records behind
     for (int k = 0; k <= 4; k++) begin
@@ -1953,6 +2084,7 @@ module rlc_ul_tb;
   task automatic test_capacity();
     int sn;
     bytes_t none;
+    bytes_t big;
     bytes_t held[$];
     longint start_cycle;
     int start_pages;
@@ -1962,6 +2094,7 @@ module rlc_ul_tb;
     power_up();
     open_bearer(77, AM, 200);
     open_bearer(78, UM10, 2);
+    open_bearer(79, AM, 200);
     wait_done();
     fill_pool(fill, none, held);
 
@@ -1970,6 +2103,23 @@ module rlc_ul_tb;
     for (int i = 0; i < 20; i++) begin
       send_pdu(78, tx[78].next_pdu(random.range(20, 200), sn));
       wait_quiet();
+    end
+
+    // a lower-edge pdu of 75 pages takes the reserve and is refused once the pool is empty. nothing
+    // frees a descriptor meanwhile, so every descriptor of every bank is then in use
+    begin
+      int lengths[$];
+      int released;
+      lengths = '{MAX_PDU - 2};
+      big = whole_sdus(79, lengths, sn);
+      released = board.release_by_reason[1];
+      send_pdu(79, big, 0);
+      wait_quiet();
+      released = board.release_by_reason[1] - released;
+      $display("lower-edge pdu of 75 pages refused after %0d pages", released);
+      if (released < 1 || released > 74)
+        board.error($sformatf("lower-edge pdu of 75 pages with the pool at its reserve: %0d of its pages released",
+                              released));
     end
 
     // the missing sn drains the window
@@ -1988,8 +2138,10 @@ module rlc_ul_tb;
       wait_room(3);
       send_pdu(77, held[i], 0);
     end
+    send_pdu(79, big, 0);
     wait_done();
     send_config(77, 4);
+    send_config(79, 4);
     wait_done();
     min_sdus = 2000;
   endtask
@@ -2254,6 +2406,11 @@ module rlc_ul_tb;
     default_knobs();
     rst_core_n = 0;
     rst_l2_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    clocks_stopped = 0;
+    in_test = 0;
     mac_valid = 0;
     mac_data = '0;
     mac_sop = 0;
