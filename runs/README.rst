@@ -88,6 +88,15 @@ the record of route-r3.
      - 0
      - 44,568
      - ENGINES 3, no clock gates, tables upright, 1 um between macros
+   * - ci-2
+     - final, GDS
+     - +22.5
+     - 0
+     - +5.4
+     - 331
+     - 0
+     - 43,662
+     - ENGINES 3, 73,942 cells with 2,569 clock gates
 
 Records
 -------
@@ -100,3 +109,4 @@ Records
    synth-e3
    route-r1
    route-r3
+   ci-2

@@ -30,7 +30,8 @@ step() {
 }
 
 step model_tests python3 -m pytest -q -p no:cacheprovider model
-step bench signoff run signoff/rlc_ul.toml --only lock,design,bench --out build/signoff/ci_bench
+step bench signoff run signoff/rlc_ul.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+step lower_edge_run make sim RUN="+test=lower_edge +cases=lower_edge_segments"
 step synthesis make synth
 step placement make place
 step floorplan_checks make checks
@@ -43,7 +44,8 @@ step gds make gds
 step layer_check make layer-check-tests
 step flow_results make flow-results
 step flow_results_check make flow-results-tests
-step equivalence make equivalence
+step equivalence_synthesis make equivalence
+step equivalence make equivalence EQ_NETLIST=build/flow/final.v EQ_SCAN=1
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$open steps failed as listed in signoff/pending"
