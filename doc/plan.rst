@@ -1391,25 +1391,34 @@ SDUs (at least one for each case). The last line of a run is ``BENCH PASS`` or
        47-beat PDU, and once in each of 12 cycles of a beat's way into the
        core. Packets that may have been lost in the FIFO are sent again.
    * - ``+test=reset_both``
-     - both resets together, released in either order, in mid-traffic and in
-       each of 10 cycles of a beat's way into the core
+     - test mode after power-up (a reset pulse with the functional clocks
+       running changes nothing, rst_l2_n takes mac_ready low on scan_clk,
+       three patterns flushed through all 16 chains come out in either
+       polarity within 4,096 scan_clk cycles), then both resets together,
+       released in either order, in mid-traffic and in each of 10 cycles of
+       a beat's way into the core
    * - ``+test=review +cases=LIST``
      - a directed case for each design-review finding with the bench's model
        (back-to-back records and duplicates one to four records behind,
        interleaved modes, an SDU over 17 PDUs, segment orders, a fifth range
        and a held range inside a segment, 9,600 and 9,601-byte PDUs, 127 and
        128 LIs and a 153-SDU PDU, long filed PDUs with a short lower-edge PDU
-       behind them, malformed PDUs), then every case of ``tests/cases`` but
+       behind them, malformed PDUs, two bearers sharing both ways of
+       directory sets with duplicates, segments and walks through way 1),
+       then every case of ``tests/cases`` but
        ``lower_edge_segments``, each from its own reset
    * - ``+test=capacity``
      - the pool filled behind a missing AM SN, in-order PDUs of another
        bearer, the missing SN draining the window (``FIGURE drain_beats`` and
-       ``FIGURE drain_cycles``), and the refused PDUs sent again
+       ``FIGURE drain_cycles``), a 75-page lower-edge PDU that empties the
+       pool and is refused, and the refused PDUs sent again
    * - ``+test=lower_edge +cases=lower_edge_segments``
      - a lower-edge AM SN of 77 pages sent as two segments while the pool is
        at its reserve, then the case ``lower_edge_segments``. This is the open
        case of "Pool and directory capacity", and the run fails until it is
-       settled.
+       settled. It is kept out of the sign-off bench, whose mutant check needs
+       every run to pass, and is run on its own in the four-state simulator
+       as a listed miss.
 
 ``LIST`` is ``duplicates_back_to_back``, ``modes_interleaved``,
 ``long_sdu_and_timeout``, ``segment_orders``, ``reestablish_held``,
