@@ -74,6 +74,10 @@ proc leaf_nets {root_name} {
       if {[$iterm getIoType] ne "INPUT" || [is_register_clock $iterm] || [[$inst getMaster] isBlock]} {
         continue
       }
+      # a clock gate's branch is not free running, so the walk stops there
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
       foreach output [$inst getITerms] {
         set next [$output getNet]
         if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
@@ -108,6 +112,9 @@ foreach entry $macro_clocks {
       continue
     }
     set leaf_buffer [$driver getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      continue
+    }
     set input [signal_pin $leaf_buffer INPUT]
     if {$input eq {} || [$input getNet] eq "NULL"} {
       continue
