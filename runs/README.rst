@@ -97,6 +97,15 @@ the record of route-r3.
      - 0
      - 43,662
      - ENGINES 3, 73,942 cells with 2,569 clock gates
+   * - ci-3
+     - final, GDS, equivalence
+     - +15.5
+     - 0
+     - +6.2
+     - 189
+     - 0
+     - 43,827
+     - ENGINES 3, 73,918 cells; macro clocks off gated buffers
 
 Records
 -------
@@ -110,3 +119,4 @@ Records
    route-r1
    route-r3
    ci-2
+   ci-3
