@@ -30,3 +30,18 @@ model-faults:
 
 ci:
 	bash scripts/ci.sh
+
+# unit benches of the engine, the pool with delivery, and the reorder manager
+UNIT_FLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0
+
+unit-benches:
+	mkdir -p $(BUILD)/unit
+	verilator $(UNIT_FLAGS) --top-module engine_tb -f tb/engine_tb.f --Mdir $(BUILD)/unit/engine
+	$(BUILD)/unit/engine/Vengine_tb
+	verilator $(UNIT_FLAGS) --top-module pool_delivery_tb --Mdir $(BUILD)/unit/pool rtl/rlc_pkg.sv \
+	  rtl/macros/fakeram_256x128.sv rtl/sram_256x128_wrap.sv rtl/descriptor_pool.sv rtl/delivery.sv tb/pool_delivery_tb.sv
+	$(BUILD)/unit/pool/Vpool_delivery_tb
+	verilator $(UNIT_FLAGS) --top-module reorder_tb --Mdir $(BUILD)/unit/reorder rtl/rlc_pkg.sv \
+	  rtl/macros/fakeram7_2048x39.sv rtl/sram_2048x39_wrap.sv rtl/reorder_job_fifo.sv rtl/reorder_segment.sv \
+	  rtl/reorder_manager.sv tb/reorder_tb.sv
+	$(BUILD)/unit/reorder/Vreorder_tb
