@@ -5,6 +5,10 @@ EQCHECK := eqcheck
 POPPY := poppy
 PNR := laypnr
 
+# routed repair of the eco stage
+ECO_REPAIR_HOOK := tools/hooks/eco_repair.tcl
+export ECO_REPAIR_HOOK
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 # kit cells that the rtl instantiates; sign-off brings its own models of them
