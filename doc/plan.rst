@@ -1216,41 +1216,63 @@ Clock tree
 ~~~~~~~~~~
 
 Each domain has one tree, rooted at the output of its clock mux, where the
-register clock net begins. Built from the clock ports instead, the port nets
-got trees of their own with the mux pins as sinks, and the registers lay 94
-ps apart.
+register clock net begins. For the build alone, the clocks are defined on the
+mux outputs. Built from the clock ports instead, the port nets got trees of
+their own with the mux pins as sinks, and the registers lay 94 ps apart.
+Built on each register clock net as a root of its own, the branches behind
+clock gates were not balanced against the free-running ones, and the
+``clk_core`` arrivals spread over 190 ps (run ci-3 in *Runs*). From the mux
+output the builder balances gated and free-running branches together. The
+clock ports and the muxes stand in the middle of the south edge, because a
+tree fed from the south-west corner needed 130 um more trunk.
 
 ========================= =====================================================
 Item                      Setting
 ========================= =====================================================
-Roots                     the nets that drive register clock pins, found by
-                          query (one per domain, behind the clock muxes)
-Root buffer               BUFx24
-Buffers                   BUFx12f, BUFx16f, BUFx24
+Roots                     the clock mux outputs, one per domain
+Root buffer               BUFx24 (SLVT)
+Buffers                   BUFx12f, BUFx16f, BUFx24 (SLVT)
 Skew limit                30 ps
 Gate clones               none
+Non-default rules         none
 Layers                    M4 to M7, wires estimated on M5 before routing
 Macro clock pins          22 (the 12 context, directory and bank macros, and
                           the write and read clocks of the five FIFOs)
 ========================= =====================================================
 
+SLVT buffers took about 100 ps off the insertion delay, against LVT ones, for
+under 600 cells. The trees have no non-default rule, because sign-off reads
+the layout with the kit's nine metal layers, and a rule written for the seven
+routing layers of this block stops that reader.
+
 The macro clock pins are taken off their nets before the tree is built,
 because the tree builder would put them on a tree of their own and could
 clock them well ahead of the registers. Once the register tree stands, each
-macro clock pin gets a buffer of its own, a copy of the nearest leaf buffer
-of its domain, placed at the pin and driven from that leaf buffer's input.
-The macro thus sits at the level of the register leaves. Hung on a leaf net
-instead, it would add its 25 fF and its wire to that net and make the macro
-and the leaf's registers late.
+macro clock pin gets a buffer of its own, a copy of the nearest free-running
+leaf buffer of its domain, placed at the pin and driven from that leaf
+buffer's input. The macro thus sits at the level of the register leaves. Hung
+on a leaf net instead, it would add its 25 fF and its wire to that net and
+make the macro and the leaf's registers late.
 
-Repair after the tree and again on global routes sizes cells, fixes setup,
-and pads hold with delay cells at both corners. The hold margin is 5 ps at
-registers and 20 ps at macro inputs, because the macros' hold figures come
+Every step after the tree times both modes, each at both corners, so that
+hold on the scan paths (scan inputs to the chain heads, and flop to flop
+along the chains with the clock gates open) is repaired with the functional
+paths. Every input and output port that switches gets a buffer after the
+chains are stitched. Repair after the tree and again on global routes sizes
+cells, fixes setup, and pads hold with delay cells. The hold margin is 5 ps
+at registers and 20 ps at macro inputs, because the macros' hold figures come
 from a typical view alone and their pins crowd one edge, where routing
 detours. The margin at a macro pin replaces the clock's 10 ps of hold
 uncertainty, so the repair adds that back. On global routes, repair keeps a
 margin of 10% on slew and capacitance, because routed wires came out up to 5%
 over the slew limit.
+
+The routed database then passes an ECO stage. The routes are extracted, the
+violations are reported, and a routed repair sizes and adds cells, routes the
+touched nets again and extracts again, in rounds, keeping a round only if it
+gains. It aims at 3 ps of hold at registers and 10 ps at macro inputs. Extraction
+found hold misses of up to 13 ps that the estimate on global routes had not
+shown.
 
 The design is one flat level, so timing is closed on the whole block at once
 and no flat timing across a hierarchy is needed.

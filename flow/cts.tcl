@@ -25,13 +25,8 @@ proc drives_registers {net} {
 # the builder puts macros on a tree of their own, which can clock them well ahead of
 # the registers, so they are hung on the register tree once it stands
 set macro_clocks {}
-set clock_roots {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [is_register_clock $clock_pin] && [$clock_pin getNet] ne "NULL"} {
-      lappend clock_roots [[$clock_pin getNet] getName]
-    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -43,18 +38,26 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-set clock_roots [lsort -unique $clock_roots]
-puts "macro clock pins taken off the tree: [llength $macro_clocks], clock roots: $clock_roots"
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # clock wires are estimated on m5, where the trunks will run
 set_wire_rc -clock -layer M5
 
-# trees on the register clock nets, behind the clock muxes
-# built from the ports, the port nets got trees of their own with the mux pins as
-# sinks, and the registers lay 94 ps apart
+# trees from the clock mux outputs
+# rooted at the ports, the builder stopped at the muxes and left the registers 94 ps apart, and
+# rooted at each register clock net, it left the gated branches unbalanced (190 ps), so for the
+# build alone the clocks stand at the mux outputs, and the design's clocks come back after it
+delete_clock -all
+create_clock -name clk_core -period 904.2 [get_pins u_core_clock_mux.u_mux/Y]
+create_clock -name clk_l2 -period 1808.4 [get_pins u_l2_clock_mux.u_mux/Y]
+
+# slvt buffers took 100 ps off the insertion delay
+# no non-default rule: the layout is read at sign-off with the kit's nine layers, and a rule
+# written for the seven routing layers of this flow stops that reader
 set clock_skew 30
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew $clock_skew -no_gate_clones -clk_nets $clock_roots
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -max_skew $clock_skew -no_gate_clones -apply_ndr none
+delete_clock -all
 
 # macro clock pins on buffers of their own, one level above the register leaves
 # a leaf net would take the macro's 25 ff and its wire, which made the macro and
@@ -145,8 +148,7 @@ foreach entry $macro_clocks {
 detailed_placement
 
 # port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

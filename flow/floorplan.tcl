@@ -254,7 +254,12 @@ set_io_pin_constraint -pin_names [get_ports {axi_* pp_*}] \
   -region right:$core_bottom-[expr {$bank_bottom - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports {pdcp_* ms_tick}] \
   -region top:$bank_left-$core_right
-set_io_pin_constraint -pin_names [get_ports {clk_core clk_l2 scan_clk rst_core_n rst_l2_n test_mode scan_en scan_in* scan_out*}] \
+# clocks in the middle of the south edge, since a tree fed from a corner took 130 um more trunk
+set clock_pins_left [expr {($core_left + $core_right) / 2 - 6}]
+set clock_pins_right [expr {$clock_pins_left + 12}]
+set_io_pin_constraint -pin_names [get_ports {clk_core clk_l2 scan_clk test_mode}] \
+  -region bottom:$clock_pins_left-$clock_pins_right
+set_io_pin_constraint -pin_names [get_ports {rst_core_n rst_l2_n scan_en scan_in* scan_out*}] \
   -region bottom:$core_left-$core_right
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 

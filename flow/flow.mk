@@ -2,7 +2,7 @@ include flow/platform.mk
 
 RUN_PNR = mkdir -p $(FLOW_BUILD)/logs && $(PNR) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: tech floorplan pdn place cts route final gds checks check-tests layer-check-tests image layout-image
+.PHONY: tech floorplan pdn place cts route eco final gds checks final-checks final-check-tests check-tests layer-check-tests image layout-image
 
 tech: $(TECH_LEF)
 
@@ -18,19 +18,19 @@ $(FLOW_BUILD)/2_1_floorplan.odb: $(NETLIST) $(TECH_LEF) flow/settings.tcl flow/f
 	$(RUN_PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_1_floorplan.log
 	test -f $@
 
-$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/pdn.tcl
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/settings.tcl flow/pdn.tcl
 	rm -f $@
 	$(RUN_PNR) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_2_pdn.log
 	test -f $@
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 	rm -f $@
 	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
 	test -f $@
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(SDC_FILE) flow/cts.tcl
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/cts.tcl
 	rm -f $@
 	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	test -f $@
@@ -40,17 +40,31 @@ route: $(FLOW_BUILD)/5_route.odb
 # the router's own thread count is pinned, whatever FLOW_THREADS says
 ROUTE_THREADS := 8
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/route.tcl
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs && $(PNR) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
 	test -f $@
 
+eco: $(FLOW_BUILD)/5_1_eco.odb
+
+# extraction and repair in sessions of their own, since extraction drops the router's patches
+# the repair itself is a hook of the tool setup
+$(FLOW_BUILD)/5_1_eco.odb: $(FLOW_BUILD)/5_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/eco_extract.tcl flow/eco.tcl $(ECO_REPAIR_HOOK)
+	rm -f $@
+	$(RUN_PNR) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_eco_extract.log
+	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_eco.log
+	test -f $@
+
 final: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_1_eco.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/final.tcl flow/final_timing.tcl flow/clock_figures.tcl
 	rm -f $@
 	$(RUN_PNR) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
 	test -f $@
+	$(RUN_PNR) flow/final_timing.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final_timing.log
+	grep -q '^hold_slack_ps' $(FLOW_BUILD)/reports/final_summary.txt
+	$(RUN_PNR) flow/clock_figures.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_clock_figures.log
+	test -s $(FLOW_BUILD)/reports/clock_summary.txt
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
@@ -82,6 +96,26 @@ checks: $(FLOW_BUILD)/2_1_floorplan.def $(FLOW_BUILD)/2_2_pdn.def $(FLOW_BUILD)/
 # repair adds cells after the outline is fixed, so placement is held to the outline loosely
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def --lef $(CHECK_LEFS) --settings flow/settings.tcl \
 	  --scan --utilisation-tolerance 5
+
+# the final layout: utilisation, thresholds, grid share and clock trees
+# repair and the clock trees add cells after the outline is fixed, so utilisation has only a bound here
+CLOCK_LIMITS := --limit clk_core 300 30
+
+final-checks: $(FLOW_BUILD)/final.def
+	python3 scripts/check_utilisation.py --def $(FLOW_BUILD)/final.def --lef $(CHECK_LEFS) --max 75
+	python3 scripts/check_slvt.py --def $(FLOW_BUILD)/final.def --max 25
+	python3 scripts/check_grid_share.py --def $(FLOW_BUILD)/final.def --lef $(CHECK_LEFS) --layers M6 M7 --max 30
+	python3 scripts/check_clock_tree.py --summary $(FLOW_BUILD)/reports/clock_summary.txt $(CLOCK_LIMITS)
+
+final-check-tests:
+	mkdir -p $(BAD_INPUTS)
+	printf 'clock_clk_core_pins 22771\nclock_clk_core_insertion_ps 290.0\nclock_clk_core_skew_ps 31.0\n' > $(BAD_INPUTS)/clock_skew.txt
+	printf 'clock_clk_core_pins 22771\nclock_clk_core_insertion_ps 301.0\nclock_clk_core_skew_ps 20.0\n' > $(BAD_INPUTS)/clock_insertion.txt
+	printf 'clock_clk_l2_pins 318\nclock_clk_l2_insertion_ps 200.0\nclock_clk_l2_skew_ps 10.0\n' > $(BAD_INPUTS)/clock_missing.txt
+	! python3 scripts/check_clock_tree.py --summary $(BAD_INPUTS)/clock_skew.txt $(CLOCK_LIMITS)
+	! python3 scripts/check_clock_tree.py --summary $(BAD_INPUTS)/clock_insertion.txt $(CLOCK_LIMITS)
+	! python3 scripts/check_clock_tree.py --summary $(BAD_INPUTS)/clock_missing.txt $(CLOCK_LIMITS)
+	@echo "final-check-tests: the clock tree check failed on each bad input"
 
 check-tests: $(FLOW_BUILD)/2_1_floorplan.def $(FLOW_BUILD)/2_2_pdn.def $(FLOW_BUILD)/3_place.def
 	python3 scripts/bad_inputs.py --floorplan $(FLOW_BUILD)/2_1_floorplan.def --pdn $(FLOW_BUILD)/2_2_pdn.def \
@@ -116,7 +150,7 @@ doc/layout.png: $(FLOW_BUILD)/final.def flow/save_layout_image.tcl
 # routed results against the pending list
 flow-results: $(FLOW_BUILD)/final.odb
 	python3 scripts/check_flow_results.py --summary $(FLOW_BUILD)/reports/final_summary.txt \
-	  --drc $(FLOW_BUILD)/reports/5_route_drc.rpt --pending signoff/pending
+	  --drc $(FLOW_BUILD)/reports/5_1_eco_drc.rpt --pending signoff/pending
 
 flow-results-tests:
 	mkdir -p $(BAD_INPUTS)

@@ -11,6 +11,9 @@ repair_design
 
 source flow/scan_stitch.tcl
 
+# a buffer at every port that switches, scan ports included once the chains stand
+buffer_ports -inputs -outputs
+
 # scan_en is held constant in functional timing, which leaves it out of repair; free it to get a buffer tree
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -11,6 +11,26 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 
+# functional and shift modes, each at both corners, for the steps after the clock tree
+# scenes and parasitics stand before the constraints, since port budgets are read off the clock arrivals
+proc read_modes {{spef {}} {modes {func shift}}} {
+  set sdc_files [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+  foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  }
+  # one file for every scene: read with -corner, it left some scenes without wires
+  if {$spef ne {}} {
+    read_spef $spef
+  }
+  set ::clock_tree_built 1
+  foreach mode $modes {
+    read_sdc -mode $mode [dict get $sdc_files $mode]
+  }
+  set_mode [lindex $modes 0]
+}
+
 # routing and wire estimates
 set min_routing_layer M2
 set max_routing_layer M7
@@ -43,7 +63,8 @@ proc add_macro_hold_margin {margin} {
 }
 
 # register clock arrivals per clock: late, worst corner, derates included
-proc report_clock_arrivals {} {
+proc clock_arrival_figures {} {
+  set figures {}
   foreach clock [get_clocks *] {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -56,8 +77,16 @@ proc report_clock_arrivals {} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "clock arrivals %s: %d pins, mean %.1f, min %.1f, max %.1f, spread %.1f" [get_name $clock] \
-      [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    dict set figures [get_name $clock] [list [llength $arrivals] $mean \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return $figures
+}
+
+proc report_clock_arrivals {} {
+  dict for {name figures} [clock_arrival_figures] {
+    lassign $figures count mean minimum maximum
+    puts [format "clock arrivals %s: %d pins, mean %.1f, min %.1f, max %.1f, spread %.1f" $name \
+      $count $mean $minimum $maximum [expr {$maximum - $minimum}]]
   }
 }
