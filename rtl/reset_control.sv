@@ -51,8 +51,8 @@ module reset_control (
 
   // l2 side of the ingress reset: stop, wait until the core side is in
   // reset, clear the write pointer, and stay there while a request lasts.
-  // any state but wait and clear counts as run, so a reset from power-up
-  // always passes through clear
+  // the l2 reset holds the state in wait, so a netlist started from unknown
+  // values leaves it known, and the pointer is cleared once the reset ends
   typedef enum logic [1:0] {
     L2_RUN,
     L2_WAIT,
@@ -69,26 +69,31 @@ module reset_control (
   logic l2_busy_q;
 
   always_ff @(posedge l2_clock) begin
-    case (l2_state)
-      L2_WAIT: begin
-        if (core_acknowledge) begin
-          l2_state <= L2_CLEAR;
+    if (l2_reset_sync) begin
+      l2_state <= L2_WAIT;
+      l2_busy_q <= 1'b1;
+    end else begin
+      case (l2_state)
+        L2_WAIT: begin
+          if (core_acknowledge) begin
+            l2_state <= L2_CLEAR;
+          end
+          l2_busy_q <= 1'b1;
         end
-        l2_busy_q <= 1'b1;
-      end
-      L2_CLEAR: begin
-        if (!l2_request) begin
-          l2_state <= L2_RUN;
+        L2_CLEAR: begin
+          if (!l2_request) begin
+            l2_state <= L2_RUN;
+          end
+          l2_busy_q <= l2_request;
         end
-        l2_busy_q <= l2_request;
-      end
-      default: begin
-        if (l2_request) begin
-          l2_state <= L2_WAIT;
+        default: begin
+          if (l2_request) begin
+            l2_state <= L2_WAIT;
+          end
+          l2_busy_q <= l2_request;
         end
-        l2_busy_q <= l2_request;
-      end
-    endcase
+      endcase
+    end
   end
 
   assign l2_ingress_stop = l2_request | (l2_state != L2_RUN);
