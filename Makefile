@@ -8,6 +8,7 @@ THREADS ?= 8
 all: place
 
 include tools/tools.mk
+include tools/netlist_sim.mk
 include flow/flow.mk
 
 bench:
@@ -30,6 +31,10 @@ model-faults:
 
 ci:
 	bash scripts/ci.sh
+
+# layout from the netlist to gds, the project's checks, and the sign-off command in full
+signoff:
+	bash scripts/signoff.sh
 
 # unit benches of the engine, the pool with delivery, and the reorder manager
 UNIT_FLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0
