@@ -73,7 +73,7 @@
       "+test=reset_core",
       "+test=reset_l2",
       "+test=reset_both",
-      "+test=review +cases=duplicates_back_to_back,modes_interleaved,long_sdu_and_timeout,segment_orders,reestablish_held,um5_wrap_pdcp_stall,release_after_pdu,pdu_length_limit,um5_slow_axi_id,many_lis,segment_trim,am_timer_poll,clearing_and_status",
+      "+test=review +cases=duplicates_back_to_back,modes_interleaved,long_sdu_and_timeout,segment_orders,reestablish_held,um5_wrap_pdcp_stall,release_after_pdu,pdu_length_limit,um5_slow_axi_id,many_lis,lower_edge_segments,lower_edge_streaming,segment_trim,am_timer_poll,clearing_and_status",
       "+test=capacity"
     ]
   },

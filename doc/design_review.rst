@@ -18,7 +18,8 @@ the grid's share of M6 and M7, the SLVT share and the sign-off capacity at
 Rows 1 to 16 come from the first review, S1 to S6 from the second, and A to F
 are the architecture changes made since. G and H are faults found after the
 first integration, by the Murphi message model and by the four-state
-simulation. I is the change of floorplan that the first routed layout forced.
+simulation. I is the change of floorplan that the first routed layout forced,
+and J the change that settles row S4.
 Each test is marked "run" when it has been run, whatever its result, and
 "planned" when it has not. Bench runs are named as in the specification's
 section on verification, and layout runs as in *Runs*.
@@ -233,16 +234,15 @@ section on verification, and layout runs as in *Runs*.
        descriptors each) refused every time. The bearer stopped for good and the pool stayed
        full, so other bearers' out-of-order PDUs were dropped too.
      - serious
-     - None yet. A lower-edge PDU is granted while any descriptor is free,
-       so one that fits the free reserve goes through. One that needs more
-       than is free (more than 64 pages, or fewer when other bearers hold
-       part of the reserve) can still block its bearer for good. This stays
-       open until the design delivers lower-edge bytes without a descriptor
-       or sizes the reserve for the largest lower-edge PDU (202 descriptors).
-     - ``+test=lower_edge``, a lower-edge SN of 77 pages sent as two
-       segments with the pool at its reserve (run, fails while the case is
-       open); ``make model-faults``, a lower-edge PDU larger than the reserve
-       in the message model (run)
+     - Change J. Lower-edge segments stream to PDCP through a reserve of
+       200 descriptors, the most that one PDU takes, which holds only pages
+       on their way out.
+     - ``+test=capacity``, the 153-SDU SN resent as segments of 78 and 76
+       pieces with the pool at its reserve, and a 200-page lower-edge PDU
+       (run); the directed cases ``lower_edge_segments`` and
+       ``lower_edge_streaming`` in ``+test=review`` (run); ``make
+       model-faults``, a lower-edge PDU larger than the reserve in the
+       message model (run)
    * - S5
      - Each reset reached the other, running domain asynchronously.
        ``mac_ready`` fell at any point of a ``clk_l2`` cycle while the MAC
@@ -373,4 +373,23 @@ section on verification, and layout runs as in *Runs*.
        layout routes clean and meets setup and hold at both corners.
      - route-r3, no router violation, no unrouted net, extracted setup
        +11.9 ps at SS and hold +6.9 ps at FF (run); floorplan check in CI
+       (run)
+   * - J
+     - Lower-edge streaming, which settles the second review's case "The
+       64-descriptor reserve is too small for a lower-edge segment, so an AM
+       bearer can block for good" (row S4). The context keeps the delivered
+       offset of the lower-edge SN, and a segment that reaches it goes to
+       PDCP at once without a directory entry, so an SDU can leave in parts
+       from several segments. The reserve grows to 200 descriptors, the most
+       that one PDU takes, and only engines use it. A segment whose mode
+       lookup comes before the segment ahead of it has been delivered does
+       not see the new offset, and is refused while the pool is at its
+       reserve.
+     - moderate
+     - None needed for progress. The refused segment is sent again and then
+       reaches the offset. A segment that leaves a gap is filed only above
+       the reserve, and an engine asks for the reserve only for a page
+       waiting for its index, so the reserve holds only pages on their way
+       to PDCP and always drains.
+     - ``+test=capacity`` and the directed case ``lower_edge_segments``
        (run)

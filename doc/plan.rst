@@ -23,22 +23,25 @@ reads them on ``clk_core`` and passes the beats to the dispatcher.
 
 The dispatcher gives each whole PDU to an idle parse engine, pushes the
 engine's number onto the order FIFO, and asks the reorder manager for the
-bearer's mode and lower window edge (a mode lookup), because the header format
-depends on the mode. The engine decodes the header when the answer arrives,
-walks the E/LI chain two LIs per cycle, and writes each SDU piece from byte 0
-of a fresh page through the write master. For every page it also writes a
-descriptor into the descriptor pool, linked into one chain per PDU. The engine
-keeps a record of the PDU (bearer, SN, framing, SO range, chain head and tail)
-until the write responses of all its pages have returned, and goes on with its
-next PDU meanwhile.
+bearer's mode, its lower window edge and the bytes of the lower-edge SN
+already delivered (a mode lookup). The header format depends on the mode, and
+the other two fields decide whether the PDU may use the pool's reserve. The
+engine decodes the header when the answer arrives, walks the E/LI chain two
+LIs per cycle, and writes each SDU piece from byte 0 of a fresh page through
+the write master. For every page it also writes a descriptor into the
+descriptor pool, linked into one chain per PDU. The engine keeps a record of
+the PDU (bearer, SN, framing, SO range, chain head and tail) until the write
+responses of all its pages have returned, and goes on with its next PDU
+meanwhile.
 
 The reorder manager takes the records in dispatch order and applies the
 receive rules with the bearer's context and the directory. A complete PDU at
-the lower window edge is handed straight to delivery with its chain. Any other
-accepted PDU is filed in the directory under its bearer and SN. Discarded and
-dropped PDUs are handed to delivery for release. Delivery reads chains from
-the pool at one descriptor per cycle, sends one beat per page to PDCP, and
-frees each descriptor as it is read.
+the lower window edge is handed straight to delivery with its chain, and so is
+an AM segment at the lower edge that continues the bytes already delivered.
+Any other accepted PDU is filed in the directory under its bearer and SN.
+Discarded and dropped PDUs are handed to delivery for release. Delivery reads
+chains from the pool at one descriptor per cycle, sends one beat per page to
+PDCP, and frees each descriptor as it is read.
 
 A configuration packet waits in the dispatcher until everything ahead of it
 has finished, then passes through the reorder manager, and its response beat
@@ -153,13 +156,21 @@ AXI ID return in order, so a counter per queue entry is enough. Because the
 record leaves only after the last descriptor and link of its chain have been
 written, delivery never reads a descriptor before it holds its page.
 
-An engine asks for descriptors with ``allocate_reserve`` when the PDU's SN
-equals the lower window edge returned by the mode lookup. It never waits on
-the pool beyond the cycle or two of arbitration. When it needs a descriptor
-and the pool's flags show the pool empty, or at its reserve while the PDU may
-not use the reserve, the engine drops the PDU (release reason 1), releases the
-pages that it has written, and goes on with its next PDU. Waiting could
-deadlock the block, as the message model showed (see "Verification").
+A PDU may use the pool's reserve when the mode lookup gives its SN as the
+lower window edge and the PDU is complete (RF 0), or is a segment whose SO is
+at or below the delivered offset that the lookup gives (see "Lower-edge
+streaming"). Its pages then go straight to delivery or are released, and never
+wait in the directory. The engine fetches up to two descriptor indexes ahead
+and keeps them for its next PDU. It asks with ``allocate_reserve`` only for a
+page that has waited a cycle for its index, so that an index kept for a later
+PDU never comes from the reserve.
+
+An engine never waits on the pool beyond a few cycles of arbitration. When it
+needs a descriptor and the pool's flags show the pool empty, or at its reserve
+while the PDU may not use the reserve, the engine drops the PDU (release
+reason 1), releases the pages that it has written, and goes on with its next
+PDU. Waiting could deadlock the block, as the message model showed (see
+"Verification").
 
 The offset loop is the engine's critical loop. The running payload offset is
 updated every cycle as the offset plus two masked LIs, a 14-bit three-input
@@ -184,10 +195,11 @@ The pool holds 2,048 descriptors in eight banks of 256. A free bitmap of 8 x
 256 bits has one find-first per bank, and allocation goes round robin over the
 banks, so consecutive pages of a chain land in different banks. Allocation
 requests come from the engines and from the reorder manager. A request without
-``allocate_reserve`` is granted only while more than 64 descriptors are free.
-A request with it is granted while any descriptor is free. Two registered
-flags go to every engine: ``pool_low`` while 64 or fewer descriptors are free,
-and ``pool_empty`` while none is. They are registered together with the free
+``allocate_reserve`` is granted only while more than 200 descriptors are free
+(the reserve, ``DESC_RESERVE`` in ``rlc_pkg``). A request with it is granted
+while any descriptor is free. Only engines set it. Two registered flags go to
+every engine: ``pool_low`` while 200 or fewer descriptors are free, and
+``pool_empty`` while none is. They are registered together with the free
 count, and ``pool_low`` also gates the pool's own grants.
 
 Writes from the engines and the reorder manager are arbitrated per bank.
@@ -244,12 +256,17 @@ The same walk serves in-sequence delivery after a gap fills, the UM window
 push and expiry skips, the AM VR(MS) update, re-establishment and the clearing
 of a bearer.
 
-An AM PDU with RF 1, or one for an SN that already holds segments, takes the
-segment slow path. The pipeline holds while the manager reads the SN's range
-and heads descriptors through its pool read port, walks the new chain to find
-the cut pages, rewrites their descriptors, writes the merged ranges back and
-issues release jobs for the pages that are cut or covered. The segment rules
-are given under "AM segments".
+An AM PDU with RF 1, one for an SN that already holds segments, and one for
+the lower-edge SN after part of it has been delivered take the segment slow
+path. The pipeline holds while the manager reads the SN's range and heads
+descriptors through its pool read port, walks the new chain to find the cut
+pages, rewrites their descriptors, writes the merged ranges back and issues
+release jobs for the pages that are cut or covered. At the lower edge it hands
+the bytes that follow on from the delivered offset to delivery instead, and
+reads the first and last pages of that chain for its framing flags. A new
+segmented SN takes its range and heads descriptors before any page is touched,
+so a refusal leaves the chain whole. The segment rules are given under "AM
+segments".
 
 Context (78 bits per bearer, two macros at the bearer's address):
 
@@ -266,7 +283,9 @@ status_edge      10   VR(MS), AM only
 timer_running    1    t-Reordering running
 timer_start      8    millisecond count at start
 sdu_open         1    an SDU is open at PDCP
-(unused)         17   written 0
+walking          1    a walk of the bearer is queued or in flight
+delivered        14   bytes of the lower-edge SN sent to PDCP, AM only
+(unused)         2    written 0
 ================ ==== ==========================================================
 
 Directory entry (39 bits per way, two ways at the set's address). The set is
@@ -411,7 +430,8 @@ PDU record (``pdu_record_t``): ``drop`` and ``drop_reason``, ``bearer``,
 and the counts of ``pages`` and ``pieces``. A dropped PDU still sends its
 record, so that the order FIFO advances and its pages are released.
 
-Mode answer (``mode_answer_t``): ``configured``, ``mode`` and ``lower``.
+Mode answer (``mode_answer_t``): ``configured``, ``mode``, ``lower`` and
+``delivered``.
 
 Job (``job_t``): ``kind`` (stream, release, beat), ``bearer``, ``sn``,
 ``reason``, ``abort_first``, ``orphan_head``, ``head`` and a 128-bit ``beat``.
@@ -632,6 +652,43 @@ For example, bytes [40, 60) of an SN are held in page Q. A segment carrying byte
 so nothing is trimmed. The held range lies wholly inside [0, 100), so it is
 removed and Q is released. P is kept whole, and PDCP later receives P once.
 
+Lower-edge streaming
+~~~~~~~~~~~~~~~~~~~~
+
+The bytes of an AM bearer's lower-edge SN are sent to PDCP as soon as they
+follow on from those already sent, so that completing the SN never needs a
+free descriptor. The context holds ``delivered``, the byte offset in the data
+field of the lower-edge SN below which every byte has been sent. It is 0 after
+set up and re-establishment, and whenever the lower edge moves to a new SN.
+UM bearers have no segments, and their ``delivered`` stays 0.
+
+At the lower-edge SN, [0, delivered) counts as one more held range when a PDU
+is trimmed, so a PDU that starts below the offset is cut there, and one that
+lies wholly below it is a duplicate. A segment whose LSF gives an E below the
+offset is dropped as giving an E below a held byte. The range is not one of
+the four, which are all above the offset.
+
+After trimming, the new bytes are joined with the held ranges that touch them.
+When the joined range starts at ``delivered``, it is handed to delivery at
+once, in byte order, and ``delivered`` moves to its end. It takes no
+directory entry, range descriptor or heads descriptor, and the held ranges
+that it takes along leave the SN's entry, which is freed with its two
+descriptors when no range is left. When the joined range reaches a known E,
+the SN is complete, ``delivered`` returns to 0 and the lower edge moves as for
+any complete SN. A PDU of the lower-edge SN that leaves a gap above the offset
+is filed like any other segment, and its range and heads descriptors come from
+above the pool's reserve.
+
+An SDU can thus reach PDCP in parts streamed from several segments. The
+framing flags and the open-SDU bit apply to each part as to a whole SN (see
+"Streaming delivery"), so a part that begins inside an SDU while none is open
+is released up to its first page that starts an SDU (reason 5).
+
+For example, the lower-edge SN gets a segment [0, 150) and then [300, 400).
+The first goes to PDCP at once and ``delivered`` becomes 150. The second leaves
+a gap and is filed. A segment [100, 300) is cut to [150, 300), joined with
+[300, 400) and sent, and ``delivered`` becomes 400.
+
 t-Reordering
 ~~~~~~~~~~~~
 
@@ -653,6 +710,8 @@ Fast path and filing
 A PDU whose SN equals the lower edge, and whose SN is complete once the PDU has
 been merged (always so in UM), is handed to delivery at once with its chain.
 It takes no directory entry. This is the normal case of in-sequence traffic.
+An AM segment of the lower-edge SN that follows on from the delivered bytes is
+handed over in the same way (see "Lower-edge streaming").
 If the lower edge then reaches further held SNs, they are delivered by a walk
 (see "Reorder manager").
 
@@ -660,7 +719,10 @@ Any other accepted PDU is filed. A new SN takes a free way of its directory set
 (two ways, set chosen by a hash of bearer and SN). When both ways are taken and
 the SN is the bearer's lower edge, it takes an entry of the four-entry stash.
 When no entry is free, the PDU is dropped (reason 1, PDUs-dropped counter). A
-later PDU of an SN already filed updates its entry. A filed SN keeps its pages
+new segmented SN also takes a range and a heads descriptor, which are granted
+only above the pool's reserve. When the pool is at its reserve before both are
+granted, the segment is dropped in the same way and a descriptor already
+granted is freed. A later PDU of an SN already filed updates its entry. A filed SN keeps its pages
 in the descriptor pool until it is delivered, skipped, cleared by
 configuration, or removed because a later PDU covered it.
 
@@ -672,8 +734,9 @@ byte order, with the SN of the PDU that they came from. A page beat's ``first``
 flag is set when its first byte starts an SDU, and its ``last`` flag when its
 last byte ends one. An SDU that spans several PDUs is therefore streamed as its
 PDUs come into sequence, and PDCP joins the pages from ``first`` to ``last``.
-The beats of one SN are consecutive on the port. Beats of other bearers may
-come between two SNs of one bearer.
+The beats of one SN are consecutive on the port, except those of an AM
+lower-edge SN that is sent in parts. Beats of other bearers may come between
+two SNs of one bearer, and between two parts of one SN.
 
 The context keeps one bit per bearer that tells whether an SDU is open at
 PDCP, that is, whether the last page sent ended without ``last``.
@@ -701,9 +764,12 @@ bearer. Re-establish follows the "Re-establishment procedure" of the receiving
 side. In UM it walks from VR(UR) up to VR(UH), delivering held SNs and
 skipping missing ones, as on expiry. In AM it walks from VR(R) up to VR(H),
 delivering complete SNs and releasing the pages of incomplete ones (reason 4).
-Pieces whose SDU cannot be completed are released by the rules above, an SDU
-still open at the end is aborted, and the window restarts at 0 with the same
-mode and t-Reordering.
+A lower-edge SN delivered in part counts as incomplete, so its held ranges are
+released and an SDU that its delivered bytes left open is aborted with that
+SN. Pieces whose SDU cannot be completed are released by the rules above, an
+SDU still open at the end is aborted, and the window restarts at 0 with the
+same mode and t-Reordering. Set up, release and re-establish all leave
+``delivered`` at 0.
 
 Drops, releases and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,31 +876,39 @@ residence of 300 cycles ties up about 150 descriptors, so the pool mainly
 bounds the out-of-order backlog of all bearers together. At the peak rate the
 whole pool is about 4,100 cycles (3.7 us) of traffic.
 
-A PDU whose SN was not the bearer's lower edge at its mode lookup is refused a
-descriptor while 64 or fewer are free, and any PDU is refused while none is
-free. The engine then drops it at once, its pages are released (reason 1) and
-the PDUs-dropped counter is incremented. An AM bearer recovers
-such a PDU by retransmission, and a UM bearer loses it. Note that the lower
-edge seen at the lookup does not yet include PDUs of the bearer that are still
-in other engines. While the pool is at its reserve, an in-sequence PDU that
-follows its predecessor within about 32 cycles is therefore dropped as well.
+A PDU that may not use the reserve is refused a descriptor while 200 or fewer
+are free, and any PDU is refused while none is free. The engine then drops it
+at once, its pages are released (reason 1) and the PDUs-dropped counter is
+incremented. An AM bearer recovers such a PDU by retransmission, and a UM
+bearer loses it. Note that the lower edge and delivered offset seen at the
+lookup do not yet include PDUs of the bearer that are still in other engines.
+While the pool is at its reserve, an in-sequence PDU that follows its
+predecessor within about 32 cycles is therefore dropped as well, and so is a
+lower-edge segment that follows the one before it too closely to see its
+bytes delivered. Each engine also keeps up to two descriptor indexes fetched
+ahead, which count as taken, so out-of-order PDUs can be refused with up to
+2 x ``ENGINES`` (6) pages fewer than 1,848 filed.
 
-The last 64 descriptors are a reserve for PDUs at their bearer's lower window
-edge, which are the PDUs that let filed SNs leave. An engine uses the reserve
-when its SN equals the lower edge returned by the mode lookup, and the
-reorder manager uses it for the range and heads descriptors of a segmented SN
-at the lower edge. The reserve is shared by all bearers.
+The last 200 descriptors are a reserve for the PDUs that let filed SNs leave,
+and are shared by all bearers. An engine may use the reserve when the mode
+lookup gives its SN as the lower edge and the PDU is complete, or is a
+segment whose SO is at or below the delivered offset that the lookup gives.
+Only engines use it. The reorder manager's range and heads descriptors are
+granted only above it, so nothing is ever filed in the reserve. The reserve
+therefore holds only pages on their way to PDCP, and it always drains. Its
+size is the most pages that one PDU can take (see "Page writing"), so a
+lower-edge PDU or segment always fits once the reserve is free. One that is
+refused while other lower-edge traffic holds part of the reserve finds it free
+at a later retransmission.
 
-The reserve does not cover every lower-edge PDU. A lower-edge PDU or segment
-that needs more descriptors than are free when the pool is down to its
-reserve (more than 64 pages, or fewer when other bearers' lower-edge PDUs hold
-part of the reserve) is refused and dropped. In AM its retransmissions are
-refused in the same way as long as the pool stays full, and the pool stays
-full because the bearer's own filed PDUs wait behind that SN. The bearer then
-stops, and out-of-order PDUs of every other bearer are dropped. This case is
-open. The design does not handle it, and it stays open until the lower-edge
-SN's bytes can be delivered without a descriptor, or the reserve is sized for
-the largest lower-edge PDU (200 pages plus two).
+This settles the case of an AM bearer whose lower-edge SN is resent as large
+segments while the pool is full of the bearer's own filed PDUs. Each segment
+that reaches the delivered offset takes the reserve and streams to PDCP at
+once, without a directory entry or range descriptor, so the SN completes, the
+lower edge moves and the filed PDUs leave. A segment that leaves a gap is
+filed only above the reserve, and is refused while the pool is full. The
+missing bytes then come again in a retransmission, which reaches the offset
+and streams.
 
 The directory has 2 x 2,048 entries, one per filed SN, and the stash four
 more. Because each filed SN holds at least one descriptor, the pool limits the
@@ -1313,8 +1387,9 @@ again.
 
 ``make model-faults`` checks that the models can fail. It plants three faults
 in copies of the models and fails unless each is found: an engine that waits
-for a descriptor and a lower-edge PDU larger than the reserve (the open case
-of "Pool and directory capacity") in the message model, and the pipeline
+for a descriptor and a lower-edge PDU larger than the reserve (the case that
+the 200-descriptor reserve and lower-edge streaming now rule out) in the
+message model, and the pipeline
 without its forwarding in the pipeline model.
 
 A Python reference model implements the receive rules atomically per PDU, the
@@ -1342,7 +1417,7 @@ the port levels during each reset. The MAC model drops ``mac_valid`` as soon as
 the MAC's own reset. The resets are applied at their minimum lengths (12
 clk_core and 6 clk_l2 cycles) at a phase unrelated to either clock.
 
-The bench has twelve runs, each named by its plusargs (``+period_ns`` is added
+The bench has eleven runs, each named by its plusargs (``+period_ns`` is added
 by the runner). Every run has a watchdog of 400,000 clk_core cycles, restarted
 for each directed case, and fails unless it has checked a minimum number of
 SDUs (at least one for each case). The last line of a run is ``BENCH PASS`` or
@@ -1401,35 +1476,59 @@ SDUs (at least one for each case). The last line of a run is ``BENCH PASS`` or
      - a directed case for each design-review finding with the bench's model
        (back-to-back records and duplicates one to four records behind,
        interleaved modes, an SDU over 17 PDUs, segment orders, a fifth range
-       and a held range inside a segment, 9,600 and 9,601-byte PDUs, 127 and
-       128 LIs and a 153-SDU PDU, long filed PDUs with a short lower-edge PDU
-       behind them, malformed PDUs, two bearers sharing both ways of
-       directory sets with duplicates, segments and walks through way 1),
-       then every case of ``tests/cases`` but
-       ``lower_edge_segments``, each from its own reset
+       and a held range inside a segment, lower-edge segments streamed as
+       they arrive, 9,600 and 9,601-byte PDUs, 127 and 128 LIs and a 153-SDU
+       PDU, long filed PDUs with a short lower-edge PDU behind them,
+       malformed PDUs, two bearers sharing both ways of directory sets with
+       duplicates, segments and walks through way 1), then every case of
+       ``tests/cases``, each from its own reset
    * - ``+test=capacity``
-     - the pool filled behind a missing AM SN, in-order PDUs of another
-       bearer, the missing SN draining the window (``FIGURE drain_beats`` and
-       ``FIGURE drain_cycles``), a 75-page lower-edge PDU that empties the
-       pool and is refused, and the refused PDUs sent again
-   * - ``+test=lower_edge +cases=lower_edge_segments``
-     - a lower-edge AM SN of 77 pages sent as two segments while the pool is
-       at its reserve, then the case ``lower_edge_segments``. This is the open
-       case of "Pool and directory capacity", and the run fails until it is
-       settled. It is kept out of the sign-off bench, whose mutant check needs
-       every run to pass, and is run on its own in the four-state simulator
-       as a listed miss.
+     - SN 0 of an AM bearer, 9,410 bytes with 153 SDUs of 60 bytes, dropped
+       for its 152 LIs, and the pool filled behind it until out-of-order PDUs
+       are refused. The filed PDUs must then hold 1,839 to 1,848
+       descriptors, which is the pool less its reserve, less the six indexes
+       that the engines may hold fetched ahead and three pages of a refused
+       PDU. In-order PDUs of another bearer follow, and a lower-edge PDU of
+       200 pages (72 pieces of 129 bytes and 56 short ones in 9,600 bytes)
+       must be taken whole into the reserve. SN 0 is then sent again as two
+       segments of 78 and 76 pieces, the second once the first has passed.
+       Neither may be refused, every SDU of SN 0 must arrive, and the window
+       must drain (``FIGURE drain_beats`` and ``FIGURE drain_cycles``, at
+       least 1,022 page beats). The refused PDUs are sent again at the end.
 
 ``LIST`` is ``duplicates_back_to_back``, ``modes_interleaved``,
 ``long_sdu_and_timeout``, ``segment_orders``, ``reestablish_held``,
 ``um5_wrap_pdcp_stall``, ``release_after_pdu``, ``pdu_length_limit``,
-``um5_slow_axi_id``, ``many_lis``, ``segment_trim``, ``am_timer_poll`` and
+``um5_slow_axi_id``, ``many_lis``, ``lower_edge_segments``,
+``lower_edge_streaming``, ``segment_trim``, ``am_timer_poll`` and
 ``clearing_and_status``, separated by commas. Each case and its file format
-are described in *Directed cases*.
+are described in *Directed cases*. The lower-edge case of the second review
+is covered by ``+test=capacity`` and the case ``lower_edge_segments``, which
+files SN 1 to 115 with 1,840 pages and sends SN 0 as two segments of 78 and
+76 pages.
 
-A unit bench of the parse engine, run from make, measures the 32-cycle limit
-for a 96-byte PDU with four pieces. The runs also work in the simulator with
-four-state values, and a short four-state run checks that no control output is
-unknown after reset. These runs start the l2 reset state machine from an
-unknown code, so they cover its power-up. Coverage of lines and branches is
-measured over the runs from RTL freeze on.
+The reference model keeps the delivered offset of each AM bearer's lower-edge
+SN and streams as "Lower-edge streaming" gives. Its unit tests cover a partial
+SDU streamed and completed by a later segment, a held range joined after
+streaming, a segment trimmed at the offset or lying wholly below it, a segment
+that leaves a gap, the lower edge moving on completion with the offset back
+at 0, and re-establishment and release with an SN delivered in part.
+
+Three unit benches run from make (``make unit-benches``). The parse engine's
+bench measures the 32-cycle limit for a 96-byte PDU with four pieces. The
+reorder manager's bench drives records, lookups and configuration straight
+into the manager, with a pool that grants every request and a delivery model
+that expands each job into beats at once. Its streaming cases check that a
+lower-edge segment is sent with no descriptor taken, that a segment leaving a
+gap takes a range and a heads descriptor, that the next segment is cut at the
+offset and sent with the held range that it reaches, that bytes below the
+offset are released as a duplicate, that a part continuing a closed SDU is
+released with reason 5, that the lookup gives the offset and the lower edge
+after each step, and that the manager never asks for the reserve. They also
+check re-establishment and release with an SDU delivered in part.
+
+The runs also work in the simulator with four-state values. The routed netlist
+is run in the simulator twice more (see *Gate-level simulations*): a scan
+shift through every chain, and a four-state run in which no control output
+may be unknown after reset. Coverage of lines and branches is measured over
+the runs by the sign-off command's coverage check, in CI.

@@ -213,26 +213,40 @@ def covered(ranges, start, end):
     return any(low <= start and end <= high for low, high in ranges)
 
 
-def place_segment(ranges, start, end):
-    """apply the segment rule; returns (outcome, ranges after, kept range, removed ranges)"""
-    if covered(ranges, start, end):
-        return "duplicate", list(ranges), None, []
+def place_segment(ranges, start, end, delivered=None):
+    """apply the segment rule; returns (outcome, filed ranges after, kept range, removed ranges, streamed run)
+
+    delivered is given only for the lower-edge sn, whose bytes below it have left and trim like a
+    held range. a kept range that joins them streams, together with the held ranges it reaches."""
+    held = list(ranges)
+    if delivered:
+        held = [(0, delivered)] + held
+    if covered(held, start, end):
+        return "duplicate", list(ranges), None, [], None
     low, high = start, end
-    for held_low, held_high in ranges:
+    for held_low, held_high in held:
         if held_low <= start < held_high:
             low = held_high
         if held_low < end <= held_high:
             high = held_low
-    removed = [(a, b) for a, b in ranges if low <= a and b <= high]
+    removed = [(a, b) for a, b in held if low <= a and b <= high]
     joined = []
-    for a, b in sorted([r for r in ranges if r not in removed] + [(low, high)]):
+    for a, b in sorted([r for r in held if r not in removed] + [(low, high)]):
         if joined and joined[-1][1] == a:
             joined[-1] = (joined[-1][0], b)
         else:
             joined.append((a, b))
-    if len(joined) > MAX_RANGES:
-        return "fifth", list(ranges), None, []
-    return "placed", joined, (low, high), removed
+    run = None
+    filed = joined
+    if delivered is not None:
+        first_low, first_high = joined[0]
+        if first_low == 0 and high <= first_high:
+            run = (delivered, first_high)
+        if run or delivered:
+            filed = joined[1:]
+    if len(filed) > MAX_RANGES:
+        return "fifth", list(ranges), None, [], None
+    return "placed", filed, (low, high), removed, run
 
 
 @dataclass
@@ -261,8 +275,9 @@ class SnBuffer:
                     self.cells[here] = (value, starts, ends)
             position += len(piece)
 
-    def stream(self):
-        return [self.cells[position] for position in range(self.ranges[0][1])]
+    def stream(self, start=0, end=None):
+        end = self.ranges[0][1] if end is None else end
+        return [self.cells[position] for position in range(start, end)]
 
 
 @dataclass
@@ -275,6 +290,7 @@ class Bearer:
     ms: int = 0
     running: bool = False
     started: int = 0
+    delivered: int = 0
     open_sdu: bytearray = None
     held: dict = field(default_factory=dict)
 
@@ -305,9 +321,9 @@ class RlcModel:
             self.events.append(Abort(bearer_id, sn))
             bearer.open_sdu = None
 
-    def _stream(self, bearer_id, bearer, sn, buffer):
+    def _stream(self, bearer_id, bearer, sn, buffer, start=0, end=None):
         orphan = False
-        for value, starts, ends in buffer.stream():
+        for value, starts, ends in buffer.stream(start, end):
             if starts:
                 if bearer.open_sdu is not None:
                     self.events.append(Abort(bearer_id, sn))
@@ -324,8 +340,10 @@ class RlcModel:
 
     def _pass_sn(self, bearer_id, bearer, sn):
         buffer = bearer.held.pop(sn, None)
+        start = bearer.delivered
+        bearer.delivered = 0
         if buffer is not None and buffer.complete():
-            self._stream(bearer_id, bearer, sn, buffer)
+            self._stream(bearer_id, bearer, sn, buffer, start)
             return
         if buffer is not None:
             self._discard(bearer_id, sn, "incomplete")
@@ -437,12 +455,13 @@ class RlcModel:
             self._discard(bearer_id, sn, "outside")
             return True
 
-        # segment rule
+        # segment rule, with the bytes already streamed at the lower edge
         length = sum(len(piece) for piece in parsed.pieces)
         start = parsed.so
         end = start + length
         buffer = bearer.held.get(sn, SnBuffer())
-        outcome, ranges, kept, removed = place_segment(buffer.ranges, start, end)
+        delivered = bearer.delivered if sn == bearer.lower else None
+        outcome, ranges, kept, removed, run = place_segment(buffer.ranges, start, end, delivered)
         if outcome == "duplicate":
             self._count(COUNTER_DUPLICATE)
             self._discard(bearer_id, sn, "duplicate")
@@ -462,6 +481,16 @@ class RlcModel:
         bearer.held[sn] = buffer
         for low, high in removed:
             self._discard(bearer_id, sn, f"replaced {low}-{high}")
+
+        # a run from the delivered offset leaves at once; a complete sn goes the usual way
+        if run is not None:
+            if buffer.lsf_end == run[1]:
+                buffer.ranges = [(0, run[1])]
+            else:
+                self._stream(bearer_id, bearer, sn, buffer, *run)
+                bearer.delivered = run[1]
+                if not buffer.ranges:
+                    del bearer.held[sn]
 
         # window variables
         if offset(sn) >= offset(bearer.high):
@@ -570,6 +599,9 @@ class RlcModel:
     def window(self, bearer_id):
         bearer = self.bearers[bearer_id]
         return bearer.lower, bearer.high, bearer.ms if bearer.mode == MODE_AM else bearer.lower
+
+    def delivered(self, bearer_id):
+        return self.bearers[bearer_id].delivered
 
     def held_ranges(self, bearer_id, sn):
         buffer = self.bearers[bearer_id].held.get(sn)

@@ -217,52 +217,78 @@ def test_am_segments_fill_a_hole():
     data = [bytes([1]) * 50, bytes([2]) * 200, bytes([3]) * 50]
     model = rlc.RlcModel()
     setup(model, 8, rlc.MODE_AM)
-    send_segment(model, 8, 0, data, 0, 100)
-    assert model.held_ranges(8, 0) == [(0, 100)]
-    send_segment(model, 8, 0, data, 200, 300)
-    assert model.held_ranges(8, 0) == [(0, 100), (200, 300)]
+    send_segment(model, 8, 1, data, 0, 100)
+    assert model.held_ranges(8, 1) == [(0, 100)]
+    send_segment(model, 8, 1, data, 200, 300)
+    assert model.held_ranges(8, 1) == [(0, 100), (200, 300)]
+    send_segment(model, 8, 1, data, 100, 300)
+    assert model.held_ranges(8, 1) == [(0, 300)]
     assert model.events == []
-    send_segment(model, 8, 0, data, 100, 300)
-    assert sdus(model) == data
+    send(model, 8, rlc.MODE_AM, 0, 0, [b"zero"])
+    assert sdus(model) == [b"zero"] + data
     assert model.counters == [0, 0, 0, 0]
-    assert model.window(8) == (1, 1, 1)
+    assert model.window(8) == (2, 2, 2)
 
 
 def test_am_segments_in_reverse_order():
     data = [bytes([4]) * 120, bytes([5]) * 180]
     model = rlc.RlcModel()
     setup(model, 8, rlc.MODE_AM)
-    send_segment(model, 8, 0, data, 200, 300)
-    send_segment(model, 8, 0, data, 0, 100)
-    assert model.held_ranges(8, 0) == [(0, 100), (200, 300)]
-    send_segment(model, 8, 0, data, 100, 200)
-    assert sdus(model) == data
+    send_segment(model, 8, 1, data, 200, 300)
+    send_segment(model, 8, 1, data, 0, 100)
+    assert model.held_ranges(8, 1) == [(0, 100), (200, 300)]
+    send_segment(model, 8, 1, data, 100, 200)
+    send(model, 8, rlc.MODE_AM, 0, 0, [b"zero"])
+    assert sdus(model) == [b"zero"] + data
 
 
 def test_segment_covering_a_held_range_replaces_it():
     # bytes 40-59 held, then 0-99 without lsf, then the rest
-    assert rlc.place_segment([(40, 60)], 0, 100) == ("placed", [(0, 100)], (0, 100), [(40, 60)])
+    assert rlc.place_segment([(40, 60)], 0, 100) == ("placed", [(0, 100)], (0, 100), [(40, 60)], None)
     data = [bytes([6]) * 30, bytes([7]) * 90, bytes([8]) * 30]
     model = rlc.RlcModel()
     setup(model, 9, rlc.MODE_AM)
-    send_segment(model, 9, 0, data, 40, 60)
-    send_segment(model, 9, 0, data, 0, 100)
-    assert model.held_ranges(9, 0) == [(0, 100)]
-    assert (9, 0, "replaced 40-60") in model.discards
-    send_segment(model, 9, 0, data, 100, 150)
-    assert sdus(model) == data
+    send_segment(model, 9, 1, data, 40, 60)
+    send_segment(model, 9, 1, data, 0, 100)
+    assert model.held_ranges(9, 1) == [(0, 100)]
+    assert (9, 1, "replaced 40-60") in model.discards
+    send_segment(model, 9, 1, data, 100, 150)
+    send(model, 9, rlc.MODE_AM, 0, 0, [b"zero"])
+    assert sdus(model) == [b"zero"] + data
 
 
 def test_segment_rule_cases():
-    assert rlc.place_segment([(0, 50), (120, 160)], 30, 140) == ("placed", [(0, 160)], (50, 120), [])
+    assert rlc.place_segment([(0, 50), (120, 160)], 30, 140) == ("placed", [(0, 160)], (50, 120), [], None)
     assert rlc.place_segment([(10, 20), (30, 40), (60, 80)], 0, 70) == (
-        "placed", [(0, 80)], (0, 60), [(10, 20), (30, 40)])
-    assert rlc.place_segment([(0, 50)], 0, 80) == ("placed", [(0, 80)], (50, 80), [])
-    assert rlc.place_segment([(50, 100)], 20, 100) == ("placed", [(20, 100)], (20, 50), [])
+        "placed", [(0, 80)], (0, 60), [(10, 20), (30, 40)], None)
+    assert rlc.place_segment([(0, 50)], 0, 80) == ("placed", [(0, 80)], (50, 80), [], None)
+    assert rlc.place_segment([(50, 100)], 20, 100) == ("placed", [(20, 100)], (20, 50), [], None)
     assert rlc.place_segment([(0, 30), (40, 50)], 42, 48)[0] == "duplicate"
     four = [(0, 10), (20, 30), (40, 50), (60, 70)]
     assert rlc.place_segment(four, 80, 90)[0] == "fifth"
-    assert rlc.place_segment(four, 70, 90) == ("placed", [(0, 10), (20, 30), (40, 50), (60, 90)], (70, 90), [])
+    assert rlc.place_segment(four, 70, 90) == ("placed", [(0, 10), (20, 30), (40, 50), (60, 90)], (70, 90), [], None)
+
+
+def test_segment_rule_at_the_lower_edge():
+    # the first run from byte 0
+    assert rlc.place_segment([], 0, 100, delivered=0) == ("placed", [], (0, 100), [], (0, 100))
+    # trimmed against the delivered bytes, and the held range that follows joins the run
+    assert rlc.place_segment([(200, 300)], 50, 200, delivered=100) == ("placed", [], (100, 200), [], (100, 300))
+    # a held range covered on the way is removed
+    assert rlc.place_segment([(150, 200)], 50, 300, delivered=100) == (
+        "placed", [], (100, 300), [(150, 200)], (100, 300))
+    # inside the delivered bytes
+    assert rlc.place_segment([], 20, 80, delivered=100)[0] == "duplicate"
+    # a gap remains
+    assert rlc.place_segment([], 150, 200, delivered=100) == ("placed", [(150, 200)], (150, 200), [], None)
+    # the delivered bytes take none of the four ranges
+    three = [(120, 130), (140, 150), (160, 170)]
+    assert rlc.place_segment(three, 180, 190, delivered=100)[:2] == ("placed", three + [(180, 190)])
+    assert rlc.place_segment(three + [(180, 190)], 200, 210, delivered=100)[0] == "fifth"
+    assert rlc.place_segment(three + [(180, 190)], 90, 110, delivered=100)[4] == (100, 110)
+    # a range held from byte 0 before the sn became the lower edge streams once a segment joins it
+    assert rlc.place_segment([(0, 50)], 50, 80, delivered=0) == ("placed", [], (50, 80), [], (0, 80))
+    assert rlc.place_segment([(0, 50)], 60, 80, delivered=0) == ("placed", [(0, 50), (60, 80)], (60, 80), [], None)
 
 
 def test_fifth_range_and_empty_segment_are_counted():
@@ -270,15 +296,16 @@ def test_fifth_range_and_empty_segment_are_counted():
     model = rlc.RlcModel()
     setup(model, 10, rlc.MODE_AM)
     for start, end in [(0, 10), (20, 30), (40, 50), (60, 70), (80, 90)]:
-        send_segment(model, 10, 0, data, start, end)
-    assert model.held_ranges(10, 0) == [(0, 10), (20, 30), (40, 50), (60, 70)]
+        send_segment(model, 10, 1, data, start, end)
+    assert model.held_ranges(10, 1) == [(0, 10), (20, 30), (40, 50), (60, 70)]
     assert model.counters[rlc.COUNTER_SEGMENTS] == 1
-    send_segment(model, 10, 0, data, 20, 30)
+    send_segment(model, 10, 1, data, 20, 30)
     assert model.counters[rlc.COUNTER_DUPLICATE] == 1
-    send_segment(model, 10, 0, data, 5, 95)
+    send_segment(model, 10, 1, data, 5, 95)
     assert model.events == []
-    send_segment(model, 10, 0, data, 95, 100)
-    assert sdus(model) == data
+    send_segment(model, 10, 1, data, 95, 100)
+    send(model, 10, rlc.MODE_AM, 0, 0, [b"zero"])
+    assert sdus(model) == [b"zero"] + data
 
 
 def test_segment_end_contradictions_are_dropped():
@@ -296,6 +323,178 @@ def test_segment_end_contradictions_are_dropped():
     assert model.counters[rlc.COUNTER_DROPPED] == 1
     send_segment(model, 10, 0, data, 0, 50)
     assert sdus(model) == data
+
+
+# lower-edge streaming
+
+def test_partial_sdu_streamed_then_completed():
+    first, second = bytes([20]) * 100, bytes([21]) * 150
+    model = rlc.RlcModel()
+    setup(model, 30, rlc.MODE_AM)
+    send_segment(model, 30, 0, [first, second], 0, 150)
+    assert model.events == [Sdu(30, first)]
+    assert model.bearers[30].open_sdu == second[:50]
+    assert model.delivered(30) == 150
+    assert model.held_ranges(30, 0) == []
+    assert model.window(30) == (0, 1, 0)
+    send_segment(model, 30, 0, [first, second], 150, 250)
+    assert model.events == [Sdu(30, first), Sdu(30, second)]
+    assert model.delivered(30) == 0
+    assert model.window(30) == (1, 1, 1)
+    assert model.counters == [0, 0, 0, 0]
+
+
+def test_held_range_joined_after_streaming():
+    data = [bytes([22]) * 120, bytes([23]) * 130, bytes([24]) * 150]
+    model = rlc.RlcModel()
+    setup(model, 31, rlc.MODE_AM)
+    send_segment(model, 31, 0, data, 0, 100)
+    send_segment(model, 31, 0, data, 200, 300)
+    send_segment(model, 31, 0, data, 350, 400)
+    assert model.events == []
+    assert model.held_ranges(31, 0) == [(200, 300), (350, 400)]
+    assert model.delivered(31) == 100
+
+    # the run reaches the first held range and stops at the next gap
+    send_segment(model, 31, 0, data, 100, 200)
+    assert sdus(model) == data[:2]
+    assert model.delivered(31) == 300
+    assert model.held_ranges(31, 0) == [(350, 400)]
+    send_segment(model, 31, 0, data, 300, 350)
+    assert sdus(model) == data
+    assert model.window(31) == (1, 1, 1)
+    assert model.delivered(31) == 0
+
+
+def test_segment_trimmed_against_delivered():
+    data = [bytes([25]) * 90, bytes([26]) * 110, bytes([27]) * 60]
+    model = rlc.RlcModel()
+    setup(model, 32, rlc.MODE_AM)
+    send_segment(model, 32, 0, data, 0, 150)
+    send_segment(model, 32, 0, data, 170, 190)
+
+    # bytes below 150 have left, so only [150, 260) is new and the held range inside it goes
+    send_segment(model, 32, 0, data, 100, 260)
+    assert (32, 0, "replaced 170-190") in model.discards
+    assert sdus(model) == data
+    assert model.window(32) == (1, 1, 1)
+    assert model.counters == [0, 0, 0, 0]
+
+
+def test_delivered_bytes_are_duplicates():
+    data = [bytes([28]) * 200]
+    model = rlc.RlcModel()
+    setup(model, 33, rlc.MODE_AM)
+    send_segment(model, 33, 0, data, 0, 120, poll=True)
+    send_segment(model, 33, 0, data, 30, 90, poll=True)
+    send_segment(model, 33, 0, data, 0, 120)
+    assert model.counters[rlc.COUNTER_DUPLICATE] == 2
+    assert [event.beat >> 100 & 15 for event in model.events] == [2, 2]
+    assert model.delivered(33) == 120
+    send_segment(model, 33, 0, data, 60, 200)
+    assert sdus(model) == data
+
+
+def test_segment_leaving_a_gap_is_filed():
+    data = [bytes([29]) * 80, bytes([30]) * 220]
+    model = rlc.RlcModel()
+    setup(model, 34, rlc.MODE_AM)
+    send_segment(model, 34, 0, data, 0, 100)
+    send_segment(model, 34, 0, data, 180, 300)
+    assert sdus(model) == data[:1]
+    assert model.held_ranges(34, 0) == [(180, 300)]
+    assert model.delivered(34) == 100
+    send(model, 34, rlc.MODE_AM, 1, 0, [b"one"])
+    assert model.window(34) == (0, 2, 0)
+    assert sdus(model) == data[:1]
+
+    # a whole pdu is cut at both ends, joins the held range and completes the sn
+    send(model, 34, rlc.MODE_AM, 0, 0, data)
+    assert sdus(model) == data + [b"one"]
+    assert model.window(34) == (2, 2, 2)
+    assert model.delivered(34) == 0
+
+
+def test_lower_edge_moves_on_completion():
+    zero = [bytes([31]) * 100, bytes([32]) * 100]
+    one = [bytes([33]) * 40, bytes([34]) * 80]
+    model = rlc.RlcModel()
+    setup(model, 35, rlc.MODE_AM)
+    send_segment(model, 35, 0, zero, 0, 150)
+    send_segment(model, 35, 1, one, 0, 50)
+    send_segment(model, 35, 2, [b"two"], 0, 3)
+    assert model.held_ranges(35, 1) == [(0, 50)]
+    send_segment(model, 35, 0, zero, 150, 200)
+    assert sdus(model) == zero
+    assert model.window(35) == (1, 3, 1)
+    assert model.delivered(35) == 0
+
+    # sn 1 keeps its held bytes as the new lower edge until a segment joins them
+    assert model.held_ranges(35, 1) == [(0, 50)]
+    send_segment(model, 35, 1, one, 50, 90)
+    assert sdus(model) == zero + one[:1]
+    assert model.delivered(35) == 90
+    assert model.held_ranges(35, 1) == []
+    send_segment(model, 35, 1, one, 90, 120)
+    assert sdus(model) == zero + one + [b"two"]
+    assert model.window(35) == (3, 3, 3)
+
+
+def test_reestablish_with_a_partly_delivered_sn():
+    zero = [bytes([35]) * 100, bytes([36]) * 100]
+    model = rlc.RlcModel()
+    setup(model, 36, rlc.MODE_AM)
+    send_segment(model, 36, 0, zero, 0, 150)
+    send_segment(model, 36, 0, zero, 180, 200)
+    send(model, 36, rlc.MODE_AM, 1, 2, [b"tail", b"next"])
+    model.events.clear()
+    response = configure(model, 36, rlc.OP_REESTABLISH)
+
+    # the open sdu ends at the incomplete sn, so the tail that follows is an orphan
+    assert model.events == [Abort(36, 0), Sdu(36, b"next"), response]
+    assert (36, 0, "incomplete") in model.discards
+    assert (36, 1, "orphan") in model.discards
+    assert model.window(36) == (0, 0, 0)
+    assert model.delivered(36) == 0
+    send_segment(model, 36, 0, zero, 0, 200)
+    assert sdus(model) == [b"next"] + zero
+
+
+@pytest.mark.parametrize("opcode", [rlc.OP_RELEASE, rlc.OP_SETUP])
+def test_clearing_a_partly_delivered_sn(opcode):
+    zero = [bytes([37]) * 100, bytes([38]) * 100]
+    model = rlc.RlcModel()
+    setup(model, 37, rlc.MODE_AM)
+    send_segment(model, 37, 0, zero, 0, 150)
+    send(model, 37, rlc.MODE_AM, 4, 0, [b"four"])
+    model.events.clear()
+    model.packet(rlc.KIND_CONFIG, 37, rlc.build_config(opcode, rlc.MODE_AM))
+    assert model.events[0] == Abort(37, 5)
+    assert len(model.events) == 2 and isinstance(model.events[1], Response)
+    if opcode == rlc.OP_SETUP:
+        assert model.delivered(37) == 0
+        send_segment(model, 37, 0, zero, 100, 200)
+        assert model.delivered(37) == 0
+        assert model.held_ranges(37, 0) == [(100, 200)]
+
+
+def test_streamed_part_inside_a_closed_sdu_is_an_orphan():
+    model = rlc.RlcModel()
+    setup(model, 39, rlc.MODE_AM)
+    send(model, 39, rlc.MODE_AM, 0, 0, [b"whole"], segment=True, so=0, lsf=False)
+    send(model, 39, rlc.MODE_AM, 0, 3, [b"tail", b"next"], segment=True, so=5, lsf=False)
+    assert sdus(model) == [b"whole"]
+    assert (39, 0, "orphan") in model.discards
+    assert model.bearers[39].open_sdu == b"next"
+    assert model.delivered(39) == 13
+
+
+def test_um_keeps_whole_sns():
+    model = rlc.RlcModel()
+    setup(model, 38, rlc.MODE_UM10)
+    send(model, 38, rlc.MODE_UM10, 0, 1, [b"open"])
+    assert model.delivered(38) == 0
+    assert model.bearers[38].open_sdu == b"open"
 
 
 def test_poll_after_duplicate_and_outside_but_not_after_drop():

@@ -168,6 +168,7 @@ module parse_engine
   logic [14:0] decoded_so;
   logic [2:0]  decoded_length;
   logic        decoded_bad;
+  logic        decoded_reach;
 
   for (genvar index = 0; index < 4; index++) begin : g_header_byte
     assign header_byte[index] = slots[0][8*index +: 8];
@@ -213,6 +214,9 @@ module parse_engine
     end
   end
 
+  // a segment at the lower edge may use the reserve when it reaches the bytes already delivered
+  assign decoded_reach = {header_byte[2][6:0], header_byte[3]} <= {1'b0, mode_now.delivered};
+
   logic [1:0]  fi;
   logic [9:0]  sn;
   logic        rf;
@@ -241,7 +245,7 @@ module parse_engine
     if (rst || start_event) begin
       reserve <= 1'b0;
     end else if (decode) begin
-      reserve <= mode_now.configured && decoded_sn == mode_now.lower;
+      reserve <= mode_now.configured && decoded_sn == mode_now.lower && (!decoded_rf || decoded_reach);
     end
   end
 
@@ -530,7 +534,6 @@ module parse_engine
   assign pointer_ready = pointer_count != 2'd2 && !rst;
   assign pointer_take = pointer_valid && pointer_ready;
   assign allocate_request = (state == STATE_WALK || state == STATE_SETUP || state == STATE_OUTPUT) && !stop && index_count <= 2'd1;
-  assign allocate_reserve = reserve;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -634,7 +637,23 @@ module parse_engine
   assign emit = request_now || emit_unrequested || emit_requested;
 
   // a pdu that the pool refuses is dropped rather than left waiting, so the ingress keeps moving
-  assign descriptor_refused = generating && !page_requested && page_ready_to_go && index_count == 2'd0 && (pool_empty || (pool_low && !reserve));
+  logic index_wanted;
+  logic index_waiting;
+
+  assign index_wanted = generating && !page_requested && page_ready_to_go && index_count == 2'd0;
+  assign descriptor_refused = index_wanted && (pool_empty || (pool_low && !reserve));
+
+  // the reserve is asked for only by a page that waits for its index, since an index fetched ahead
+  // would stay with the engine and could carry reserve into its next pdu
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_waiting <= 1'b0;
+    end else begin
+      index_waiting <= index_wanted;
+    end
+  end
+
+  assign allocate_reserve = reserve && index_waiting && index_count == 2'd0;
 
   assign want_bytes = want > 8'd32 ? 6'd32 : want[5:0];
   assign rem_bytes = page_rem > 8'd32 ? 6'd32 : page_rem[5:0];

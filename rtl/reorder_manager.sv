@@ -72,10 +72,12 @@ module reorder_manager
   localparam logic [2:0] WALK_REESTABLISH = 3'd3;
   localparam logic [2:0] WALK_CLEAR = 3'd4;
 
-  localparam logic [1:0] SEGMENT_DUPLICATE = 2'd0;
-  localparam logic [1:0] SEGMENT_DROPPED = 2'd1;
-  localparam logic [1:0] SEGMENT_FILED = 2'd2;
-  localparam logic [1:0] SEGMENT_COMPLETE = 2'd3;
+  localparam logic [2:0] SEGMENT_DUPLICATE = 3'd0;
+  localparam logic [2:0] SEGMENT_DROPPED = 3'd1;
+  localparam logic [2:0] SEGMENT_FILED = 3'd2;
+  localparam logic [2:0] SEGMENT_COMPLETE = 3'd3;
+  localparam logic [2:0] SEGMENT_STREAMED = 3'd4;
+  localparam logic [2:0] SEGMENT_REFUSED = 3'd5;
 
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_NOT_SET_UP = 2'd1;
@@ -93,7 +95,8 @@ module reorder_manager
     logic [7:0]  timer_start;
     logic        open;
     logic        walking;
-    logic [15:0] spare;
+    logic [13:0] delivered;
+    logic [1:0]  spare;
   } context_t;
 
   typedef struct packed {
@@ -123,7 +126,7 @@ module reorder_manager
     logic [2:0]  walk;
     logic [9:0]  target;
     logic [2:0]  engine;
-    logic [1:0]  outcome;
+    logic [2:0]  outcome;
     logic [10:0] result_head;
     pdu_record_t record;
   } op_t;
@@ -315,8 +318,14 @@ module reorder_manager
   logic        finish_valid;
   logic        finish_taken;
   pdu_record_t finish_record;
-  logic [1:0]  finish_outcome;
+  logic [2:0]  finish_outcome;
   logic [10:0] finish_head;
+  // read at r3 of the finish record, since the segment path holds them until its next start
+  logic [13:0] finish_delivered;
+  logic        finish_first;
+  logic        finish_last;
+  logic        finish_inner;
+  logic        finish_kept;
   logic        segment_job_valid;
   job_t        segment_job;
   logic        segment_job_taken;
@@ -701,6 +710,7 @@ module reorder_manager
   logic [9:0]  r3_target_sn;
   logic [9:0]  r3_push_lower;
   logic [7:0]  r3_elapsed;
+  logic        r3_partial;
 
   assign r2_context = r2_forward_context ? context_write_data : context_t'(context_read);
   assign r2_way[0] = r2_forward_directory ? way_write_data[0] : entry_t'(way_read[0]);
@@ -741,6 +751,7 @@ module reorder_manager
     r3_target_sn <= (r2_op.target - r2_op.sn) & r2_mask;
     r3_push_lower <= (r2_base - r2_context.lower) & r2_mask;
     r3_elapsed <= now - r2_context.timer_start;
+    r3_partial <= r2_context.delivered != '0;
   end
 
   // r3: receive rules, window update and directory decision
@@ -768,6 +779,8 @@ module reorder_manager
   logic [10:0] segment_head;
   logic        segment_complete;
   logic        segment_lower_edge;
+  logic        segment_room;
+  logic        stream_open;
   logic        config_complete;
   logic        expiry_start;
   logic        expiry_done;
@@ -894,6 +907,7 @@ module reorder_manager
     segment_head = entry_head;
     segment_complete = entry_complete;
     segment_lower_edge = at_lower;
+    segment_room = slot_free || (at_lower && stash_free);
     config_complete = 1'b0;
 
     remove_entry = 1'b0;
@@ -923,6 +937,10 @@ module reorder_manager
     new_fi[0] = segment_eof ? r3_record.fi[0] : (hit && entry_fi[0]);
     new_multi = (hit && entry_multi) || r3_record.pieces > 8'd1 || (r3_record.so_start != '0 && !r3_record.fi[1])
                 || (!segment_eof && !r3_record.fi[0]);
+
+    // open sdu after a chain streamed from the segment path, from its first and last pages; a chain that
+    // starts inside an sdu with none open is released up to its first sdu start, and whole without one
+    stream_open = !finish_last && !(!c.open && !finish_first && !finish_inner);
 
     if (r3_valid) begin
       case (r3_op.kind)
@@ -993,8 +1011,9 @@ module reorder_manager
               count_outside = 1'b1;
               job_first = release_job(r3_record.bearer, r3_record.sn, r3_record.head, REL_OUTSIDE);
               job_first_valid = 1'b1;
-            end else if (hit || (r3_record.rf && !whole_segment)) begin
-              if (hit || slot_free || (at_lower && stash_free)) begin
+            end else if (hit || (r3_record.rf && !whole_segment) || (at_lower && r3_partial)) begin
+              // the lower-edge sn needs no entry when its bytes stream, so the segment path checks the room
+              if (hit || slot_free || at_lower) begin
                 // the status beat follows the segment path's finish record
                 status_request = 1'b0;
                 segment_start = 1'b1;
@@ -1048,13 +1067,27 @@ module reorder_manager
 
         OP_FINISH: begin
           // a dropped segment gives no status beat
-          status_request = r3_record.poll && r3_op.outcome != SEGMENT_DROPPED;
+          status_request = r3_record.poll && r3_op.outcome != SEGMENT_DROPPED && r3_op.outcome != SEGMENT_REFUSED;
           case (r3_op.outcome)
             SEGMENT_DUPLICATE: begin
               count_duplicate = 1'b1;
             end
             SEGMENT_DROPPED: begin
               count_segment = 1'b1;
+            end
+            SEGMENT_REFUSED: begin
+              count_dropped = 1'b1;
+            end
+            SEGMENT_STREAMED: begin
+              if (ge_high) begin
+                context_next.high = r3_sn_next;
+              end
+              job_first = stream_job(r3_record.bearer, r3_record.sn, r3_op.result_head, !finish_first, c.open);
+              job_first_valid = 1'b1;
+              context_next.open = stream_open;
+              context_next.delivered = finish_delivered;
+              remove_entry = hit && !finish_kept;
+              timer_settle = 1'b1;
             end
             SEGMENT_FILED: begin
               store_entry = 1'b1;
@@ -1072,9 +1105,10 @@ module reorder_manager
                 context_next.high = r3_sn_next;
               end
               if (at_lower) begin
-                job_first = stream_job(r3_record.bearer, r3_record.sn, r3_op.result_head, new_fi[1], c.open);
+                job_first = stream_job(r3_record.bearer, r3_record.sn, r3_op.result_head, !finish_first, c.open);
                 job_first_valid = 1'b1;
-                context_next.open = open_after(new_fi, new_multi, c.open);
+                context_next.open = stream_open;
+                context_next.delivered = '0;
                 remove_entry = hit;
                 context_next.lower = r3_sn_next;
                 if (at_ms) begin
@@ -1103,6 +1137,8 @@ module reorder_manager
                 end
               end
             end
+            default: begin
+            end
           endcase
         end
 
@@ -1129,6 +1165,7 @@ module reorder_manager
               end
               if (step_advanced) begin
                 context_next.lower = r3_sn_next;
+                context_next.delivered = '0;
                 if (at_ms) begin
                   context_next.ms = r3_sn_next;
                 end
@@ -1201,6 +1238,7 @@ module reorder_manager
                 context_next.running = 1'b0;
                 context_next.open = 1'b0;
                 context_next.walking = 1'b0;
+                context_next.delivered = '0;
                 if (r3_op.walk == WALK_CLEAR) begin
                   context_next = '0;
                   if (held_opcode == OP_SETUP) begin
@@ -1580,6 +1618,7 @@ module reorder_manager
       mode_answer.configured <= r3_context.configured;
       mode_answer.mode <= r3_context.mode;
       mode_answer.lower <= r3_context.lower;
+      mode_answer.delivered <= r3_context.delivered;
     end
   end
 
@@ -1690,6 +1729,9 @@ module reorder_manager
     .entry_complete         (segment_complete),
     .entry_head             (segment_head),
     .lower_edge             (segment_lower_edge),
+    .delivered              (r3_context.delivered),
+    .open                   (r3_context.open),
+    .entry_room             (segment_room),
     .pipeline_empty         (pipeline_empty),
     .busy                   (segment_busy),
     .finish_valid           (finish_valid),
@@ -1697,6 +1739,11 @@ module reorder_manager
     .finish_record          (finish_record),
     .finish_outcome         (finish_outcome),
     .finish_head            (finish_head),
+    .finish_delivered       (finish_delivered),
+    .finish_first           (finish_first),
+    .finish_last            (finish_last),
+    .finish_inner           (finish_inner),
+    .finish_kept            (finish_kept),
     .job_valid              (segment_job_valid),
     .job_taken              (segment_job_taken),
     .job                    (segment_job),

@@ -13,14 +13,22 @@ module reorder_segment
   input  logic         entry_complete,
   input  logic [10:0]  entry_head,
   input  logic         lower_edge,
+  input  logic [13:0]  delivered,
+  input  logic         open,
+  input  logic         entry_room,
   input  logic         pipeline_empty,
   output logic         busy,
 
   output logic         finish_valid,
   input  logic         finish_taken,
   output pdu_record_t  finish_record,
-  output logic [1:0]   finish_outcome,
+  output logic [2:0]   finish_outcome,
   output logic [10:0]  finish_head,
+  output logic [13:0]  finish_delivered,
+  output logic         finish_first,
+  output logic         finish_last,
+  output logic         finish_inner,
+  output logic         finish_kept,
 
   output logic         job_valid,
   input  logic         job_taken,
@@ -43,14 +51,16 @@ module reorder_segment
   input  logic [11:0]  free_count
 );
 
-  localparam logic [1:0] SEGMENT_DUPLICATE = 2'd0;
-  localparam logic [1:0] SEGMENT_DROPPED = 2'd1;
-  localparam logic [1:0] SEGMENT_FILED = 2'd2;
-  localparam logic [1:0] SEGMENT_COMPLETE = 2'd3;
+  localparam logic [2:0] SEGMENT_DUPLICATE = 3'd0;
+  localparam logic [2:0] SEGMENT_DROPPED = 3'd1;
+  localparam logic [2:0] SEGMENT_FILED = 3'd2;
+  localparam logic [2:0] SEGMENT_COMPLETE = 3'd3;
+  localparam logic [2:0] SEGMENT_STREAMED = 3'd4;
+  localparam logic [2:0] SEGMENT_REFUSED = 3'd5;
 
   localparam int RANGES = 4;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     IDLE,
     DRAIN,
     READ_RANGES,
@@ -59,6 +69,7 @@ module reorder_segment
     HEADS_DATA,
     CLASSIFY,
     DECIDE,
+    CHOOSE,
     WALK_READ,
     WALK_DATA,
     WALK_FRONT,
@@ -82,6 +93,15 @@ module reorder_segment
     WRITE_HEADS,
     FREE_RANGES,
     FREE_HEADS,
+    FREE_REFUSED,
+    STREAM_HEAD,
+    STREAM_HEAD_DATA,
+    STREAM_TAIL,
+    STREAM_TAIL_DATA,
+    STREAM_CHECK,
+    INNER_READ,
+    INNER_DATA,
+    INNER_CHECK,
     FINISH
   } state_t;
 
@@ -95,7 +115,10 @@ module reorder_segment
   logic        release_mode;
   logic        exists;
   logic        measure;
-  logic        reserve;
+  logic        at_edge;
+  logic        open_before;
+  logic        room;
+  logic [13:0] base;
   logic [10:0] ranges_index;
   logic [10:0] heads_index;
   logic [13:0] segment_start;
@@ -121,6 +144,10 @@ module reorder_segment
   logic        right_valid;
   logic [1:0]  right_index;
   logic [2:0]  kept_count;
+  logic        joined_at_base;
+  logic        stream_out;
+  logic        file_next;
+  logic [10:0] stream_tail;
 
   // chain walk
   logic [10:0] current;
@@ -233,7 +260,8 @@ module reorder_segment
     join_end = right_valid ? range_end[right_index] : trim_end;
     join_head = left_valid ? range_head[left_index] : new_head;
     join_tail = right_valid ? range_tail[right_index] : new_tail;
-    placed = 1'b0;
+    // a streamed range leaves the list
+    placed = stream_out;
     for (int i = 0; i < RANGES; i++) begin
       logic keep;
       keep = range_valid[i] && !covered[i] && !(left_valid && left_index == 2'(i))
@@ -250,7 +278,7 @@ module reorder_segment
         merged_tail[i] = join_tail;
       end
     end
-    complete = kept_count == 3'd0 && join_start == '0 && (lsf_seen || segment_last);
+    complete = kept_count == 3'd0 && joined_at_base && (lsf_seen || segment_last);
   end
 
   // classification against the held ranges
@@ -262,7 +290,9 @@ module reorder_segment
   logic        classify_right;
   logic [1:0]  classify_right_index;
   logic [2:0]  classify_kept;
+  logic        classify_at_base;
 
+  // bytes below the delivered offset of the lower-edge sn have left, so they trim like a held range
   always_comb begin
     classify_start = segment_start;
     classify_end = segment_end;
@@ -274,6 +304,9 @@ module reorder_segment
         classify_end = range_start[i];
       end
     end
+    if (segment_start < base) begin
+      classify_start = base;
+    end
   end
 
   always_comb begin
@@ -282,11 +315,13 @@ module reorder_segment
     classify_right = 1'b0;
     classify_right_index = 2'd0;
     classify_kept = 3'd0;
+    classify_at_base = trim_start == base;
     for (int i = 0; i < RANGES; i++) begin
       classify_covered[i] = range_valid[i] && trim_start <= range_start[i] && range_end[i] <= trim_end;
       if (range_valid[i] && range_end[i] == trim_start) begin
         classify_left = 1'b1;
         classify_left_index = 2'(i);
+        classify_at_base = range_start[i] == base;
       end
       if (range_valid[i] && range_start[i] == trim_end) begin
         classify_right = 1'b1;
@@ -311,8 +346,21 @@ module reorder_segment
       reaches |= range_valid[i] && range_end[i] >= segment_end;
       passed |= range_valid[i] && range_end[i] > segment_end;
     end
+    passed |= base > segment_end;
     contradicts_next = (lsf_seen && !reaches) || (segment_last && passed);
   end
+
+  // a new sn that neither streams nor completes needs an entry and its two descriptors
+  assign file_next = !exists && !stream_out && !complete;
+
+  function automatic logic trimmed();
+    return trim_start != segment_start || trim_end != segment_end;
+  endfunction
+
+  // the pool grants a request without the reserve flag only above the reserve
+  logic pool_refused;
+
+  assign pool_refused = !allocate_grant && free_count <= 12'(DESC_RESERVE);
 
   function automatic logic walk_done_next();
     return trim_end == segment_end || page_end >= 16'(trim_end);
@@ -363,7 +411,7 @@ module reorder_segment
     write_index = current;
     write_data = word_of(page);
     allocate_request = 1'b0;
-    allocate_reserve = reserve;
+    allocate_reserve = 1'b0;
     free_valid = 1'b0;
     free_index = ranges_index;
     case (state)
@@ -393,6 +441,17 @@ module reorder_segment
         read_valid = cut_any;
         read_index = cut_last;
       end
+      STREAM_HEAD: begin
+        read_valid = 1'b1;
+        read_index = finish_head;
+      end
+      STREAM_TAIL: begin
+        read_valid = 1'b1;
+        read_index = stream_tail;
+      end
+      INNER_READ: begin
+        read_valid = 1'b1;
+      end
       CUT_WRITE: begin
         write_valid = 1'b1;
         write_index = cut_last;
@@ -416,6 +475,9 @@ module reorder_segment
       FREE_HEADS: begin
         free_valid = 1'b1;
         free_index = heads_index;
+      end
+      FREE_REFUSED: begin
+        free_valid = 1'b1;
       end
       default: begin
       end
@@ -462,14 +524,18 @@ module reorder_segment
           state <= DECIDE;
         end
         DECIDE: begin
+          state <= CHOOSE;
+        end
+        CHOOSE: begin
           if (trim_start >= trim_end) begin
             state <= RELEASES;
             after_releases <= FINISH;
-          end else if (contradicts || classify_kept >= 3'(RANGES)
-                       || (!exists && free_count < (reserve ? 12'd2 : 12'(DESC_RESERVE + 2)))) begin
+          end else if (contradicts || (kept_count >= 3'(RANGES) && !stream_out) || (file_next && !room)) begin
             state <= RELEASES;
             after_releases <= FINISH;
-          end else if (trim_start != segment_start || trim_end != segment_end) begin
+          end else if (file_next) begin
+            state <= ALLOCATE_RANGES;
+          end else if (trimmed()) begin
             state <= WALK_READ;
           end else begin
             state <= RELEASES;
@@ -564,21 +630,38 @@ module reorder_segment
           end
         end
         MERGE: begin
-          if (complete) begin
+          if (stream_out) begin
+            state <= !exists ? STREAM_HEAD : ((kept_count == 3'd0) ? FREE_RANGES : WRITE_RANGES);
+          end else if (complete) begin
             state <= exists ? FREE_RANGES : FINISH;
           end else begin
-            state <= exists ? WRITE_RANGES : ALLOCATE_RANGES;
+            state <= WRITE_RANGES;
           end
         end
+        // a new entry takes its descriptors before any page is touched, so a refusal leaves the chain whole
         ALLOCATE_RANGES: begin
           if (allocate_grant) begin
             state <= ALLOCATE_HEADS;
+          end else if (pool_refused) begin
+            state <= RELEASES;
+            after_releases <= FINISH;
           end
         end
         ALLOCATE_HEADS: begin
           if (allocate_grant) begin
-            state <= WRITE_RANGES;
+            if (trimmed()) begin
+              state <= WALK_READ;
+            end else begin
+              state <= RELEASES;
+              after_releases <= LEFT_READ;
+            end
+          end else if (pool_refused) begin
+            state <= FREE_REFUSED;
           end
+        end
+        FREE_REFUSED: begin
+          state <= RELEASES;
+          after_releases <= FINISH;
         end
         WRITE_RANGES: begin
           if (write_ready) begin
@@ -587,14 +670,53 @@ module reorder_segment
         end
         WRITE_HEADS: begin
           if (write_ready) begin
-            state <= FINISH;
+            state <= stream_out ? STREAM_HEAD : FINISH;
           end
         end
         FREE_RANGES: begin
           state <= FREE_HEADS;
         end
         FREE_HEADS: begin
-          state <= release_mode ? IDLE : FINISH;
+          state <= release_mode ? IDLE : (stream_out ? STREAM_HEAD : FINISH);
+        end
+        STREAM_HEAD: begin
+          if (read_ready) begin
+            state <= STREAM_HEAD_DATA;
+          end
+        end
+        STREAM_HEAD_DATA: begin
+          state <= STREAM_TAIL;
+        end
+        STREAM_TAIL: begin
+          if (read_ready) begin
+            state <= STREAM_TAIL_DATA;
+          end
+        end
+        STREAM_TAIL_DATA: begin
+          state <= STREAM_CHECK;
+        end
+        STREAM_CHECK: begin
+          // only a chain that starts inside an sdu with none open needs its inner starts
+          if (!open_before && !finish_first && !finish_last && !page.chain_end) begin
+            state <= INNER_READ;
+          end else begin
+            state <= FINISH;
+          end
+        end
+        INNER_READ: begin
+          if (read_ready) begin
+            state <= INNER_DATA;
+          end
+        end
+        INNER_DATA: begin
+          state <= INNER_CHECK;
+        end
+        INNER_CHECK: begin
+          if (finish_inner || page.chain_end) begin
+            state <= FINISH;
+          end else begin
+            state <= INNER_READ;
+          end
         end
         FINISH: begin
           if (finish_taken) begin
@@ -617,7 +739,10 @@ module reorder_segment
         release_mode <= release_entry;
         exists <= entry_exists;
         measure <= entry_exists && entry_complete;
-        reserve <= lower_edge;
+        at_edge <= lower_edge;
+        open_before <= open;
+        room <= entry_room;
+        base <= lower_edge ? delivered : 14'd0;
         ranges_index <= entry_head;
         segment_start <= record.rf ? record.so_start[13:0] : 14'd0;
         segment_end <= record.so_end[13:0];
@@ -632,6 +757,7 @@ module reorder_segment
         covered <= '0;
         left_valid <= 1'b0;
         right_valid <= 1'b0;
+        stream_out <= 1'b0;
         pending <= '0;
         whole_reason <= REL_DUPLICATE;
         front_done <= 1'b0;
@@ -673,18 +799,26 @@ module reorder_segment
         right_valid <= classify_right;
         right_index <= classify_right_index;
         kept_count <= classify_kept;
+        // at the lower edge, a joined range that starts at the delivered offset always streams
+        joined_at_base <= classify_at_base;
+        stream_out <= at_edge && classify_at_base;
         front_done <= trim_start == segment_start;
+      end
+      CHOOSE: begin
         if (trim_start >= trim_end) begin
           pending <= 7'b0000001;
           whole_reason <= REL_DUPLICATE;
           finish_outcome <= SEGMENT_DUPLICATE;
-        end else if (contradicts || classify_kept >= 3'(RANGES)
-                     || (!exists && free_count < (reserve ? 12'd2 : 12'(DESC_RESERVE + 2)))) begin
+        end else if (contradicts || (kept_count >= 3'(RANGES) && !stream_out)) begin
           pending <= 7'b0000001;
           whole_reason <= REL_DROPPED;
           finish_outcome <= SEGMENT_DROPPED;
+        end else if (file_next && !room) begin
+          pending <= 7'b0000001;
+          whole_reason <= REL_DROPPED;
+          finish_outcome <= SEGMENT_REFUSED;
         end else begin
-          pending <= {classify_covered, 3'b000};
+          pending <= {covered, 3'b000};
         end
       end
       WALK_DATA: begin
@@ -777,21 +911,49 @@ module reorder_segment
         page.chain_end <= 1'b0;
       end
       MERGE: begin
-        finish_outcome <= complete ? SEGMENT_COMPLETE : SEGMENT_FILED;
-        finish_head <= complete ? join_head : ranges_index;
+        if (complete) begin
+          finish_outcome <= SEGMENT_COMPLETE;
+        end else begin
+          finish_outcome <= stream_out ? SEGMENT_STREAMED : SEGMENT_FILED;
+        end
+        finish_head <= (complete || stream_out) ? join_head : ranges_index;
+        finish_delivered <= join_end;
+        finish_kept <= kept_count != 3'd0;
+        finish_inner <= 1'b0;
+        stream_tail <= join_tail;
       end
       ALLOCATE_RANGES: begin
         if (allocate_grant) begin
           ranges_index <= allocate_index;
+        end
+        if (pool_refused) begin
+          pending <= 7'b0000001;
+          whole_reason <= REL_DROPPED;
+          finish_outcome <= SEGMENT_REFUSED;
         end
       end
       ALLOCATE_HEADS: begin
         if (allocate_grant) begin
           heads_index <= allocate_index;
         end
+        if (pool_refused) begin
+          pending <= 7'b0000001;
+          whole_reason <= REL_DROPPED;
+          finish_outcome <= SEGMENT_REFUSED;
+        end
       end
-      WRITE_RANGES: begin
-        finish_head <= ranges_index;
+      STREAM_HEAD_DATA: begin
+        page <= page_of(read_data);
+        current <= page_of(read_data).next;
+        finish_first <= page_of(read_data).sdu_first;
+      end
+      STREAM_TAIL_DATA: begin
+        finish_last <= page_of(read_data).sdu_last;
+      end
+      INNER_DATA: begin
+        page <= page_of(read_data);
+        current <= page_of(read_data).next;
+        finish_inner <= page_of(read_data).sdu_first;
       end
       default: begin
       end

@@ -10,7 +10,7 @@ package rlc_pkg;
   localparam int MAX_PDU_BYTES = 9600;
   localparam int MAX_LIS = 127;
   localparam int DESCRIPTORS = 2048;
-  localparam int DESC_RESERVE = 64;
+  localparam int DESC_RESERVE = 200;
 
   // bearer modes
   localparam logic [1:0] MODE_UM5 = 2'd0;
@@ -93,6 +93,7 @@ package rlc_pkg;
     logic configured;
     logic [1:0] mode;
     logic [SN_BITS-1:0] lower;
+    logic [LEN_BITS-1:0] delivered;
   } mode_answer_t;
 
   // work for delivery, one per chain or beat

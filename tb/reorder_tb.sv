@@ -126,9 +126,16 @@ module reorder_tb;
   assign descriptor_write_ready = 1'b1;
   assign read_ready = 1'b1;
 
+  int allocations = 0;
+  int reserve_requests = 0;
+
   always @(posedge clk) begin
     if (allocate_request) begin
       pool_next <= pool_next + 11'd1;
+      allocations++;
+    end
+    if (allocate_request && allocate_reserve) begin
+      reserve_requests++;
     end
     if (descriptor_write_valid) begin
       descriptors[descriptor_write_index] <= page_desc_t'(descriptor_write_data);
@@ -331,6 +338,43 @@ module reorder_tb;
     ms_tick <= 1'b0;
   endtask
 
+  task automatic lookup(input int bearer, input int engine, output mode_answer_t answer);
+    @(posedge clk);
+    lookup_valid <= 1'b1;
+    lookup_bearer <= 11'(bearer);
+    lookup_engine <= 3'(engine);
+    do @(posedge clk); while (!lookup_ready);
+    lookup_valid <= 1'b0;
+    while (!mode_valid || mode_engine != 3'(engine)) @(posedge clk);
+    answer = mode_answer;
+  endtask
+
+  function automatic int bytes_of(input int kind, input int bearer, input int sn);
+    int total;
+    total = 0;
+    foreach (events[i]) begin
+      if (events[i].kind == kind && events[i].bearer == bearer && (sn < 0 || events[i].sn == sn)) begin
+        total += events[i].bytes;
+      end
+    end
+    return total;
+  endfunction
+
+  // pages of a bearer follow on in byte order from the given offset
+  function automatic bit contiguous(input int bearer, input int sn, input int from);
+    int next;
+    next = from;
+    foreach (events[i]) begin
+      if (events[i].kind == EV_PAGE && events[i].bearer == bearer && events[i].sn == sn) begin
+        if (events[i].so != next) begin
+          return 1'b0;
+        end
+        next += events[i].bytes;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // event queries
   function automatic int count_events(input int kind, input int bearer, input int sn);
     int total;
@@ -377,10 +421,13 @@ module reorder_tb;
   end
 
   initial begin
-    pdu_record_t record;
-    event_t      item;
-    int          bytes;
-    int          spacing;
+    pdu_record_t  record;
+    mode_answer_t answer;
+    event_t       item;
+    int           bytes;
+    int           spacing;
+    int           taken;
+    int           returned;
 
     repeat (10) @(posedge clk);
     rst <= 1'b0;
@@ -528,23 +575,20 @@ module reorder_tb;
       end
     end
 
-    // am segment pair completing sn 0 at the lower edge
+    // am segment pair at the lower edge, each streamed as it arrives
     events.delete();
+    taken = allocations;
+    returned = freed;
     make_segment(7, 0, 0, 100, 1'b0, 2'b00, record);
     send(record);
     wait_idle();
-    check(count_events(EV_PAGE, 7, -1) == 0, "first am segment held");
+    check(count_events(EV_PAGE, 7, 0) == 1 && bytes_of(EV_PAGE, 7, 0) == 100, "first am segment streamed at once");
     make_segment(7, 0, 100, 200, 1'b1, 2'b00, record);
     send(record);
     wait_idle();
-    bytes = 0;
-    foreach (events[i]) begin
-      if (events[i].kind == EV_PAGE && events[i].bearer == 7) begin
-        bytes += events[i].bytes;
-      end
-    end
+    bytes = bytes_of(EV_PAGE, 7, 0);
     check(count_events(EV_PAGE, 7, 0) == 2 && bytes == 200, $sformatf("segment pair streams 200 bytes (%0d)", bytes));
-    check(freed == 2, "range and heads descriptors freed");
+    check(allocations == taken && freed == returned, "streaming takes no range or heads descriptor");
 
     // overlapping segments: [0,100) and [200,300) with lsf, then [100,300)
     events.delete();
@@ -579,6 +623,110 @@ module reorder_tb;
     check(item.bearer == 7 && item.reason == 2 && item.beat[89:80] == 10'd3 && item.beat[79:70] == 10'd3,
           "poll status beat with lower 3 and high 3");
 
+    // streaming of the lower-edge sn of bearer 8: a partial sdu, a gap, the join, a trim, a duplicate
+    configure(1, 8, MODE_AM, 10, 30);
+    events.delete();
+    taken = allocations;
+    returned = freed;
+    make_segment(8, 0, 0, 150, 1'b0, 2'b01, record);
+    send(record);
+    wait_idle();
+    check(count_events(EV_PAGE, 8, 0) == 2 && bytes_of(EV_PAGE, 8, 0) == 150 && contiguous(8, 0, 0),
+          $sformatf("segment [0,150) with an open sdu streamed at once (%0d bytes)", bytes_of(EV_PAGE, 8, 0)));
+    check(events[0].first && !events[1].last, "the streamed part keeps its sdu flags");
+    check(allocations == taken, "the streamed segment takes no descriptor");
+    lookup(8, 1, answer);
+    check(answer.lower == 10'd0 && answer.delivered == 14'd150,
+          $sformatf("lookup gives lower 0, delivered 150 (%0d, %0d)", answer.lower, answer.delivered));
+
+    events.delete();
+    make_segment(8, 0, 300, 400, 1'b0, 2'b11, record);
+    send(record);
+    wait_idle();
+    check(events.size() == 0, "segment [300,400) leaving a gap is filed");
+    check(allocations == taken + 2, "filing takes a range and a heads descriptor");
+
+    events.delete();
+    make_segment(8, 0, 100, 300, 1'b0, 2'b11, record);
+    send(record);
+    wait_idle();
+    check(bytes_of(EV_PAGE, 8, 0) == 250 && contiguous(8, 0, 150),
+          $sformatf("segment [100,300) trimmed at 150 and joined with [300,400) (%0d bytes)", bytes_of(EV_PAGE, 8, 0)));
+    check(count_events(EV_RELEASE, 8, 0) == 0, "the cut page keeps its other bytes");
+    check(freed == returned + 2, "the joined range gives back its range and heads descriptors");
+    lookup(8, 2, answer);
+    check(answer.lower == 10'd0 && answer.delivered == 14'd400,
+          $sformatf("lookup gives lower 0, delivered 400 (%0d, %0d)", answer.lower, answer.delivered));
+
+    events.delete();
+    make_segment(8, 0, 50, 120, 1'b0, 2'b11, record);
+    send(record);
+    wait_idle();
+    check(count_events(EV_PAGE, 8, -1) == 0 && count_events(EV_RELEASE, 8, 0) == 1 && last_of(EV_RELEASE).reason == 2,
+          "segment inside the delivered bytes released as a duplicate");
+
+    events.delete();
+    make_segment(8, 0, 400, 500, 1'b1, 2'b10, record);
+    send(record);
+    wait_idle();
+    check(bytes_of(EV_PAGE, 8, 0) == 100 && contiguous(8, 0, 400) && count_events(EV_RELEASE, 8, 0) == 0
+          && events[events.size() - 1].last, "last segment streams and ends the sdu");
+    lookup(8, 3, answer);
+    check(answer.lower == 10'd1 && answer.delivered == 14'd0,
+          $sformatf("complete sn moves the lower edge to 1 with nothing delivered (%0d, %0d)", answer.lower,
+                    answer.delivered));
+
+    // a whole pdu over streamed and filed bytes of sn 1
+    events.delete();
+    make_segment(8, 1, 0, 60, 1'b0, 2'b01, record);
+    send(record);
+    make_segment(8, 1, 100, 140, 1'b0, 2'b00, record);
+    send(record);
+    make_pdu(8, 1, MODE_AM, 2'b00, 200, record);
+    send(record);
+    wait_idle();
+    check(bytes_of(EV_PAGE, 8, 1) == 200 && contiguous(8, 1, 0), "whole pdu completes a partly delivered sn once");
+    lookup(8, 0, answer);
+    check(answer.lower == 10'd2 && answer.delivered == 14'd0, "lower edge at 2 after the whole pdu");
+
+    // re-establishment with an sdu streamed in part
+    events.delete();
+    make_segment(8, 2, 0, 90, 1'b0, 2'b01, record);
+    send(record);
+    make_pdu(8, 4, MODE_AM, 2'b00, 64, record);
+    send(record);
+    wait_idle();
+    check(bytes_of(EV_PAGE, 8, 2) == 90, "sn 2 streamed in part");
+    configure(3, 8, MODE_AM, 0, 31);
+    check(count_events(EV_ABORT, 8, 2) == 1, "re-establishment aborts the open sdu at sn 2");
+    check(count_events(EV_PAGE, 8, 4) == 1, "re-establishment delivers the filed sn 4");
+    lookup(8, 1, answer);
+    check(answer.lower == 10'd0 && answer.delivered == 14'd0, "re-establishment restarts at 0 with nothing delivered");
+
+    // release with an sdu streamed in part, then a new set up
+    events.delete();
+    make_segment(8, 0, 0, 70, 1'b0, 2'b01, record);
+    send(record);
+    wait_idle();
+    configure(2, 8, MODE_AM, 0, 32);
+    check(count_events(EV_ABORT, 8, 1) == 1, "release aborts the open sdu at VR(H)");
+    configure(1, 8, MODE_AM, 10, 33);
+    lookup(8, 2, answer);
+    check(answer.configured && answer.lower == 10'd0 && answer.delivered == 14'd0, "set up starts with nothing delivered");
+
+    // a part that continues an sdu while none is open
+    events.delete();
+    make_segment(8, 0, 0, 100, 1'b0, 2'b00, record);
+    send(record);
+    make_segment(8, 0, 100, 200, 1'b0, 2'b10, record);
+    send(record);
+    wait_idle();
+    check(bytes_of(EV_PAGE, 8, 0) == 100 && count_events(EV_RELEASE, 8, 0) == 1 && last_of(EV_RELEASE).reason == 5,
+          "a streamed part that starts inside a closed sdu is released as an orphan");
+    lookup(8, 0, answer);
+    check(answer.lower == 10'd0 && answer.delivered == 14'd200, "the orphan part counts as delivered");
+    check(reserve_requests == 0, "the manager never asks for the reserve");
+
     // query
     events.delete();
     configure(4, 5, MODE_UM5, 0, 99);
@@ -600,7 +748,8 @@ module reorder_tb;
     check(last_of(EV_RESPONSE).beat[89:70] == 20'd0, "window restarts at 0");
     configure(5, 0, MODE_UM5, 0, 5);
     item = last_of(EV_RESPONSE);
-    check(item.beat[47:32] == 16'd4 && item.beat[31:16] == 16'd4, "counters report duplicates and outside");
+    check(item.beat[47:32] == 16'd5 && item.beat[31:16] == 16'd4,
+          $sformatf("counters report 5 duplicates and 4 outside (%0d, %0d)", item.beat[47:32], item.beat[31:16]));
     configure(5, 0, MODE_UM5, 0, 4);
     check(last_of(EV_RESPONSE).beat[63:0] == 64'd0, "counters cleared after reading");
 

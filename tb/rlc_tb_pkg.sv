@@ -9,6 +9,9 @@ package rlc_tb_pkg;
 
   localparam int BEARERS = 2048;
   localparam int MAX_PDU = 9600;
+  localparam int DESCRIPTORS = 2048;
+  localparam int RESERVE = 200;
+  localparam int ENGINES = 3;
 
   // pdcp beat types
   localparam int T_PAGE = 1;
@@ -318,6 +321,7 @@ package rlc_tb_pkg;
     int ms;
     bit timer_on;
     int timer_start;
+    int delivered;
     sn_entry held[int];
     bit open;
     bytes_t sdu;
@@ -331,6 +335,7 @@ package rlc_tb_pkg;
       ms = 0;
       timer_on = 0;
       timer_start = 0;
+      delivered = 0;
       held.delete();
     endfunction
   endclass
@@ -710,11 +715,9 @@ package rlc_tb_pkg;
       emit_control(beat, group);
     endfunction
 
-    // in-sequence delivery of one sn
-    function void deliver(int bearer, bearer_state s, int sn);
-      sn_entry e;
-      e = s.held[sn];
-      for (int p = 0; p < e.length; p++) begin
+    // bytes [first, last) of an sn in byte order
+    function void stream(int bearer, bearer_state s, int sn, sn_entry e, int first, int last);
+      for (int p = first; p < last; p++) begin
         if (e.start_at[p]) begin
           if (s.open)
             emit_abort(bearer, s, sn);
@@ -728,13 +731,20 @@ package rlc_tb_pkg;
         if (s.open && e.end_at[p + 1])
           emit_sdu(bearer, s, sn);
       end
+    endfunction
+
+    // in-sequence delivery of the lower-edge sn, from where its streaming stopped
+    function void deliver(int bearer, bearer_state s, int sn);
+      stream(bearer, s, sn, s.held[sn], s.delivered, s.held[sn].length);
       s.held.delete(sn);
+      s.delivered = 0;
     endfunction
 
     function void skip(int bearer, bearer_state s, int sn);
       if (s.open)
         emit_abort(bearer, s, sn);
       s.held.delete(sn);
+      s.delivered = 0;
     endfunction
 
     function void pass(int bearer, bearer_state s, int sn, bit need_complete);
@@ -949,7 +959,9 @@ package rlc_tb_pkg;
       int cut_last;
       int starts[$];
       int ends[$];
+      int sent;
       bit covered;
+      bit run;
       x = p.sn;
       if (modulo(x - s.lower, 1024) >= 512) begin
         count(2);
@@ -965,8 +977,11 @@ package rlc_tb_pkg;
       first = p.so;
       last = p.so + p.data.size();
 
+      // bytes below the delivered offset of the lower edge count as held
+      sent = (x == s.lower) ? s.delivered : 0;
+
       // no new byte
-      covered = 0;
+      covered = last <= sent;
       foreach (e.range_start[i])
         if (e.range_start[i] <= first && last <= e.range_end[i])
           covered = 1;
@@ -985,7 +1000,7 @@ package rlc_tb_pkg;
       end
 
       // trim the two ends only
-      cut_first = first;
+      cut_first = (first < sent) ? sent : first;
       cut_last = last;
       foreach (e.range_start[i]) begin
         if (e.range_start[i] <= first && first < e.range_end[i])
@@ -994,7 +1009,8 @@ package rlc_tb_pkg;
           cut_last = e.range_start[i];
       end
 
-      // ranges after the merge
+      // ranges after the merge; at the lower edge a range that starts at the delivered offset and
+      // holds the new bytes is a run for pdcp, and takes none of the four
       foreach (e.range_start[i]) begin
         if (e.range_start[i] >= cut_first && e.range_end[i] <= cut_last)
           continue;
@@ -1004,7 +1020,8 @@ package rlc_tb_pkg;
       starts.push_back(cut_first);
       ends.push_back(cut_last);
       sort_ranges(starts, ends);
-      if (starts.size() > 4) begin
+      run = x == s.lower && starts[0] == sent && cut_last <= ends[0];
+      if (starts.size() - run > 4) begin
         count(3);
         return;
       end
@@ -1021,11 +1038,23 @@ package rlc_tb_pkg;
         if (i > first && p.end_at[i - first])
           e.end_at[i] = 1;
       end
-      e.range_start = starts;
-      e.range_end = ends;
       if (p.lsf)
         e.lsf_end = last;
       s.held[x] = e;
+
+      // a complete sn is delivered below; a run short of the end leaves now
+      if (run && e.lsf_end == ends[0]) begin
+        starts[0] = 0;
+      end else if (run) begin
+        stream(bearer, s, x, e, sent, ends[0]);
+        s.delivered = ends[0];
+        void'(starts.pop_front());
+        void'(ends.pop_front());
+      end
+      e.range_start = starts;
+      e.range_end = ends;
+      if (starts.size() == 0)
+        s.held.delete(x);
 
       // window
       if (modulo(x - s.lower, 1024) >= modulo(s.high - s.lower, 1024))

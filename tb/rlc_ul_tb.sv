@@ -1220,7 +1220,6 @@ module rlc_ul_tb;
       "reset_both": test_reset_both();
       "review": test_review();
       "capacity": test_capacity();
-      "lower_edge": test_lower_edge();
       "cases": test_cases();
       default: board.error($sformatf("unknown test %s", test_name));
     endcase
@@ -1912,7 +1911,7 @@ module rlc_ul_tb;
     send_pdu(15, t.again(1, 200, 300));
     send_pdu(15, t.again(1, 0, 100));
     send_pdu(15, t.again(1, 100, 200));
-    send_pdu(15, t.again(2, 0, 10));
+    send_pdu(15, t.again(2, 5, 10));
     send_pdu(15, t.again(2, 20, 30));
     send_pdu(15, t.again(2, 40, 50));
     send_pdu(15, t.again(2, 60, 70));
@@ -2083,11 +2082,14 @@ module rlc_ul_tb;
 
   task automatic test_capacity();
     int sn;
-    bytes_t none;
+    int lengths[$];
+    bytes_t lost;
     bytes_t big;
     bytes_t held[$];
     longint start_cycle;
     int start_pages;
+    int filed_pages;
+    int released;
     int fill;
     fill = 511;
     void'($value$plusargs("fill=%d", fill));
@@ -2096,7 +2098,22 @@ module rlc_ul_tb;
     open_bearer(78, UM10, 2);
     open_bearer(79, AM, 200);
     wait_done();
-    fill_pool(fill, none, held);
+
+    // sn 0 of bearer 77 is dropped whole for its 152 lis, and the pool fills behind it
+    for (int i = 0; i < 153; i++)
+      lengths.push_back(60);
+    lost = whole_sdus(77, lengths, sn);
+    if (sn != 0 || lost.size() != 9410)
+      board.error($sformatf("bench: sn %0d of %0d bytes for the 153-sdu case", sn, lost.size()));
+    send_pdu(77, lost, 0);
+    fill_pool(fill, lost, held);
+
+    // out-of-order pdus stop at the reserve. the engines' indexes fetched ahead count as taken, and a
+    // pdu of four pages refused near the end can leave three more free
+    filed_pages = board.pages_written_held();
+    if (filed_pages > DESCRIPTORS - RESERVE || filed_pages < DESCRIPTORS - RESERVE - 2 * ENGINES - 3)
+      board.error($sformatf("out-of-order pdus hold %0d descriptors, expected %0d to %0d", filed_pages,
+                            DESCRIPTORS - RESERVE - 2 * ENGINES - 3, DESCRIPTORS - RESERVE));
 
     // other bearers still run; each pdu is sent once its predecessor has passed the window, since
     // one that follows within about 32 cycles sees a stale lower edge and may be refused
@@ -2105,31 +2122,46 @@ module rlc_ul_tb;
       wait_quiet();
     end
 
-    // a lower-edge pdu of 75 pages takes the reserve and is refused once the pool is empty. nothing
-    // frees a descriptor meanwhile, so every descriptor of every bank is then in use
-    begin
-      int lengths[$];
-      int released;
-      lengths = '{MAX_PDU - 2};
-      big = whole_sdus(79, lengths, sn);
-      released = board.release_by_reason[1];
-      send_pdu(79, big, 0);
-      wait_quiet();
-      released = board.release_by_reason[1] - released;
-      $display("lower-edge pdu of 75 pages refused after %0d pages", released);
-      if (released < 1 || released > 74)
-        board.error($sformatf("lower-edge pdu of 75 pages with the pool at its reserve: %0d of its pages released",
-                              released));
-    end
-
-    // the missing sn drains the window
+    // a lower-edge pdu of 200 pages (72 pieces of 129 bytes and 56 short ones) fits the reserve
+    lengths.delete();
+    for (int i = 0; i < 128; i++)
+      lengths.push_back(i < 72 ? 129 : (i < 127 ? 2 : 9));
+    big = whole_sdus(79, lengths, sn);
+    if (big.size() != MAX_PDU)
+      board.error($sformatf("bench: %0d-byte pdu for the 200-page case", big.size()));
+    released = board.release_by_reason[1];
     start_pages = figure_pages;
-    send_pdu(77, held[0], 0);
+    send_pdu(79, big, 0);
+    wait_quiet();
+    $display("lower-edge pdu of 200 pages: %0d page beats, %0d pages released", figure_pages - start_pages,
+             board.release_by_reason[1] - released);
+    if (board.release_by_reason[1] != released || board.expected[79].size() > 0)
+      board.error($sformatf("lower-edge pdu of 200 pages at the reserve: %0d pages released, %0d sdus missing",
+                            board.release_by_reason[1] - released, board.expected[79].size()));
+
+    // sn 0 again as two segments of 78 and 76 pieces. each needs the reserve and streams at once; the
+    // second waits until the first is through, so that its lookup sees the delivered offset
+    released = board.release_by_reason[1];
+    send_pdu(77, tx[77].again(0, 0, 4650), 0);
+    wait_quiet();
+    if (model.state[77].delivered != 4650)
+      board.error($sformatf("bench: model delivered offset %0d after the first segment", model.state[77].delivered));
+    start_pages = figure_pages;
+    send_pdu(77, tx[77].again(0, 4650), 0);
     wait_sent();
     start_cycle = core_cycle;
     wait_quiet();
     $display("FIGURE drain_beats %0d", figure_pages - start_pages);
     $display("FIGURE drain_cycles %0d", last_activity - start_cycle);
+    $display("window drained: %0d of %0d filed pages sent", filed_pages - board.pages_written_held(), filed_pages);
+    if (board.release_by_reason[1] != released)
+      board.error($sformatf("segments of the lower-edge sn refused: %0d pages released",
+                            board.release_by_reason[1] - released));
+    for (int i = 0; i < board.expected[77].size(); i++)
+      if (board.expected[77][i].sn_first == 0) begin
+        board.error("sn 0 of 153 sdus not delivered from its two segments");
+        break;
+      end
     if (figure_pages - start_pages < 4 * fill / 2)
       board.error($sformatf("the missing sn let only %0d page beats out", figure_pages - start_pages));
 
@@ -2138,39 +2170,9 @@ module rlc_ul_tb;
       wait_room(3);
       send_pdu(77, held[i], 0);
     end
-    send_pdu(79, big, 0);
     wait_done();
     send_config(77, 4);
     send_config(79, 4);
-    wait_done();
-    min_sdus = 2000;
-  endtask
-
-  // a lower-edge sn that arrives as two large segments while the pool is at its reserve
-  task automatic test_lower_edge();
-    int sn;
-    int lengths[$];
-    bytes_t first;
-    bytes_t held[$];
-    int fill;
-    fill = 511;
-    void'($value$plusargs("fill=%d", fill));
-    power_up();
-    open_bearer(77, AM, 200);
-    wait_done();
-    for (int j = 0; j < 77; j++)
-      lengths.push_back(120);
-    first = whole_sdus(77, lengths, sn);
-    fill_pool(fill, first, held);
-    send_pdu(77, tx[77].again(sn, 0, 38 * 120));
-    send_pdu(77, tx[77].again(sn, 38 * 120, 77 * 120));
-    wait_quiet();
-    for (int i = 1; i <= fill; i++) begin
-      wait_room(3);
-      send_pdu(77, held[i], 0);
-    end
-    wait_done();
-    send_config(77, 4);
     wait_done();
     min_sdus = 2000;
   endtask

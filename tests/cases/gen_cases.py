@@ -27,6 +27,10 @@ WORD_STATUS = 0xE4
 SETTLE_BEFORE_TICK = 4000
 SETTLE_AFTER_TICK = 11100
 
+DESCRIPTORS = 2048
+RESERVE = 200
+ENGINES = 3
+
 
 def payload_words(data):
     padded = bytes(data) + bytes(-len(data) % 8)
@@ -299,10 +303,10 @@ def long_sdu_and_timeout():
 def segment_orders():
     case = Case(
         "segment_orders",
-        "AM segments of one SN: [0,100), [200,300) with LSF, then [100,300); the order "
-        "[200,300), [0,100), [100,200); a fifth range dropped; a segment adding nothing; "
-        "a segment trimmed at both ends that covers two held ranges; a whole PDU over held "
-        "segments. Every SDU comes out once.",
+        "AM segments of SNs filed behind a missing SN 0: [0,100), [200,300) with LSF, then "
+        "[100,300); the order [200,300), [0,100), [100,200); a fifth range dropped; a segment "
+        "adding nothing; a segment trimmed at both ends that covers two held ranges; a whole "
+        "PDU over held segments. SN 0 then lets every SDU out once.",
         seed=107)
     bearer = 12
     case.setup(bearer, rlc.MODE_AM)
@@ -316,21 +320,23 @@ def segment_orders():
                      lsf=end == total, poll=poll_first and number == 0)
         return sdus
 
-    expected = []
-    expected += segments(0, [50, 200, 50], [(0, 100), (200, 300), (100, 300)])
-    check(case.sdus_of(bearer) == expected, "order [0,100) [200,300) [100,300) failed")
-    expected += segments(1, [120, 180], [(200, 300), (0, 100), (100, 200)], poll_first=True)
-    check(case.sdus_of(bearer) == expected, "order [200,300) [0,100) [100,200) failed")
+    first = sdus_of_sizes(case, [64])
+    expected = list(first)
+    expected += segments(1, [50, 200, 50], [(0, 100), (200, 300), (100, 300)])
+    expected += segments(2, [120, 180], [(200, 300), (0, 100), (100, 200)], poll_first=True)
     cuts = [(0, 10), (20, 30), (40, 50), (60, 70), (80, 90), (10, 20), (80, 100), (40, 50), (25, 85)]
-    expected += segments(2, [35, 65], cuts)
-    check(case.sdus_of(bearer) == expected, "fifth range case failed")
+    expected += segments(3, [35, 65], cuts)
+    check(case.model.counters[rlc.COUNTER_SEGMENTS] == 1, "fifth range not dropped")
+    check(case.model.held_ranges(bearer, 3) == [(0, 100)], "fifth range case held the wrong ranges")
     sdus = sdus_of_sizes(case, [44, 100, 16])
     for start, end in ((0, 60), (100, 130)):
         fi, pieces = rlc.cut_pieces(sdus, 0, start, end)
-        case.pdu(bearer, rlc.MODE_AM, 3, fi, pieces, segment=True, so=start, lsf=False)
-    case.pdu(bearer, rlc.MODE_AM, 3, 0, sdus)
+        case.pdu(bearer, rlc.MODE_AM, 4, fi, pieces, segment=True, so=start, lsf=False)
+    case.pdu(bearer, rlc.MODE_AM, 4, 0, sdus)
     expected += sdus
-    check(case.sdus_of(bearer) == expected, "whole PDU over segments failed")
+    check(case.sdus_of(bearer) == [], "filed segments must wait for SN 0")
+    case.pdu(bearer, rlc.MODE_AM, 0, 0, first)
+    check(case.sdus_of(bearer) == expected, "segments filed behind SN 0 not delivered once in order")
     case.query(bearer)
     case.counters()
     return case
@@ -518,23 +524,110 @@ def many_lis():
 def lower_edge_segments():
     case = Case(
         "lower_edge_segments",
-        "An AM bearer loses SN 0 and files SN 1 to 120 with 16 pages each (1,920 "
-        "descriptors, 128 left). SN 0 then comes as two segments of 78 and 76 pages, which "
-        "cannot both be filed. The lower-edge SN must still complete and the window "
-        "drain, so every SDU comes out. The specification still lists this case as open, "
-        "and the block will refuse the second segment until it is settled.",
+        "An AM bearer's SN 0, a 9,410-byte PDU with 153 SDUs of 60 bytes, is dropped for its "
+        "152 LIs, and SN 1 to 115 are filed with 1,840 pages, which leaves the pool eight "
+        "descriptors above its reserve of 200, as close as the engines' indexes fetched ahead "
+        "allow without a refusal. SN 0 then comes as two segments of 78 and 76 pages, 6,000 "
+        "cycles apart. Neither fits above the reserve, so each must be taken into it and "
+        "streamed at once. The SN completes, the window drains and every SDU comes out.",
         seed=124)
     bearer = 80
     case.setup(bearer, rlc.MODE_AM)
+    lost = am_sdus_60(case)
+    check(len(case.pdu(bearer, rlc.MODE_AM, 0, 0, lost)) == 9410, "PDU must be 9,410 bytes")
     filed = []
-    for sn in range(1, 121):
+    for sn in range(1, 116):
         sdus = sdus_of_sizes(case, [8] * 16)
         filed += sdus
         case.pdu(bearer, rlc.MODE_AM, sn, 0, sdus)
-    lost = am_sdus_60(case)
+    spare = DESCRIPTORS - RESERVE - len(filed)
+    check(2 * ENGINES <= spare < 2 * ENGINES + 16, "filed pages must stop one PDU short of the reserve")
     send_split(case, bearer, 0, lost, 4650, idle_wait=6000)
     check(case.sdus_of(bearer) == lost + filed, "lower-edge segment case failed")
+    check(case.model.window(bearer) == (116, 116, 116), "window not drained")
     case.query(bearer)
+    case.counters()
+    return case
+
+
+def lower_edge_streaming():
+    case = Case(
+        "lower_edge_streaming",
+        "Segments of an AM bearer's lower-edge SN stream to PDCP as they arrive: whole SDUs "
+        "and the start of the next leave before a query, a segment starting below the "
+        "delivered offset is trimmed there, one leaving a gap is filed, and the segment that "
+        "closes the gap streams the held range with it. A poll on delivered bytes counts as a "
+        "duplicate, and the last segment completes the SN and lets the SN filed behind it out. "
+        "Re-establishment with an SDU streamed in part aborts it at that SN, release aborts it "
+        "at VR(H), and a new set up starts with nothing delivered.",
+        seed=125)
+    streamed, reestablished, released = 140, 141, 142
+    for bearer in (streamed, reestablished, released):
+        case.setup(bearer, rlc.MODE_AM)
+
+    # streaming, trimming and the join with a held range
+    zero = sdus_of_sizes(case, [100, 300, 200, 150])
+    one = sdus_of_sizes(case, [80])
+    case.pdu(streamed, rlc.MODE_AM, 1, 0, one)
+    plan = [(0, 250), (500, 650), (200, 420), (420, 500)]
+    for start, end in plan:
+        fi, pieces = rlc.cut_pieces(zero, 0, start, end)
+        case.pdu(streamed, rlc.MODE_AM, 0, fi, pieces, segment=True, so=start, lsf=False)
+        case.query(streamed)
+        if (start, end) == (0, 250):
+            check(case.sdus_of(streamed) == zero[:1] and case.model.delivered(streamed) == 250,
+                  "first segment must stream its whole SDU and part of the next")
+        if (start, end) == (500, 650):
+            check(case.model.held_ranges(streamed, 0) == [(500, 650)], "gap segment not filed")
+        if (start, end) == (200, 420):
+            check(case.sdus_of(streamed) == zero[:2] and case.model.delivered(streamed) == 420,
+                  "segment not trimmed at the delivered offset")
+    check(case.sdus_of(streamed) == zero[:3] and case.model.delivered(streamed) == 650,
+          "held range not joined to the run")
+    fi, pieces = rlc.cut_pieces(zero, 0, 120, 380)
+    case.pdu(streamed, rlc.MODE_AM, 0, fi, pieces, segment=True, so=120, lsf=False, poll=True)
+    fi, pieces = rlc.cut_pieces(zero, 0, 650, 750)
+    case.pdu(streamed, rlc.MODE_AM, 0, fi, pieces, segment=True, so=650, lsf=True)
+    check(case.sdus_of(streamed) == zero + one, "last segment did not complete the SN")
+    check(case.model.window(streamed) == (2, 2, 2) and case.model.delivered(streamed) == 0,
+          "lower edge did not move on completion")
+    case.query(streamed)
+
+    # re-establishment with a partly delivered sn
+    zero = sdus_of_sizes(case, [100, 200])
+    two = sdus_of_sizes(case, [50])
+    fi, pieces = rlc.cut_pieces(zero, 0, 0, 150)
+    case.pdu(reestablished, rlc.MODE_AM, 0, fi, pieces, segment=True, so=0, lsf=False)
+    fi, pieces = rlc.cut_pieces(zero, 0, 200, 300)
+    case.pdu(reestablished, rlc.MODE_AM, 0, fi, pieces, segment=True, so=200, lsf=True)
+    case.pdu(reestablished, rlc.MODE_AM, 2, 0, two)
+    case.config(reestablished, rlc.OP_REESTABLISH)
+    check(case.aborts_of(reestablished) == [0], "re-establishment must abort at the partly delivered SN")
+    check(case.sdus_of(reestablished) == zero[:1] + two, "re-establishment delivered the wrong SDUs")
+    fresh = sdus_of_sizes(case, [70, 90])
+    for start, end in ((0, 100), (100, 160)):
+        fi, pieces = rlc.cut_pieces(fresh, 0, start, end)
+        case.pdu(reestablished, rlc.MODE_AM, 0, fi, pieces, segment=True, so=start, lsf=end == 160)
+        case.query(reestablished)
+    check(case.sdus_of(reestablished)[-2:] == fresh, "SN 0 after re-establishment not taken as new")
+
+    # release, then a new set up with nothing delivered
+    zero = sdus_of_sizes(case, [60, 240])
+    fi, pieces = rlc.cut_pieces(zero, 0, 0, 150)
+    case.pdu(released, rlc.MODE_AM, 0, fi, pieces, segment=True, so=0, lsf=False)
+    case.pdu(released, rlc.MODE_AM, 3, 0, sdus_of_sizes(case, [30]))
+    case.config(released, rlc.OP_RELEASE)
+    check(case.aborts_of(released) == [4], "release must abort at VR(H)")
+    case.setup(released, rlc.MODE_AM)
+    fi, pieces = rlc.cut_pieces(zero, 0, 100, 300)
+    case.pdu(released, rlc.MODE_AM, 0, fi, pieces, segment=True, so=100, lsf=True)
+    check(case.model.held_ranges(released, 0) == [(100, 300)], "set up must start with nothing delivered")
+    fi, pieces = rlc.cut_pieces(zero, 0, 0, 100)
+    case.pdu(released, rlc.MODE_AM, 0, fi, pieces, segment=True, so=0, lsf=False)
+    check(case.sdus_of(released) == zero[:1] + zero, "SN after set up not delivered whole")
+    for bearer in (streamed, reestablished, released):
+        case.query(bearer)
+    case.counters()
     return case
 
 
@@ -668,6 +761,7 @@ CASES = [
     um5_slow_axi_id,
     many_lis,
     lower_edge_segments,
+    lower_edge_streaming,
     segment_trim,
     am_timer_poll,
     clearing_and_status,
