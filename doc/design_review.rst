@@ -19,7 +19,8 @@ Rows 1 to 16 come from the first review, S1 to S6 from the second, and A to F
 are the architecture changes made since. G and H are faults found after the
 first integration, by the Murphi message model and by the four-state
 simulation. I is the change of floorplan that the first routed layout forced,
-and J the change that settles row S4.
+J the change that settles row S4, and K a fault found by the four-state
+simulation of the routed netlist.
 Each test is marked "run" when it has been run, whatever its result, and
 "planned" when it has not. Bench runs are named as in the specification's
 section on verification, and layout runs as in *Runs*.
@@ -355,7 +356,8 @@ section on verification, and layout runs as in *Runs*.
      - serious
      - Every state but wait and clear behaves as run, so the first reset
        request from any start passes through clear.
-     - four-state runs of the simulator from an unknown start state (planned)
+     - four-state runs of the simulator from an unknown start state (run);
+       ``make four-state`` on the routed netlist (run), which found row K
    * - I
      - Context and directory macros upright. Laid on their side (row 11),
        their M4 pins lay on a horizontal edge inside the macro's own M4
@@ -392,4 +394,17 @@ section on verification, and layout runs as in *Runs*.
        waiting for its index, so the reserve holds only pages on their way
        to PDCP and always drains.
      - ``+test=capacity`` and the directed case ``lower_edge_segments``
+       (run)
+   * - K
+     - The ``clk_l2`` reset state register had no reset. In the four-state
+       simulation of the routed netlist each of its bits fed back through
+       its own next-state logic, so the state stayed unknown through the
+       power-up reset, and ``pp_ready``, ``axi_awvalid``, ``axi_wvalid``,
+       ``mac_ready`` and ``pdcp_valid`` were unknown after it. The RTL hid
+       it, because a case on an unknown code takes its default branch.
+     - serious
+     - The synchronised ``rst_l2_n`` holds the state in wait. The pointer is
+       still cleared once the reset has gone.
+     - ``make four-state`` on the routed netlist (run);
+       ``+test=reset_core``, ``+test=reset_l2`` and ``+test=reset_both``
        (run)

@@ -954,7 +954,12 @@ The write pointer is held until the core side is itself in reset, so the core
 side never sees it move back while it reads. The fourth code of the state
 register is not used, and every code other than wait and clear behaves as
 run. A machine that powers up in that code therefore takes the first reset
-request through clear like any other.
+request through clear like any other. While the synchronised ``rst_l2_n`` is
+asserted, the state is held in wait. The register is then known after a
+reset in a four-state simulation of the netlist too, where a code that feeds
+back through its own next-state logic would stay unknown. The pointer is
+cleared once ``rst_l2_n`` has gone, because the core side's ingress reset
+lasts until the l2 side runs again.
 
 ``ingress_front`` receives three signals from the machine: ``stop`` (the
 request, or any state but run), ``rst`` (wait or clear) and ``pointer_clear``
@@ -1370,6 +1375,95 @@ The scan ports have 2.5 ns of input and output delay on ``scan_clk``. Clusters
 of spare gates and flops, a few hundred cells in all, are placed after global
 placement for metal-only changes. A scan shift simulation flushes a pattern
 through every chain of the final netlist.
+
+Gate-level simulations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two simulations run on the routed netlist ``build/flow/final.v`` in the
+simulator with four-state values. They use the kit's behavioural cell models
+and the project's own macro models, with specify blocks off, and every register
+starts unknown. The kit models one threshold only, so the models are renamed at
+run time for the L and SL cells of the netlist, in the build folder. The
+netlist and its chain table are copied into the build folder before a run,
+because a layout run may rewrite them meanwhile.
+
+Scan shift
+^^^^^^^^^^
+
+The block is held in shift mode for the whole run: ``test_mode`` and
+``scan_en`` are 1, ``clk_core`` and ``clk_l2`` are stopped low, both reset pins
+are held low and every other input is 0. ``scan_clk`` runs at 100 MHz. Each
+``scan_in`` bit carries 32 zeros, a single one (the marker), 31 zeros and then
+a 32-bit LFSR sequence seeded for its chain, so that no two chains carry the
+same stream. The run lasts 64 cycles plus twice the longest chain, which is
+3,114 cycles on the current netlist.
+
+``scan_out`` is sampled before every rising edge of ``scan_clk``. For a chain
+of length L in ``scan_chains.txt``, every sample from cycle L on must equal the
+chain's input of L cycles before, inverted when L is odd. Each SDFH stage
+inverts, and the buffers and inverter pairs that repair adds between stages
+keep the value, so the flops are the only inverting stages. An unknown sample
+counts as wrong. The cycle at which the marker leaves is printed as a hint to
+the length actually found.
+
+=========================== ===================================================
+Fault                       How it shows
+=========================== ===================================================
+chain cut                   unknown values from cycle L on
+chain shorter or longer     the sequence arrives early or late
+stuck scan input            a constant where the sequence should be
+two chains swapped          each output carries the other chain's sequence
+chains crossed part way     the tail of one chain carries the other's sequence
+extra inverting stage       every sample has the wrong polarity
+=========================== ===================================================
+
+Four-state reset
+^^^^^^^^^^^^^^^^
+
+The block runs in functional mode (``test_mode`` and ``scan_en`` 0) with the
+clocks of the block's testbench, ``clk_core`` at 0.9042 ns and ``clk_l2`` at
+2.0022 times that. Both reset pins are low from time 0. ``rst_core_n`` rises
+0.37 of a cycle after the 14th ``clk_core`` edge, and ``rst_l2_n`` 0.21 of a
+``clk_l2`` period later. The peers then idle as in that testbench: the page
+source offers pages, ``axi_awready``, ``axi_wready`` and ``pdcp_ready`` are
+high, and no MAC beat, write response or ``ms_tick`` arrives. The run lasts
+5,000 ``clk_core`` cycles after the release (``FOUR_STATE_CYCLES``).
+
+Every output of ``clk_core`` is sampled on each falling edge of ``clk_core``
+from the release of ``rst_core_n``, and ``mac_ready`` on each falling edge of
+``clk_l2`` from the release of ``rst_l2_n``. A sample that holds X or Z fails
+when its rule applies.
+
+============================================= ===================================
+Outputs                                       Must be known
+============================================= ===================================
+mac_ready, pp_ready, axi_awvalid, axi_wvalid, every cycle
+axi_bready, pdcp_valid
+axi_awsize, axi_awburst                       every cycle
+scan_out                                      every cycle
+axi_awid, axi_awaddr, axi_awlen               while axi_awvalid is 1
+axi_wdata, axi_wstrb, axi_wlast               while axi_wvalid is 1
+pdcp_data                                     while pdcp_valid is 1
+============================================= ===================================
+
+The valid and ready outputs are control outputs because they decide
+transfers, so an unknown one can make a peer take or lose a beat. The AXI
+fields ``axi_awsize`` and ``axi_awburst`` are fixed by the interface, and
+``scan_out`` is held at 0 in functional mode. The other fields are payload,
+which has no meaning while its valid is low and comes from registers without
+reset, so it is checked only with its valid. With idle inputs no valid rises,
+so the payload rules are not exercised by this run. ``mac_ready`` must also be
+high at the end, because an output held in reset would otherwise pass.
+
+Both run from make (``make scan-shift`` and ``make four-state``, on
+``build/flow/final.v`` unless ``SIM_NETLIST`` names another netlist), and
+``make netlist-sim-tests`` runs each on bad netlists made from the netlist
+under test: two chains swapped at their inputs, two chains crossed half way,
+a scan input left open, a scan input on a tie-low cell, a flop bypassed, an
+inverter added between two stages, a chain table one flop short, and for the
+four-state run the driver of ``axi_bready`` with its inputs cut. The target
+passes only if every run fails and its log names the fault. The scan shift
+takes about 4 s and the four-state run about 5 s on four threads.
 
 Verification
 ------------
