@@ -154,7 +154,7 @@ report_clock_skew
 report_clock_latency
 report_clock_arrivals
 
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 
 estimate_parasitics -placement

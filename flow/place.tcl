@@ -7,16 +7,26 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density 0.62
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 source flow/scan_stitch.tcl
 
 # a buffer at every port that switches, scan ports included once the chains stand
 buffer_ports -inputs -outputs
 
+# scan_out is constant in functional timing, so it is buffered by name
+foreach port [get_ports scan_out*] {
+  set net [get_nets -of_objects $port]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_full_name $net] \
+      -buffer_name scan_out_buffer -net_name scan_out_net
+  }
+}
+
 # scan_en is held constant in functional timing, which leaves it out of repair; free it to get a buffer tree
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

@@ -19,12 +19,12 @@ report_tns -min
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 add_macro_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 # routed wires came out up to 5% over the slew limit, so a tenth is kept in hand
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 detailed_placement
 check_placement
 global_connect

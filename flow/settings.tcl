@@ -31,6 +31,11 @@ proc read_modes {{spef {}} {modes {func shift}}} {
   set_mode [lindex $modes 0]
 }
 
+# longest unbuffered wire, in um
+# sign-off reads the slew that a long wire adds at its far loads, which this flow's timer leaves out:
+# a buffer driving 130 um read 132 ps here and 332 ps there, over the library's 320 ps limit
+set max_wire_length 80
+
 # routing and wire estimates
 set min_routing_layer M2
 set max_routing_layer M7
