@@ -1117,7 +1117,11 @@ Outline
 
 The outline is a rectangle whose width is 1.25 times its height. Standard cells
 and macros fill 66% of the core, counted on the scan-inserted netlist before
-placement. The outline is fixed at RTL freeze from the netlist of that commit.
+placement. The RTL was frozen at commit b895193, and the outline below is
+fixed from the netlist of that commit, in the floorplan script as numbers.
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, given in its commit, and the floorplan check still holds the
+netlist to 66% within half a point on this outline.
 
 ================================ ============== ======================================
 Item                             Value          Derivation
@@ -1126,20 +1130,20 @@ Ingress FIFO macros              1,170.4 um2    5 x 8.36 x 28 um (LEF)
 Context and directory macros     13,547.9 um2   4 x 20.33 x 166.6 um (LEF)
 Descriptor banks                 11,235.8 um2   8 x 16.72 x 84 um (LEF)
 Macro area                       25,954 um2     sum
-Cell area                        16,175 um2     ``ENGINES`` = 3 netlist after the scan
-                                                swap, replaced at RTL freeze
-Core area                        63,836 um2     (cells + macros) / 0.66
-Core height H                    225.990 um     sqrt(core area / 1.25), in whole
-                                                rows of 0.27 um
-Core width                       282.474 um     1.25 H, in whole sites of 0.054 um
+Cell area                        14,160 um2     netlist of commit b895193 after the
+                                                scan swap (74,346 cells)
+Core area                        60,779 um2     (cells + macros) / 0.66
+Core height H                    220.590 um     sqrt(core area / 1.25), in whole
+                                                rows of 0.27 um (817 rows)
+Core width                       275.724 um     1.25 H, in whole sites of 0.054 um
+                                                (5,106 sites)
+Utilisation                      65.95%         (cells + macros) / (275.724 x 220.590)
 ================================ ============== ======================================
 
 The ratio holds for the core. The die adds a margin of 1.08 um (four rows) on
-every side, so it measures 284.634 x 228.150 um. The buffers and hold delay
-cells that repair adds after the outline is fixed are not counted in it. On
-the layout of the ``ENGINES`` = 3 netlist (run route-r3 in *Runs*) they
-brought the core to 70% utilisation (about 12,600 hold delay cells), which
-fits.
+every side, so it measures 277.884 x 222.750 um. The buffers, port buffers
+and hold delay cells that repair adds after the outline is fixed are not
+counted in it, and bring the core to about 71% at the final stage.
 
 Arrangement
 ~~~~~~~~~~~

@@ -27,15 +27,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set target_utilisation 0.66
-set aspect_ratio 1.25
-set row_height 0.27
-set site_width 0.054
 set core_margin 1.08
 
-set core_area [expr {($stdcell_area + $macro_area) / $target_utilisation}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
+# outline fixed at RTL freeze, from 66% of that netlist's cells and macros after the scan swap
+# (14,160 um2 of cells, 25,954 um2 of macros) at a width of 1.25 times the height
+set core_width 275.724
+set core_height 220.590
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
