@@ -11,6 +11,9 @@ if {[file exists $build_dir/final.spef]} {
 }
 report_parasitic_annotation
 
+# insertion and spread without the 5% derates of the constraints, as sign-off's clock figures read them
+unset_timing_derate
+
 set summary [open $build_dir/reports/clock_summary.txt w]
 dict for {name figures} [clock_arrival_figures] {
   lassign $figures count mean minimum maximum

@@ -67,7 +67,7 @@ proc add_macro_hold_margin {margin} {
   }
 }
 
-# register clock arrivals per clock: late, worst corner, derates included
+# register clock arrivals per clock: late, worst corner
 proc clock_arrival_figures {} {
   set figures {}
   foreach clock [get_clocks *] {
