@@ -5,12 +5,13 @@ One row per run that decided something. Figures are at the slow corner (SS,
 0.63 V, 100 C) unless a column says otherwise; "est." marks slack from
 synthesis's own layout estimate or from placement with estimated wires and
 ideal clocks, or timing on global routes where extraction refused the
-layout. Hold is at the fast corner (FF) where the column says so. Extracted
-layouts are timed one corner at a time. Overflow is the number of tracks by
-which the first global route exceeds the capacity derated by 25%, and DRC is
-the count of violations that the router leaves. Area is standard cells plus
-macros in um2. The records follow the table, and route-r2 is described in
-the record of route-r3.
+layout. Rows up to ci-3 give the flow's own timing, and rows from signoff-1
+on the sign-off command's. Hold is at the fast corner (FF) where the column
+says so. Extracted layouts are timed one corner at a time. Overflow is the
+number of tracks by which the first global route exceeds the capacity
+derated by 25%, and DRC is the count of violations that the router leaves.
+Area is standard cells plus macros in um2. The records follow the table, and
+route-r2 is described in the record of route-r3.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +107,15 @@ the record of route-r3.
      - 0
      - 43,827
      - ENGINES 3, 73,918 cells; macro clocks off gated buffers
+   * - signoff-1
+     - sign-off, layout and timing groups
+     - +45.0
+     - 0
+     - +3.6 (FF, shift)
+     - not kept
+     - 0
+     - 43,281
+     - frozen RTL, 74,346 cells; trees from the muxes, both modes, ECO stage
 
 Records
 -------
@@ -120,3 +130,4 @@ Records
    route-r3
    ci-2
    ci-3
+   signoff-1
