@@ -313,7 +313,19 @@ def check_scan(design, macros, report):
             level = following
         return found
 
-    test_mode_net = net_of_pin.get(("PIN", "test_mode"))
+    # test_mode and the buffers that repair puts on it
+    test_mode_nets = set()
+    level = [net_of_pin.get(("PIN", "test_mode"))]
+    while level:
+        following = []
+        for current in level:
+            if current is None or current in test_mode_nets:
+                continue
+            test_mode_nets.add(current)
+            for instance, pin in design.nets.get(current, []):
+                if instance != "PIN" and not is_register(instance) and single_input(instance):
+                    following.append(net_of_pin.get((instance, single_input(instance))))
+        level = following
 
     def reaches_port(net, port):
         """Through buffers, inverters and the gate that test_mode holds."""
@@ -327,7 +339,7 @@ def check_scan(design, macros, report):
                         return True
                     if instance == "PIN" or is_register(instance):
                         continue
-                    gated = any(net_of_pin.get((instance, other)) == test_mode_net for other in input_pins(instance))
+                    gated = any(net_of_pin.get((instance, other)) in test_mode_nets for other in input_pins(instance))
                     if not (single_input(instance) or gated):
                         continue
                     for output in (p for p, d in macros[design.components[instance].master].directions.items() if d == "OUTPUT"):
