@@ -12,6 +12,6 @@ step flow_results make flow-results
 step scan_shift make scan-shift
 step four_state make four-state
 step equivalence make equivalence EQ_NETLIST=build/flow/final.v EQ_SCAN=1
-step signoff signoff run signoff/rlc_ul.toml -j 4 --out build/signoff/full
+step signoff signoff run signoff/rlc_ul.toml -j 4 --record --out build/signoff/full
 
 finish
