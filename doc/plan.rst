@@ -1288,12 +1288,16 @@ with SLVT on at most 25% of the cells where timing needs it.
 Clock targets
 ~~~~~~~~~~~~~
 
-``clk_core`` insertion delay is aimed at 300 ps and its skew at 30 ps, with
-the macro clock pins balanced on the register tree. ``clk_l2`` has the same
-targets on its smaller tree. Clock slew is limited to 60 ps at every pin of
-the trees (buffers, gates, muxes and clock pins) at the slow corner, and must
-be measured on the final layout at every corner and mode. The tree is built
-to meet the limit at the slow corner.
+``clk_core`` insertion delay is aimed at 300 ps and its skew at 30 ps at the
+slow corner, with the macro clock pins balanced on the register tree.
+``clk_l2`` has the same targets on its smaller tree. The final stage measures
+each clock's mean arrival and the spread of arrivals over all its clock pins,
+macros included, in functional mode at the slow corner without the timing
+derates, and ``make final-checks`` holds ``clk_core`` to both aims. Clock slew
+is limited to 60 ps at the clock pins, which the sign-off command's clock
+check measures on the final layout. The tree builder aims at about 33 ps at
+the registers. The constraints set no limit on clock-path slew of their own,
+so no project script measures the other pins of the trees.
 
 Clock tree
 ~~~~~~~~~~
@@ -1341,7 +1345,12 @@ Every step after the tree times both modes, each at both corners, so that
 hold on the scan paths (scan inputs to the chain heads, and flop to flop
 along the chains with the clock gates open) is repaired with the functional
 paths. Every input and output port that switches gets a buffer after the
-chains are stitched. Repair after the tree and again on global routes sizes
+chains are stitched, and each ``scan_out`` gets one by name, since it is
+constant in ``func``, where the port buffering is timed. Every repair before
+detailed routing cuts wires at 80 um. The sign-off timer reads the slew that
+a long wire adds at its far loads, which the flow's own timer leaves out: a
+BUFx2 net of 130 um read 132 ps in the flow and 332 ps at sign-off, over the
+320 ps limit (run signoff-1). Repair after the tree and again on global routes sizes
 cells, fixes setup, and pads hold with delay cells. The hold margin is 5 ps
 at registers and 20 ps at macro inputs, because the macros' hold figures come
 from a typical view alone and their pins crowd one edge, where routing
