@@ -1572,8 +1572,10 @@ SDUs (at least one for each case). The last line of a run is ``BENCH PASS`` or
    * - ``+test=timers``
      - t-Reordering expiry in each mode, status beats for expiry and poll, a
        UM expiry that skips a piece of an open SDU, a UM 5-bit window pushed
-       past a missing SN, two ticks within one round of checks, then random
-       traffic with ticks
+       past a missing SN, two ticks within one round of checks, an in-order
+       PDU of a third bearer that must reach PDCP within 600 cycles while two
+       UM 10-bit windows are pushed past 489 missing SNs, then random traffic
+       with ticks
    * - ``+test=config``
      - set up, release, re-establish (with held SNs), query, counters and an
        unknown opcode amid traffic, a mode change followed at once by a PDU,

@@ -1416,12 +1416,50 @@ module rlc_ul_tb;
     tick();
     tick();
 
+    walk_overtake();
+
     // random traffic with ticks
     random_knobs();
     loss_percent = 8;
     random_traffic(120, 40);
     end_traffic();
     min_sdus = 60;
+  endtask
+
+  // sn 511 and then sn 1000 push two um windows past 489 missing sns each, which keeps walks in every
+  // issue slot. records of other bearers must still take every other slot, so an in-order pdu of a
+  // third bearer leaves within a few hundred cycles, against about 1,900 for the walks to end
+  localparam int OVERTAKE_LIMIT = 600;
+
+  task automatic walk_overtake();
+    int lis[$];
+    bytes_t data;
+    longint start;
+    send_config(44, 1, UM10, 2);
+    send_config(45, 1, UM10, 2);
+    send_config(46, 1, UM10, 2);
+    wait_done();
+    for (int i = 0; i < 60; i++)
+      data.push_back(8'(random.range(0, 255)));
+    send_pdu(44, build_pdu(UM10, 511, 0, lis, data), 0);
+    send_pdu(45, build_pdu(UM10, 511, 0, lis, data), 0);
+    wait_done();
+    send_pdu(44, build_pdu(UM10, 1000, 0, lis, data), 0);
+    send_pdu(45, build_pdu(UM10, 1000, 0, lis, data), 0);
+    send_pdu(46, build_pdu(UM10, 0, 0, lis, data), 100);
+    wait_sent();
+    start = core_cycle;
+    while (board.expected[46].size() > 0 && core_cycle - start < OVERTAKE_LIMIT)
+      @(posedge clk_core);
+    if (board.expected[46].size() > 0)
+      board.error($sformatf("bearer 46: in-order pdu not delivered %0d cycles after its last beat, behind the walks of bearers 44 and 45",
+                            OVERTAKE_LIMIT));
+    else
+      $display("walk overtake: bearer 46 delivered %0d cycles after its last beat", core_cycle - start);
+    send_config(44, 2);
+    send_config(45, 2);
+    send_config(46, 2);
+    wait_done();
   endtask
 
   // removes a bearer's pending traffic from the channel

@@ -306,7 +306,9 @@ def segment_orders():
         "AM segments of SNs filed behind a missing SN 0: [0,100), [200,300) with LSF, then "
         "[100,300); the order [200,300), [0,100), [100,200); a fifth range dropped; a segment "
         "adding nothing; a segment trimmed at both ends that covers two held ranges; a whole "
-        "PDU over held segments. SN 0 then lets every SDU out once.",
+        "PDU over held segments; the segments of two SNs interleaved, each SN's second segment "
+        "arriving after the other SN has taken its range descriptor. SN 0 then lets every SDU "
+        "out once.",
         seed=107)
     bearer = 12
     case.setup(bearer, rlc.MODE_AM)
@@ -334,6 +336,16 @@ def segment_orders():
         case.pdu(bearer, rlc.MODE_AM, 4, fi, pieces, segment=True, so=start, lsf=False)
     case.pdu(bearer, rlc.MODE_AM, 4, 0, sdus)
     expected += sdus
+
+    # each second segment must read its own sn's ranges, not those taken last
+    fifth = sdus_of_sizes(case, [70, 90])
+    sixth = sdus_of_sizes(case, [110, 40])
+    for sn, sdus, start, end in ((5, fifth, 0, 80), (6, sixth, 0, 60), (5, fifth, 80, 160), (6, sixth, 60, 150)):
+        fi, pieces = rlc.cut_pieces(sdus, 0, start, end)
+        case.pdu(bearer, rlc.MODE_AM, sn, fi, pieces, segment=True, so=start, lsf=end == sum(map(len, sdus)))
+    check(case.model.held_ranges(bearer, 5) == [(0, 160)], "interleaved segments of SN 5 not joined")
+    check(case.model.held_ranges(bearer, 6) == [(0, 150)], "interleaved segments of SN 6 not joined")
+    expected += fifth + sixth
     check(case.sdus_of(bearer) == [], "filed segments must wait for SN 0")
     case.pdu(bearer, rlc.MODE_AM, 0, 0, first)
     check(case.sdus_of(bearer) == expected, "segments filed behind SN 0 not delivered once in order")
