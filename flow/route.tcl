@@ -49,7 +49,7 @@ if {$antenna_violations > 0} {
 }
 
 # detailed route
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 check_antennas
 
