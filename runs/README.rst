@@ -5,8 +5,8 @@ One row per run that decided something. Figures are at the slow corner (SS,
 0.63 V, 100 C) unless a column says otherwise; "est." marks slack from
 synthesis's own layout estimate or from placement with estimated wires and
 ideal clocks, or timing on global routes where extraction refused the
-layout. Rows up to ci-3 give the flow's own timing, and rows from signoff-1
-on the sign-off command's. Hold is at the fast corner (FF) where the column
+layout. Rows named signoff give the sign-off command's timing, the others
+the flow's own. Hold is at the fast corner (FF) where the column
 says so. Extracted layouts are timed one corner at a time. Overflow is the
 number of tracks by which the first global route exceeds the capacity
 derated by 25%, and DRC is the count of violations that the router leaves.
@@ -116,6 +116,24 @@ route-r2 is described in the record of route-r3.
      - 0
      - 43,281
      - frozen RTL, 74,346 cells; trees from the muxes, both modes, ECO stage
+   * - ci-4
+     - full CI, 22 of 22 steps
+     - +15.7
+     - 0
+     - +3.2
+     - not kept
+     - 0
+     - 43,190
+     - frozen RTL; 80 um wire limit, scan-out buffers
+   * - signoff-2
+     - full sign-off, both modes
+     - +22.7
+     - 0
+     - +2.6 (FF)
+     - not kept
+     - 3 DRC markers at sign-off
+     - 43,190
+     - the layout of ci-4's commits; rtl and drc fail
 
 Records
 -------
@@ -131,3 +149,5 @@ Records
    ci-2
    ci-3
    signoff-1
+   ci-4
+   signoff-2
