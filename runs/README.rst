@@ -134,6 +134,15 @@ route-r2 is described in the record of route-r3.
      - 3 DRC markers at sign-off
      - 43,190
      - the layout of ci-4's commits; rtl and drc fail
+   * - ci-5
+     - full CI, 21 of 22 steps
+     - +17.2
+     - 0
+     - +4.4
+     - not kept
+     - 0
+     - 43,190
+     - routed from M2; clock spread 31.5 ps against 30
 
 Records
 -------
@@ -151,3 +160,4 @@ Records
    signoff-1
    ci-4
    signoff-2
+   ci-5

@@ -75,8 +75,9 @@ The three DRC markers lie among standard cells in the engine area and in the
 south-west. No marker of this rule appeared on signoff-1's layout of the same
 netlist. The detailed router was allowed to route on M1, and its own M1 wires
 against cell pins that sit over V0 are the likely cause. The next layout
-routes from M2 up (flow ``route.tcl`` and the ECO hook); the next full run
-judges it.
+routes from M2 up (flow ``route.tcl`` and the ECO hook). That layout passed
+the drc check with no marker (run trial-m2, in the record of ci-5); a full
+run has not yet judged it.
 
 The six surviving mutants listed by this run are those of ci-4; two of them
 have since been given tests (commit 084d019).
