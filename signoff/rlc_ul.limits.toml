@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# a ceiling, not the size target: twice the planned 80,000 cells, since synthesis settings alone move the count by half
 cells = 160000
 
 [limits]
@@ -86,3 +87,8 @@ load_ff = 5.0
 figure = "cycles_per_pdu"
 value = "bench_window_cycles / bench_window_pdus"
 max = 8.0
+
+# outline fixed at RTL freeze: die 277.884 x 222.750 um (core 275.724 x 220.590 um at 66% utilisation, width 1.25 times height)
+[[goal]]
+figure = "die_area_um2"
+max = 61899.0
