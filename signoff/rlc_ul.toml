@@ -88,7 +88,7 @@ reason = "flops are swapped for scan flops and stitched into 16 chains after glo
 what = "constant_output"
 names = ["axi_awsize", "axi_awburst", "axi_awlen[7]", "axi_awlen[6]", "axi_awlen[5]", "axi_awlen[4]", "axi_awlen[3]", "axi_awlen[2]",
          "axi_awaddr[6]", "axi_awaddr[5]", "axi_awaddr[4]", "axi_awaddr[3]", "axi_awaddr[2]", "axi_awaddr[1]", "axi_awaddr[0]", "axi_awid[3]"]
-reason = "the AXI profile fixes 32-byte INCR bursts of one to four beats at page starts, and four engines need only IDs 0 to 3"
+reason = "the AXI profile fixes 32-byte INCR bursts of one to four beats at page starts, and the ID carries the engine number in three bits (IDs 0 to 5 for up to six engines), so its bit 3 is always 0"
 
 [[allow]]
 what = "unread_input"
