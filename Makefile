@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include tools/netlist_sim.mk
 include flow/flow.mk
+include flow/views.mk
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench

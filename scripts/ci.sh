@@ -18,6 +18,9 @@ step final make final
 step gds make gds
 step final_checks make final-checks
 step final_check_tests make final-check-tests
+step views make views
+step view_checks make view-checks
+step view_check_tests make view-check-tests
 step layer_check make layer-check-tests
 step flow_results make flow-results
 step flow_results_check make flow-results-tests
