@@ -1321,16 +1321,29 @@ Root buffer               BUFx24 (SLVT)
 Buffers                   BUFx12f, BUFx16f, BUFx24 (SLVT)
 Skew limit                30 ps
 Gate clones               none
-Non-default rules         none
+Non-default rule          double spacing on M4 to M7 for the trunk nets
 Layers                    M4 to M7, wires estimated on M5 before routing
 Macro clock pins          22 (the 12 context, directory and bank macros, and
                           the write and read clocks of the five FIFOs)
 ========================= =====================================================
 
 SLVT buffers took about 100 ps off the insertion delay, against LVT ones, for
-under 600 cells. The trees have no non-default rule, because sign-off reads
-the layout with the kit's nine metal layers, and a rule written for the seven
-routing layers of this block stops that reader.
+under 600 cells.
+
+The trunk nets, which are the nets above the leaf buffers and clock gates (55
+in ``clk_core`` and 10 in ``clk_l2``), are routed with twice the spacing on M4
+to M7, to reduce coupling onto the clock. They keep the default width. The
+sign-off command reads the DEF with the kit's nine metal layers, and its reader
+refuses a non-default rule that names only the seven layers of this block
+(run signoff-1). The final stage therefore writes the DEF without the rule,
+while the database keeps it. Because the rule sets spacing alone, the wires of
+the DEF and the GDS are the same with or without it. A rule of double width
+would change the wires' shapes and would have to travel with the DEF, so it is
+not used. Leaf nets keep the default rule, because they are many and short and
+end among the registers. The trunks are therefore not shielded and not widened.
+The risk is electromigration on the trunks, which cannot be judged here since
+the kit's technology LEF gives no current-density limits, and coupling onto
+the leaf nets, which the extracted timing of every run includes.
 
 The macro clock pins are taken off their nets before the tree is built,
 because the tree builder would put them on a tree of their own and could
@@ -1359,10 +1372,22 @@ uncertainty, so the repair adds that back. On global routes, repair keeps a
 margin of 10% on slew and capacitance, because routed wires came out up to 5%
 over the slew limit.
 
-The routed database then passes an ECO stage. The routes are extracted, the
-violations are reported, and a routed repair sizes and adds cells, routes the
-touched nets again and extracts again, in rounds, keeping a round only if it
-gains. It aims at 3 ps of hold at registers and 10 ps at macro inputs. Extraction
+The routed database then passes an ECO stage in two steps. First the clock
+leaves are sized from extracted arrivals. Routing moves some leaf groups to the
+ends of the spread, mostly the small gated groups (a clock gate, a BUFx24 and
+eight registers), whose arrivals rose by up to 14 ps over the mean when
+detailed routing began at M2. Every leaf buffer whose registers lie more than
+12 ps from the mean arrival of its clock is tried in the three clock buffer
+sizes, and the size that brings its registers nearest that window is kept.
+The resized buffers are legalised with every other cell held, and their nets
+are routed again. On the layout of run signoff-3 this changed 89 buffers (88
+BUFx24 to BUFx12f behind clock gates, one leaf to BUFx16f) and took the
+``clk_core`` spread from 34.8 ps to 26.1 ps on the extracted routes. The
+repair that follows then sees the clock arrivals that the layout keeps.
+
+Then the routes are extracted again, the violations are reported, and a
+routed repair sizes and adds cells, routes the touched nets again and extracts
+again, in rounds, keeping a round only if it gains. It aims at 3 ps of hold at registers and 10 ps at macro inputs. Extraction
 found hold misses of up to 13 ps that the estimate on global routes had not
 shown.
 

@@ -181,5 +181,53 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded
 
+# double spacing on the trunks
+# the nets above the leaves carry the clock across the core, so they get twice the spacing against
+# coupling; leaf nets keep the default rule, since they are many and end among the registers
+proc trunk_nets {root_name} {
+  set block [ord::get_db_block]
+  set queue [list [$block findNet $root_name]]
+  set trunks {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    set buffers {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_register_clock $iterm] || [[$inst getMaster] isBlock] || [string match ICG* $master]} {
+        set leaf 1
+      } else {
+        lappend buffers $inst
+      }
+    }
+    if {$leaf} {
+      continue
+    }
+    lappend trunks $net
+    foreach inst $buffers {
+      set output [signal_pin $inst OUTPUT]
+      if {$output ne {} && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $trunks
+}
+
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2}
+set rule [$block findNonDefaultRule clock_trunk]
+foreach root [list [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet] \
+                   [[[$block findInst u_l2_clock_mux.u_mux] findITerm Y] getNet]] {
+  set trunks [trunk_nets [$root getName]]
+  foreach net $trunks {
+    $net setNonDefaultRule $rule
+  }
+  puts "trunk nets of [$root getName] with the double-spacing rule: [llength $trunks]"
+}
+
 write_db $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def

@@ -1,6 +1,6 @@
 source flow/settings.tcl
-read_db $build_dir/5_route.odb
-read_modes $build_dir/5_route.spef
+read_db $build_dir/5_1_clock.odb
+read_modes $build_dir/5_1_clock.spef
 source $build_dir/tech/set_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -20,7 +20,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 # repair on the routed database, by the hook that the tool setup names
 # the router's report stands until the repair routes again
-file copy -force $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_1_eco_drc.rpt
+file copy -force $build_dir/reports/5_1_clock_drc.rpt $build_dir/reports/5_1_eco_drc.rpt
 source $::env(ECO_REPAIR_HOOK)
 check_placement
 

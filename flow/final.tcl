@@ -32,6 +32,33 @@ if {[llength $unrouted] > 0} {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
+# the def is read at sign-off against the kit's nine metal layers, and that reader refuses a
+# non-default rule that names only this flow's seven, so the def carries the wires without the
+# rule; the rule sets spacing alone, so the shapes are the same, and the database keeps it
+set def_in [open $build_dir/final.def r]
+set def_out [open $build_dir/final.def.new w]
+set in_rules 0
+set dropped 0
+while {[gets $def_in line] >= 0} {
+  if {[string match "NONDEFAULTRULES *" $line]} {
+    set in_rules 1
+  }
+  if {$in_rules} {
+    if {[string match "END NONDEFAULTRULES*" $line]} {
+      set in_rules 0
+    }
+    continue
+  }
+  if {[regsub { \+ NONDEFAULTRULE \S+} $line {} line]} {
+    incr dropped
+  }
+  puts $def_out $line
+}
+close $def_in
+close $def_out
+file rename -force $build_dir/final.def.new $build_dir/final.def
+puts "non-default rule taken off $dropped nets of the def"
+
 # netlist without fillers and taps
 set physical_masters {}
 foreach inst [$block getInsts] {

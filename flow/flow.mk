@@ -49,9 +49,16 @@ eco: $(FLOW_BUILD)/5_1_eco.odb
 
 # extraction and repair in sessions of their own, since extraction drops the router's patches
 # the repair itself is a hook of the tool setup
-$(FLOW_BUILD)/5_1_eco.odb: $(FLOW_BUILD)/5_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/eco_extract.tcl flow/eco.tcl $(ECO_REPAIR_HOOK)
-	rm -f $@
-	$(RUN_PNR) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_eco_extract.log
+# clock leaf sizing first, so that the repair sees the clock arrivals that the layout keeps
+$(FLOW_BUILD)/5_1_eco.odb: $(FLOW_BUILD)/5_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco.tcl $(ECO_REPAIR_HOOK)
+	rm -f $@ $(FLOW_BUILD)/5_route.spef $(FLOW_BUILD)/5_1_clock.odb $(FLOW_BUILD)/5_1_clock.spef
+	mkdir -p $(FLOW_BUILD)/logs
+	ECO_STAGE=5_route $(PNR) -exit -no_init -threads $(FLOW_THREADS) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_route_extract.log
+	test -s $(FLOW_BUILD)/5_route.spef
+	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) flow/eco_clock.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_clock.log
+	test -f $(FLOW_BUILD)/5_1_clock.odb
+	ECO_STAGE=5_1_clock $(PNR) -exit -no_init -threads $(FLOW_THREADS) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_clock_extract.log
+	test -s $(FLOW_BUILD)/5_1_clock.spef
 	$(PNR) -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_eco.log
 	test -f $@
 
