@@ -139,7 +139,11 @@ layer-check-tests:
 	$(PYTHON_EXE) scripts/check_layers.py --gds $(BAD_INPUTS)/layers_good.gds --layer-map $(LAYER_MAP) --top-layer M7
 	! $(PYTHON_EXE) scripts/check_layers.py --gds $(BAD_INPUTS)/layers_above.gds --layer-map $(LAYER_MAP) --top-layer M7
 	! $(PYTHON_EXE) scripts/check_layers.py --gds $(BAD_INPUTS)/layers_no_vias.gds --layer-map $(LAYER_MAP) --top-layer M7
-	@echo "layer-check-tests: the layer check failed on each bad input"
+	python3 scripts/layer_usage.py --def $(BAD_INPUTS)/usage_good.def --lef $(CHECK_LEFS)
+	! python3 scripts/layer_usage.py --def $(BAD_INPUTS)/usage_m8_wire.def --lef $(CHECK_LEFS)
+	! python3 scripts/layer_usage.py --def $(BAD_INPUTS)/usage_m8_via.def --lef $(CHECK_LEFS)
+	! python3 scripts/layer_usage.py --def $(BAD_INPUTS)/usage_m9_strap.def --lef $(CHECK_LEFS)
+	@echo "layer-check-tests: the layer check and the layer usage failed on each bad input"
 
 # picture of the placed block, kept in the build folder
 image: $(FLOW_BUILD)/layout_place.png
@@ -148,11 +152,27 @@ $(FLOW_BUILD)/layout_place.png: $(FLOW_BUILD)/3_place.def flow/save_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) flow/save_image.tcl
 
 # picture of the routed block
-layout-image: doc/layout.png
+layout-image: $(FLOW_BUILD)/layout_route.png
 
-doc/layout.png: $(FLOW_BUILD)/final.def flow/save_layout_image.tcl
+$(FLOW_BUILD)/layout_route.png: $(FLOW_BUILD)/final.def flow/save_layout_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/save_layout_image.tcl
+
+# placement view of the final layout for the readme, copied to doc/layout.png by hand
+PLACEMENT_IMAGE ?= $(FLOW_BUILD)/placement.png
+
+.PHONY: placement-image layer-usage
+
+placement-image: $(PLACEMENT_IMAGE)
+
+$(PLACEMENT_IMAGE): $(FLOW_BUILD)/final.def scripts/placement_image.py scripts/layout.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --lef $(CHECK_LEFS) --width 800 --output $@
+
+# wire, vias and strap share per layer; LAYER_USAGE_DOC names a document whose marked section takes the table
+LAYER_USAGE_DOC ?=
+
+layer-usage: $(FLOW_BUILD)/final.def
+	python3 scripts/layer_usage.py --def $< --lef $(CHECK_LEFS) $(if $(LAYER_USAGE_DOC),--update $(LAYER_USAGE_DOC))
 
 # routed results against the pending list
 flow-results: $(FLOW_BUILD)/final.odb

@@ -17,6 +17,34 @@ def write(path, numbers, layers):
     layout.write(str(path))
 
 
+DEF_TEMPLATE = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN bad_layers ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+TRACKS X 16 DO 312 STEP 64 LAYER M7 ;
+TRACKS Y 16 DO 312 STEP 64 LAYER M6 ;
+VIAS {via_count} ;
+{vias}END VIAS
+SPECIALNETS 1 ;
+    - VDD + USE POWER
+      + ROUTED M7 544 + SHAPE STRIPE ( 10000 0 ) ( 10000 20000 ){supply} ;
+END SPECIALNETS
+NETS 1 ;
+    - a ( PIN a ) + USE SIGNAL
+      + ROUTED M2 ( 1000 1000 ) ( 5000 * ) VIA23
+      NEW M3 ( 5000 1000 ) ( * 8000 ){signal} ;
+END NETS
+END DESIGN
+"""
+
+
+def write_def(path, vias="", supply="", signal=""):
+    via_count = vias.count(" - ")
+    path.write_text(DEF_TEMPLATE.format(via_count=via_count, vias=vias, supply=supply, signal=signal))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layer-map", required=True, help="KLayout technology file (.lyt)")
@@ -35,6 +63,18 @@ def main():
     write(output / "layers_above.gds", numbers, metals + vias + ["M8"])
     # vias lost in streaming: fails
     write(output / "layers_no_vias.gds", numbers, metals)
+
+    # routing up to m7 in a small def: passes
+    write_def(output / "usage_good.def")
+    # a signal wire on m8: fails
+    write_def(output / "usage_m8_wire.def", signal="\n      NEW M8 ( 5000 8000 ) ( 9000 * )")
+    # a signal via from m7 to m8: fails
+    write_def(output / "usage_m8_via.def",
+              vias="    - via7_8 + RECT M7 ( -100 -100 ) ( 100 100 ) + RECT V7 ( -50 -50 ) ( 50 50 )"
+                   " + RECT M8 ( -100 -100 ) ( 100 100 ) ;\n",
+              signal="\n      NEW M7 ( 5000 8000 ) via7_8")
+    # a supply strap on m9: fails
+    write_def(output / "usage_m9_strap.def", supply="\n      NEW M9 544 + SHAPE STRIPE ( 2000 0 ) ( 2000 20000 )")
 
 
 if __name__ == "__main__":
