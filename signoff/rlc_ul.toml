@@ -1,6 +1,6 @@
 include = "signoff/rlc_ul.limits.toml"
 design = "design.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/synth/rlc_ul.v"
