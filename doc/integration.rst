@@ -1,0 +1,823 @@
+Gallinule-RLC integration
+=========================
+
+``rlc_ul`` is delivered to the SoC as one hard block: a flat ASAP7 layout
+routed on M1 to M7, with 17 SRAM macros, two functional clocks and a scan
+mode. It sits between the MAC, which abuts its west edge, and a NoC port,
+which abuts its east edge, and it hands pages to PDCP across its north edge.
+Chip integration takes the routed GDS, the constraints of both modes, the
+technology script (``make tech``, which derives the seven-layer technology
+LEF, the routing tracks and the layer RC from the kit) and the stage scripts
+of the flow, together with the views listed under "Views".
+
+Each figure names the run that made it (see *Runs*). The outline, the pins,
+the grid and the scan chains are fixed before the clock tree, so they are the
+same in the layouts of runs signoff-2 and ci-6. The design is not yet signed
+off (see "Known limitations").
+
+Outline and orientation
+-----------------------
+
+================================ ==========================================
+Item                             Value
+================================ ==========================================
+Die                              277.884 x 222.750 um (61,898.7 um2)
+Core                             275.724 x 220.590 um, inset 1.08 um (four
+                                 rows) on every side
+Rows and sites                   817 rows of 0.27 um, 5,106 sites of 0.054 um
+Orientation                      R0
+Origin                           the die's south-west corner
+Utilisation of the final layout  71.4% (run ci-6)
+================================ ==========================================
+
+Coordinates in this document are in um from the die's south-west corner with
+the block in R0. The pins are placed for R0, with the ``mac_`` pins on the
+west edge facing the MAC and the ``axi_`` and ``pp_`` pins on the east edge
+facing the NoC port. A mirror about the vertical axis or a rotation moves
+them off the edges that face their partners. MX keeps west and east but
+swaps the PDCP pins on the north edge with the clock and test pins on the
+south edge.
+
+The macros fill the north-east of the core and the standard cells fill an
+L-shaped region along the west and south edges (see *Gallinule-RLC
+specification*, section "Arrangement").
+
+Pins
+----
+
+The block has 839 signal pins and the two supply pins ``VDD`` and ``VSS``.
+Every signal pin is a rectangle on the die edge. M4 and M5 pins are 24 nm
+wide and reach 84 nm into the die. M6 and M7 pins are 32 nm wide and reach
+69 nm into the die. The pin placer keeps pins 2 um from the corners and two
+tracks apart, so pins of one layer stand at least 96 nm apart on M4 and M5
+and 128 nm apart on M6 and M7. The exact shape of every pin is in the LEF
+view, under the port name of the netlist. The tables below give the pins as
+placed in the layout of run signoff-2. The floorplan stage that places them
+has not changed since.
+
+The span is the range along the edge that the pin shapes cover: the y range
+on the west and east edges, the x range on the north and south edges.
+
+West edge (x = 0)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 18 24
+
+   * - Pins
+     - Dir
+     - Count
+     - Layers
+     - Span (um)
+   * - ``mac_data``
+     - in
+     - 256
+     - M4 149, M6 107
+     - 11.808 to 83.256
+   * - ``mac_sop``, ``mac_eop``, ``mac_kind``, ``mac_bytes``, ``mac_bearer``
+     - in
+     - 20
+     - M4 10, M6 10
+     - 45.312 to 50.080
+   * - ``mac_valid``
+     - in
+     - 1
+     - M4
+     - 97.152 to 97.176
+   * - ``mac_ready``
+     - out
+     - 1
+     - M6
+     - 97.152 to 97.184
+
+East edge (x = 277.884)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 18 24
+
+   * - Pins
+     - Dir
+     - Count
+     - Layers
+     - Span (um)
+   * - AW channel: ``axi_awid``, ``axi_awaddr``, ``axi_awlen``, ``axi_awsize``,
+       ``axi_awburst``, ``axi_awvalid`` out, ``axi_awready`` in
+     - out, in
+     - 58
+     - M4 32, M6 26
+     - 25.984 to 50.040
+   * - W channel: ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``, ``axi_wvalid``
+       out, ``axi_wready`` in
+     - out, in
+     - 291
+     - M4 167, M6 124
+     - 23.424 to 50.616
+   * - B channel: ``axi_bid``, ``axi_bresp``, ``axi_bvalid`` in, ``axi_bready``
+       out
+     - in, out
+     - 8
+     - M4 4, M6 4
+     - 25.920 to 50.208, and ``axi_bresp[0]`` at 2.016 to 2.040
+   * - Page pointers: ``pp_ptr``, ``pp_valid`` in, ``pp_ready`` out
+     - in, out
+     - 34
+     - M4 19, M6 15
+     - 30.432 to 48.888
+
+``axi_bresp[0]`` is not read by the block (see "Streams") and was placed
+away from the others.
+
+North edge (y = 222.750)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 18 24
+
+   * - Pins
+     - Dir
+     - Count
+     - Layers
+     - Span (um)
+   * - ``pdcp_data``
+     - out
+     - 128
+     - M5 78, M7 50
+     - 176.928 to 253.600
+   * - ``pdcp_valid``
+     - out
+     - 1
+     - M7
+     - 180.480 to 180.512
+   * - ``pdcp_ready``
+     - in
+     - 1
+     - M5
+     - 180.480 to 180.504
+   * - ``ms_tick``
+     - in
+     - 1
+     - M7
+     - 176.896 to 176.928
+
+South edge (y = 0)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 18 24
+
+   * - Pins
+     - Dir
+     - Count
+     - Layers
+     - Span (um)
+   * - ``rst_l2_n``
+     - in
+     - 1
+     - M5
+     - 2.784 to 2.808
+   * - ``rst_core_n``
+     - in
+     - 1
+     - M7
+     - 3.072 to 3.104
+   * - ``scan_en``
+     - in
+     - 1
+     - M7
+     - 69.504 to 69.536
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - M5 18, M7 14
+     - 93.888 to 96.800
+   * - ``clk_core``
+     - in
+     - 1
+     - M5
+     - 132.960 to 132.984
+   * - ``clk_l2``
+     - in
+     - 1
+     - M7
+     - 132.992 to 133.024
+   * - ``scan_clk``
+     - in
+     - 1
+     - M5
+     - 133.056 to 133.080
+   * - ``test_mode``
+     - in
+     - 1
+     - M7
+     - 133.120 to 133.152
+
+The clock ports stand near the middle of the south edge, where the roots of
+both trees are. The layer of each scan port is given with its chain under
+"Test".
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block's own keep-outs lie inside its outline and need nothing from the
+SoC.
+
+================================ ==========================================
+Keep-out                         Extent
+================================ ==========================================
+Core margin                      1.08 um on every side, no rows or cells
+Macro halo                       2 um around each of the 17 macros, no
+                                 cells or taps
+Narrow gaps                      every gap under 14 um between macros or
+                                 between a macro and the core edge is
+                                 blocked for placement and has no rows
+Pin corners                      no pin within 2 um of a die corner
+================================ ==========================================
+
+The SoC's metal stack ends at M7, because M8 and M9 are dropped to save two
+masks, and the block routes on M1 to M7 with nothing above (see "Layer
+usage"). The router uses M6 and M7 for the block's own signals, and the
+supply straps take 13.9% of the M6 tracks and 11.9% of the M7 tracks (run
+ci-6, final-layout check). The LEF view therefore covers the whole outline
+with obstructions on M1 to M7, and the SoC routes nothing over the block.
+SoC signals that pass the block go round it.
+
+Supply
+------
+
+The core grid is fed from the SoC grid through the block's M7 straps, which
+are the supply pins ``VDD`` and ``VSS``. No other layer of the grid is a
+pin.
+
+======= ========== ========== ========== ========== =========== ==========
+Layer   Direction  Width (um) Spacing in Pitch of   Offset (um) Straps
+                              a pair     pairs (um)             per net
+                              (um)
+======= ========== ========== ========== ========== =========== ==========
+M1, M2  follow-pin 0.018      none       0.54       0
+M5      vertical   0.12       0.072      5.4        0.3         51 VDD,
+                                                                52 VSS
+M6      horizontal 0.288      0.096      5.4        0.513       41
+M7      vertical   0.544      0.128      10.8       2.0         26
+======= ========== ========== ========== ========== =========== ==========
+
+Offsets are from the core's west or south edge to the centre of the first
+strap, which is a ``VSS`` strap on M5, M6 and M7. The strap counts are those
+of the layout of run signoff-2. Each M7 pair has ``VSS`` to the west and
+``VDD`` to the east. In that layout the first pair lies at x = 2.808 to
+3.352 (``VSS``) and 3.480 to 4.024 (``VDD``), the last at x = 272.808 to
+273.352 and 273.480 to 274.024, and every strap runs from y = 1.071 to
+221.679. With no layer above M7 in the SoC, its grid meets the block on M7:
+its own M7 straps continue the block's 26 pairs at the same x positions
+across the north and south edges, and join them end to end. Every strap must
+be joined, because the block's IR drop was computed with an ideal supply on
+all 26 pin shapes of each net.
+
+================================ ============ ===========================
+Figure                           Value        Source
+================================ ============ ===========================
+Static IR drop, VDD              2.06%        run signoff-2, at the
+                                 (14.4 mV)    ingress FIFO macro at
+                                              (44.644, 54.048)
+Static IR drop, VSS              1.85%        run signoff-2, at the
+                                 (13.0 mV)    ingress FIFO macro at
+                                              (44.644, 25.008)
+Limit per rail                   3% (21.0 mV) *Gallinule-RLC
+                                              specification*, section
+                                              "Power grid"
+Left for the SoC grid, VDD       0.94%        3% less the block's drop
+                                 (6.6 mV)
+Left for the SoC grid, VSS       1.15%        3% less the block's drop
+                                 (8.0 mV)
+================================ ============ ===========================
+
+The drops are static, at the typical corner of 0.70 V (of which 14.4 mV is
+2.06%), with each macro taken at 3 mW. If the 3% is to hold from the SoC's
+supply to the cells, the SoC grid may add no more than the share left in the
+table at the M7 straps. The largest drops lie at the ingress FIFO macros in
+the south-west of the block, so the SoC straps over that corner matter most.
+
+Clocks
+------
+
+======== ============ ======================== ============ ================
+Port     Frequency    Source                   Uncertainty  Used in
+                                               setup / hold
+======== ============ ======================== ============ ================
+clk_core 1105.92 MHz  baseband PLL, 36 x 30.72 27 / 10 ps   func
+         (904.2 ps)   MHz
+clk_l2   552.96 MHz   MAC PLL, asynchronous    54 / 10 ps   func
+         (1808.4 ps)  to clk_core
+scan_clk 100 MHz      tester                   54 / 10 ps   shift
+======== ============ ======================== ============ ================
+
+``clk_core`` and ``clk_l2`` each feed a clock mux at the root of their
+tree, which selects ``scan_clk`` instead when ``test_mode`` is 1. The muxes
+are not glitch-free, so ``test_mode`` may change only while the clocks are
+stopped or the block is in reset.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The SoC balances its own clock against the block's mean register clock
+arrival, which is also the point that the port budgets count from (see "Port
+budgets"). The sign-off clock check of run signoff-2 gives it at each
+corner, together with the registers next to the ports and how far the
+farthest of them lies from the mean.
+
+========== ===== ========= ========= ========= ============================
+Clock      Mode  SS (ps)   TT (ps)   FF (ps)   Port registers, and the
+                                               largest offset from the mean
+========== ===== ========= ========= ========= ============================
+clk_core   func  285.7     221.9     188.5     751, 11.5 ps (FF), limit
+                                               45.2 ps
+clk_l2     func  293.7     232.4     201.3     278, 2.2 ps (SS), limit
+                                               90.4 ps
+scan_clk   shift 321.7     247.2     207.9     1,070, 14.0 ps (FF), limit
+                                               500 ps
+========== ===== ========= ========= ========= ============================
+
+The limits of the last column are 5% of each functional clock's period and
+500 ps for ``scan_clk``, as the sign-off command sets them. Over all clock
+pins of a domain, macros included, at SS in func and without the timing
+derates, the final stage measures the following.
+
+========== ============ ============ =========== ==========================
+Clock      Clock pins   Mean         Spread      Run
+                        arrival (ps) (ps)
+========== ============ ============ =========== ==========================
+clk_core   22,884       295.1        25.9        ci-6
+clk_l2     318          297.8        5.1         ci-6
+========== ============ ============ =========== ==========================
+
+The aims are 300 ps of insertion and 30 ps of skew at SS. Sign-off measured
+26.4 ps of skew, and 29.0 ps of clock slew at TT against 60 ps, in run
+signoff-2.
+
+Crossing between clk_l2 and clk_core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_l2`` and ``clk_core`` are asynchronous, and the SoC needs no phase or
+frequency relation between them beyond their nominal rates. Inside the block
+only three things cross: the ingress FIFO macros, the two 7-bit Gray
+pointers and the four signals of the reset handshake. Each pointer and
+handshake bit passes two flops in the receiving domain. The crossings are
+bounded by a maximum delay of 600 ps without clock latency in each
+direction, and hold is not checked on them. No port path crosses, so at SoC
+level the two clocks can be declared asynchronous to each other.
+
+Clock routing
+~~~~~~~~~~~~~
+
+The trunk nets of both trees, which are the nets above the leaf buffers and
+clock gates (55 in ``clk_core`` and 10 in ``clk_l2``), are routed on M4 to M7
+with twice the default spacing and the default width, to reduce coupling onto
+the clock. Leaf nets use the default rule. The rule is held in the layout
+database and applied by the router, but it is left out of the DEF, because
+the sign-off reader, which reads the DEF with the kit's nine metal layers,
+refuses a rule that names only the block's seven. A spacing rule does not
+change the wires' shapes, so the DEF and the GDS are the same with or without
+it. The trunks are not widened and not shielded. ASAP7's technology LEF gives
+no current-density limits, so electromigration on the trunks is not checked.
+The clock figures above were measured on these routes.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Assertion is
+asynchronous, and each pin is released into its domain through a three-stage
+synchroniser. Either pin also resets both sides of the ingress FIFO through
+a handshake between the clocks, which completes on its own once started, so
+the pins need no timing relation to each other or to the clocks. Both clocks
+must run during a reset. In ``shift`` the synchronisers are bypassed and the
+pins drive the resets directly. The lengths below are derived in *Gallinule-RLC
+specification*, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 38 32
+
+   * - Pin
+     - Minimum low time
+     - Alone
+     - First transfers after it ends
+   * - ``rst_core_n``
+     - 12 clk_core cycles (10.9 ns), against a derived bound of 8.14 ns
+     - Resets every ``clk_core`` register, the page pointer queue and the
+       pool's free map among them, clears the context and directory macros
+       in 2,048 cycles, and causes the ingress reset. No bearer is set up
+       afterwards, and every page that the block held is lost.
+       ``mac_ready`` falls by the fourth ``clk_l2`` edge after the pin
+       falls. ``pp_ready``, ``axi_awvalid``, ``axi_wvalid``,
+       ``axi_bready`` and ``pdcp_valid`` are low from the second
+       ``clk_core`` edge after the fall.
+     - The core reset ends at the third ``clk_core`` edge after the pin
+       rises, or the fourth when the synchroniser resolves late. The core
+       ports leave reset then, and page pointers are taken. ``mac_ready``
+       rises about 2,060 ``clk_core`` cycles after the pin rises. PDUs are
+       dropped until a configuration packet has set up their bearer, so the
+       first PDCP beats are the responses to those packets.
+   * - ``rst_l2_n``
+     - 6 clk_l2 cycles (10.9 ns), against a derived bound of 3.62 ns, and
+       at least until ``mac_ready`` has fallen
+     - Causes the ingress reset. ``mac_ready`` falls at the first
+       ``clk_l2`` edge after the pin falls. Packets in the FIFO are lost
+       without a response or counter, and a PDU that an engine was
+       receiving is dropped (release reason 7). Bearer state, filed PDUs
+       and counters are kept, and the core ports keep running.
+     - ``mac_ready`` rises when the ``clk_l2`` side runs again and the
+       core's ready signal has passed two flops into ``clk_l2``. The
+       block then takes beats from the next first beat of a packet.
+       Traffic of every bearer goes on.
+
+When both pins are low together, each must meet its own minimum, and they
+may rise in either order. The block then behaves as for ``rst_core_n``
+alone, and ``mac_ready`` rises once both pins have risen, the handshake has
+completed and the macros are cleared.
+
+The partners share the pins. The MAC shares ``rst_l2_n`` and offers no beat
+while it is low. The page source, the PDCP receive side and the NoC port
+share ``rst_core_n``, the NoC port because a burst can be cut by it, so that
+no write response for a burst issued before the reset arrives after it. The
+reset pins are bounded inside the block by a maximum delay of 800 ps to the
+synchronisers, and have no hold check in ``func``. In ``shift`` they are
+timed as data on ``scan_clk``. Port levels during reset and the cases in
+which packets are lost are given in *Gallinule-RLC interface*, section
+"Resets".
+
+Test
+----
+
+========= ============= =========== =====================================
+Mode      ``test_mode`` ``scan_en`` Clocks and behaviour
+========= ============= =========== =====================================
+``func``  0             0           clk_core and clk_l2 on their trees,
+                                    ``scan_out`` held at 0
+``shift`` 1             1           the clock muxes put ``scan_clk`` on
+                                    both trees, clock gates held open,
+                                    macro enables held off, reset
+                                    synchronisers bypassed
+========= ============= =========== =====================================
+
+Only these two modes are constrained and checked by sign-off. A capture cycle
+(``test_mode`` 1 with ``scan_en`` 0) is not timed. In ``shift`` every port
+but the clocks has 2.5 ns of input and output delay on ``scan_clk``.
+``scan_en`` is distributed on a buffer tree inside the block, and the macro
+wrappers keep every macro from being written while it is high. The scan
+shift simulation of the routed netlist stops ``clk_core`` and ``clk_l2`` low
+and holds both reset pins low while it shifts.
+
+Every flop is scanned except the six stages of the two reset synchronisers.
+The chains hold 23,179 flops, which is the 23,185 registers of run signoff-2
+less those six stages. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. Each stage of a chain inverts, so a chain of odd length
+gives its input back inverted. A full load of the longest chain takes 1,525
+``scan_clk`` cycles (15.25 us at 100 MHz).
+
+===== ======== ====== =============== ===============
+Chain Domain   Flops  ``scan_in``     ``scan_out``
+                      (layer, x um)   (layer, x um)
+===== ======== ====== =============== ===============
+0     clk_core 1,524  M5, 96.300      M7, 96.400
+1     clk_core 1,525  M5, 96.684      M7, 96.784
+2     clk_core 1,524  M5, 95.052      M5, 95.148
+3     clk_core 1,524  M7, 94.480      M7, 94.608
+4     clk_core 1,524  M7, 95.760      M7, 95.888
+5     clk_core 1,525  M7, 96.144      M7, 96.272
+6     clk_l2   315    M5, 93.900      M5, 93.996
+7     clk_core 1,524  M7, 96.528      M7, 96.656
+8     clk_core 1,524  M5, 95.628      M5, 95.724
+9     clk_core 1,524  M5, 95.244      M5, 95.340
+10    clk_core 1,524  M7, 94.864      M7, 94.992
+11    clk_core 1,525  M5, 95.436      M5, 95.532
+12    clk_core 1,524  M5, 95.916      M5, 96.108
+13    clk_core 1,524  M7, 94.096      M7, 94.224
+14    clk_core 1,524  M5, 94.284      M5, 94.476
+15    clk_core 1,525  M5, 94.668      M5, 94.764
+===== ======== ====== =============== ===============
+
+The lengths are those of the chain table written at scan stitching for the
+layout of run signoff-2. The x positions are the centres of the pins on the
+south edge.
+
+Port budgets
+------------
+
+Every functional port is driven or sampled by a register next to its pin, and
+each budget is the time left to the SoC's side of the port. Budgets count from
+the mean clock arrival at the block's registers, not from the clock port. An
+input must reach its pin no later than its budget after the clock edge as it
+arrives at the block's registers on average, and an output is at its pin no
+later than its budget before the next such edge. An SoC clock balanced to the
+insertion delay given under "Insertion delay" therefore sees the budgets as
+they stand. In the constraints the reference is a register clock pin near the
+mean, chosen once the clock tree is built. The stand-alone SDC views written
+by ``make views`` give the same budgets as plain numbers against the clock
+ports, so they can be read without that reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 22 18 14
+
+   * - Ports
+     - Clock
+     - Inputs, max / min (ps)
+     - Outputs, max / min (ps)
+     - Output load (fF)
+   * - ``mac_`` (west)
+     - clk_l2
+     - 810 / 0
+     - 810 / 0
+     - 3.0
+   * - ``axi_``, ``pp_`` (east)
+     - clk_core
+     - 400 / 0
+     - 400 / 0
+     - 3.0
+   * - ``pdcp_`` (north)
+     - clk_core
+     - 450 / 0
+     - 450 / 0
+     - 10.0
+   * - ``ms_tick`` (north)
+     - clk_core
+     - 500 / 0
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_l2_n``
+     - none
+     - maximum delay 800 ps to the synchronisers, no hold check
+     - none
+     - none
+   * - ``scan_in`` in ``func``
+     - none
+     - maximum delay 800 ps, no hold check
+     - none
+     - none
+   * - ``test_mode``, ``scan_en`` in ``func``
+     - none
+     - held at 0
+     - none
+     - none
+   * - every port but the clocks, in ``shift``
+     - scan_clk
+     - 2,500 / 0
+     - 2,500 / 0
+     - 5.0
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` in both modes. The minimum
+delays of 0 mean that the block's hold is met with no help from the SoC's
+side and asks for no hold time there.
+
+Streams
+~~~~~~~
+
+The ports, beat formats and ordering rules are given in *Gallinule-RLC
+interface*, sections "Ports", "Page writes" and "PDCP beats". What the SoC
+fabric has to support is summarised here.
+
+* AXI4 writes only, with no read channels. Every burst starts at a 128-byte
+  page boundary and stays within that page, with one to four 32-byte beats
+  (``axi_awsize`` 5) of type INCR (``axi_awburst`` 1). ``axi_awaddr[6:0]``
+  are always 0, and the addresses are 39 bits wide.
+* ``axi_awid`` is the engine number, 0 to 2, so ``axi_awid[3]`` is always 0.
+  Responses of one ID must return in order. Responses of different IDs may
+  return in any order.
+* ``axi_bresp`` 0 and 1 both mean done, so only ``axi_bresp[1]`` is read.
+  A response of 2 or 3 drops the PDU that the page belongs to.
+* The page pointer stream ``pp_`` offers free 128-byte pages by page number,
+  one per cycle at most. The workload takes four pages per eight
+  ``clk_core`` cycles.
+* PDCP receives one 128-bit beat per cycle at most on ``pdcp_``, four per
+  eight cycles at the workload. ``ms_tick`` is a one-cycle pulse every
+  millisecond on ``clk_core``.
+
+Power
+-----
+
+The sign-off power check of run signoff-2 took its activity from the bench's
+workload run (``+test=workload``, 96-byte PDUs with four SDU pieces, 6.45
+cycles per PDU) and computed the power in ``func`` at the typical corner,
+with every pin annotated.
+
+================================ ============
+Group                            Power (mW)
+================================ ============
+Total                            157.8
+Macros                           111.4
+Clock network                    24.4
+Sequential cells                 14.5
+Combinational cells              7.4
+Leakage (of the total)           2.7
+================================ ============
+
+The activity comes from a run without cell delays, so glitch power is left
+out.
+
+Estimates from the macro models
+-------------------------------
+
+The SRAM macros have a typical view only. The figures that rest on it are
+estimates, and sign-off reports them as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Basis
+   * - Setup and hold of every path that starts or ends at a macro
+     - the typical view derated by 10% either way (in place of the 5% on
+       cells), at every corner
+   * - Hold at macro inputs
+     - that 10% derate and the 20 ps hold margin that repair keeps at macro
+       inputs (10 ps after the ECO stage)
+   * - Macro power (111.4 mW) and the total of 157.8 mW
+     - the macro models and 3 mW per macro (*Gallinule-RLC specification*,
+       section "Power grid")
+   * - Static IR drop (2.06%)
+     - 3 mW per macro
+   * - Arcs of the Liberty views that pass a macro
+     - the typical view, derated as in the constraints
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views/``, and ``make view-checks`` reads each back. Each check fails
+on a planted bad view (``make view-check-tests``). The three run in CI (run
+ci-6) and in the release run.
+
+============================= ============================= ==========================================
+View                          File                          Contents and read-back check
+============================= ============================= ==========================================
+GDS                           ``rlc_ul.gds``                the routed layout with the cells merged and
+                                                            the macros as empty cells; its only top
+                                                            cell is ``rlc_ul``
+LEF                           ``rlc_ul.lef``                the outline, every port with its layer and
+                                                            shape, ``VDD`` and ``VSS`` on the 26 M7
+                                                            straps each, obstructions over the whole
+                                                            outline on M1 to M7; checked for the die
+                                                            size, the ports of the netlist by name and
+                                                            direction, each pin on its edge, and no
+                                                            shape above M7
+Liberty, SS and FF            ``rlc_ul_ss.lib``,            timing models in ``func`` at each corner,
+                              ``rlc_ul_ff.lib``             each written in a session of its own
+Netlists                      ``rlc_ul.v``,                 the routed netlist without and with the
+                              ``rlc_ul_physical.v``         fillers and taps (the second with supply
+                                                            connections)
+SPEF                          ``rlc_ul_max.spef``,          the extracted parasitics at max and min RC
+                              ``rlc_ul_min.spef``
+SDC                           ``rlc_ul_func.sdc``,          stand-alone constraints of each mode; read
+                              ``rlc_ul_shift.sdc``          on the final netlist with the SPEF, they
+                                                            must name only existing objects and leave
+                                                            no endpoint unconstrained
+============================= ============================= ==========================================
+
+The kit's extraction rules hold a single corner, so the max and min SPEF
+files are the same extraction. The SoC's own RC corners apply only to its
+wires.
+
+The Liberty views are written from a copy of the stand-alone ``func``
+constraints without ``set_driving_cell``, because the writer of the timing
+model counts the clock port's driving cell into every arc, which adds about
+25 ps. The SoC's own drivers take its place in the SoC's timing. The check
+instantiates the model once in a wrapper, times it with the stand-alone
+``func`` constraints, and compares each port's worst setup slack at SS and
+hold slack at FF with the block's own extracted timing of that port. They
+must agree within 10 ps. The block is timed for this without the pessimism
+removal on the clock path that a port register shares with the budgets'
+reference register, because a model cannot carry that credit. With it, the
+block's output paths are 14 to 35 ps better than the model at SS, so the
+model is pessimistic there. The reset and ``scan_in`` ports are left out of
+the comparison, because their bounds ignore clock latency, which a model's
+checks against the clock cannot express. Only the ``func`` mode has a model.
+
+The stand-alone SDC files give every port budget as a plain number against
+the clock port. Each number is the budget of "Port budgets" moved by the
+block's mean register clock arrival, the late arrival at SS for maximum
+input delays and the early arrival at FF for minimum ones, and the early
+arrival at SS and late arrival at FF for outputs. The arrivals used stand in
+a comment table at the head of each file, and the files belong to this
+layout alone.
+
+Layer usage
+-----------
+
+The routed layout of run ci-6 uses the metal layers as follows. M8 and M9
+read zero, and the generating script fails if they do not.
+
+.. layer usage begin
+
+The table below was generated by ``scripts/layer_usage.py`` from the final
+layout, with ``make layer-usage LAYER_USAGE_DOC=doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Track pitch (um)
+     - Signal wire (um)
+     - Signal vias to the layer above (cut Vn above Mn)
+     - Supply straps' share of the tracks (%)
+   * - M1
+     - vertical
+     - 0.036
+     - 0
+     - 351,166
+     -
+   * - M2
+     - horizontal
+     - 0.036
+     - 134,714
+     - 454,027
+     -
+   * - M3
+     - vertical
+     - 0.036
+     - 209,988
+     - 184,659
+     -
+   * - M4
+     - horizontal
+     - 0.048
+     - 202,428
+     - 80,313
+     -
+   * - M5
+     - vertical
+     - 0.048
+     - 165,937
+     - 44,247
+     -
+   * - M6
+     - horizontal
+     - 0.064
+     - 176,732
+     - 20,887
+     - 13.9
+   * - M7
+     - vertical
+     - 0.064
+     - 75,486
+     - 0
+     - 11.9
+   * - M8
+     - not in the technology LEF
+     -
+     - 0
+     - 0
+     -
+   * - M9
+     - not in the technology LEF
+     -
+     - 0
+     - 0
+     -
+   * - Total
+     -
+     -
+     - 965,285
+     - 1,135,299
+     -
+
+.. layer usage end
+
+Known limitations
+-----------------
+
+The pending list of the sign-off configuration is empty. The layout passed
+CI and the sign-off command's layout, timing and deck checks (runs ci-6 and
+trial-eco), and its full sign-off run is recorded in *Runs*.
+
+The block also has limits of function that the SoC must allow for.
+
+* The descriptor pool holds 2,048 pages, of which the last 200 are a
+  reserve for PDUs at their bearer's lower window edge. The lower edge that
+  an engine sees at its mode lookup does not yet include PDUs of the bearer
+  still in other engines, and the specification states the consequence
+  (*Gallinule-RLC specification*, section "Pool and directory capacity"):
+  "While the pool is at its reserve, an in-sequence PDU that follows its
+  predecessor within about 32 cycles is therefore dropped as well, and so
+  is a lower-edge segment that follows the one before it too closely to see
+  its bytes delivered." Such PDUs are counted as dropped. AM recovers them by
+  retransmission, and UM loses them (*Gallinule-RLC design review*, rows A
+  and J).
+* Each engine keeps up to eight finished PDUs waiting for their write
+  responses. At the workload rate this covers a NoC write latency of up to
+  about 190 ``clk_core`` cycles (170 ns), and a longer latency stalls the
+  engines. The NoC's write latency must stay below it (*Gallinule-RLC design
+  review*, row D).
+* Packets still in the ingress FIFO when either reset is asserted are lost
+  without a response, release beat or counter, so software must not wait
+  for a configuration response across a reset.
+* A PDU of more than 9,600 bytes or with more than 127 LIs is dropped and
+  counted (*Gallinule-RLC specification*, section "Limits of a PDU").
+* The clock muxes are not glitch-free, and only ``func`` and ``shift`` are
+  timed (see "Test").
+* The macro figures are estimates (see "Estimates from the macro models").
