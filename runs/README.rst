@@ -143,6 +143,24 @@ route-r2 is described in the record of route-r3.
      - 0
      - 43,190
      - routed from M2; clock spread 31.5 ps against 30
+   * - ci-6
+     - full CI, 25 of 25 steps
+     - +24.1
+     - 0
+     - +7.1
+     - not kept
+     - 0
+     - 43,407
+     - double-spaced clock trunks, clock leaf sizing in the ECO stage
+   * - trial-eco
+     - sign-off, layout, timing and deck checks
+     - +30.7
+     - 0
+     - +6.6 (FF)
+     - not kept
+     - 0 DRC markers at sign-off
+     - 43,407
+     - the layout of ci-6; clocks not judged
 
 Records
 -------
@@ -161,3 +179,4 @@ Records
    ci-4
    signoff-2
    ci-5
+   ci-6
