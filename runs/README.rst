@@ -161,6 +161,15 @@ route-r2 is described in the record of route-r3.
      - 0 DRC markers at sign-off
      - 43,407
      - the layout of ci-6; clocks not judged
+   * - signoff-3
+     - full sign-off, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +6.6 (FF)
+     - not kept
+     - 0 DRC markers at sign-off
+     - 43,407
+     - release candidate, clean clone of d1558e1
 
 Records
 -------
@@ -180,3 +189,4 @@ Records
    signoff-2
    ci-5
    ci-6
+   signoff-3
