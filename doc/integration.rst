@@ -11,9 +11,10 @@ LEF, the routing tracks and the layer RC from the kit) and the stage scripts
 of the flow, together with the views listed under "Views".
 
 Each figure names the run that made it (see *Runs*). The outline, the pins,
-the grid and the scan chains are fixed before the clock tree, so they are the
-same in the layouts of runs signoff-2 and ci-6. The design is not yet signed
-off (see "Known limitations").
+the grid and the scan chains are fixed before the clock tree, and the placed
+layouts of runs signoff-2, ci-6 and signoff-3 are the same file. The full
+sign-off run on a clean checkout of this layout gave SIGNOFF PASS (run
+signoff-3).
 
 Outline and orientation
 -----------------------
@@ -27,7 +28,7 @@ Core                             275.724 x 220.590 um, inset 1.08 um (four
 Rows and sites                   817 rows of 0.27 um, 5,106 sites of 0.054 um
 Orientation                      R0
 Origin                           the die's south-west corner
-Utilisation of the final layout  71.4% (run ci-6)
+Utilisation at sign-off          71.8% (run signoff-3)
 ================================ ==========================================
 
 Coordinates in this document are in um from the die's south-west corner with
@@ -52,7 +53,7 @@ wide and reach 84 nm into the die. M6 and M7 pins are 32 nm wide and reach
 tracks apart, so pins of one layer stand at least 96 nm apart on M4 and M5
 and 128 nm apart on M6 and M7. The exact shape of every pin is in the LEF
 view, under the port name of the netlist. The tables below give the pins as
-placed in the layout of run signoff-2. The floorplan stage that places them
+placed in the layout of run signoff-3. The floorplan stage that places them
 has not changed since.
 
 The span is the range along the edge that the pin shapes cover: the y range
@@ -267,7 +268,7 @@ M7      vertical   0.544      0.128      10.8       2.0         26
 
 Offsets are from the core's west or south edge to the centre of the first
 strap, which is a ``VSS`` strap on M5, M6 and M7. The strap counts are those
-of the layout of run signoff-2. Each M7 pair has ``VSS`` to the west and
+of the layout of run signoff-3. Each M7 pair has ``VSS`` to the west and
 ``VDD`` to the east. In that layout the first pair lies at x = 2.808 to
 3.352 (``VSS``) and 3.480 to 4.024 (``VDD``), the last at x = 272.808 to
 273.352 and 273.480 to 274.024, and every strap runs from y = 1.071 to
@@ -280,10 +281,10 @@ all 26 pin shapes of each net.
 ================================ ============ ===========================
 Figure                           Value        Source
 ================================ ============ ===========================
-Static IR drop, VDD              2.06%        run signoff-2, at the
+Static IR drop, VDD              2.06%        run signoff-3, at the
                                  (14.4 mV)    ingress FIFO macro at
                                               (44.644, 54.048)
-Static IR drop, VSS              1.85%        run signoff-2, at the
+Static IR drop, VSS              1.85%        run signoff-3, at the
                                  (13.0 mV)    ingress FIFO macro at
                                               (44.644, 25.008)
 Limit per rail                   3% (21.0 mV) *Gallinule-RLC
@@ -325,7 +326,7 @@ Insertion delay
 
 The SoC balances its own clock against the block's mean register clock
 arrival, which is also the point that the port budgets count from (see "Port
-budgets"). The sign-off clock check of run signoff-2 gives it at each
+budgets"). The sign-off clock check of run signoff-3 gives it at each
 corner, together with the registers next to the ports and how far the
 farthest of them lies from the mean.
 
@@ -333,11 +334,11 @@ farthest of them lies from the mean.
 Clock      Mode  SS (ps)   TT (ps)   FF (ps)   Port registers, and the
                                                largest offset from the mean
 ========== ===== ========= ========= ========= ============================
-clk_core   func  285.7     221.9     188.5     751, 11.5 ps (FF), limit
+clk_core   func  286.3     222.4     189.1     751, 13.8 ps (FF), limit
                                                45.2 ps
-clk_l2     func  293.7     232.4     201.3     278, 2.2 ps (SS), limit
+clk_l2     func  293.1     232.0     201.1     278, 2.4 ps (SS), limit
                                                90.4 ps
-scan_clk   shift 321.7     247.2     207.9     1,070, 14.0 ps (FF), limit
+scan_clk   shift 322.4     247.8     208.4     1,070, 13.6 ps (FF), limit
                                                500 ps
 ========== ===== ========= ========= ========= ============================
 
@@ -355,8 +356,8 @@ clk_l2     318          297.8        5.1         ci-6
 ========== ============ ============ =========== ==========================
 
 The aims are 300 ps of insertion and 30 ps of skew at SS. Sign-off measured
-26.4 ps of skew, and 29.0 ps of clock slew at TT against 60 ps, in run
-signoff-2.
+26.7 ps of skew, and 27.0 ps of clock slew at TT against 60 ps, in run
+signoff-3. The final stage's figures are those of the same layout.
 
 Crossing between clk_l2 and clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +473,7 @@ shift simulation of the routed netlist stops ``clk_core`` and ``clk_l2`` low
 and holds both reset pins low while it shifts.
 
 Every flop is scanned except the six stages of the two reset synchronisers.
-The chains hold 23,179 flops, which is the 23,185 registers of run signoff-2
+The chains hold 23,179 flops, which is the 23,185 registers of run signoff-3
 less those six stages. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Each stage of a chain inverts, so a chain of odd length
 gives its input back inverted. A full load of the longest chain takes 1,525
@@ -501,7 +502,7 @@ Chain Domain   Flops  ``scan_in``     ``scan_out``
 ===== ======== ====== =============== ===============
 
 The lengths are those of the chain table written at scan stitching for the
-layout of run signoff-2. The x positions are the centres of the pins on the
+layout of run signoff-3. The x positions are the centres of the pins on the
 south edge.
 
 Port budgets
@@ -599,7 +600,7 @@ fabric has to support is summarised here.
 Power
 -----
 
-The sign-off power check of run signoff-2 took its activity from the bench's
+The sign-off power check of run signoff-3 took its activity from the bench's
 workload run (``+test=workload``, 96-byte PDUs with four SDU pieces, 6.45
 cycles per PDU) and computed the power in ``func`` at the typical corner,
 with every pin annotated.
@@ -609,9 +610,9 @@ Group                            Power (mW)
 ================================ ============
 Total                            157.8
 Macros                           111.4
-Clock network                    24.4
+Clock network                    24.3
 Sequential cells                 14.5
-Combinational cells              7.4
+Combinational cells              7.5
 Leakage (of the total)           2.7
 ================================ ============
 
@@ -791,9 +792,8 @@ layout, with ``make layer-usage LAYER_USAGE_DOC=doc/integration.rst``.
 Known limitations
 -----------------
 
-The pending list of the sign-off configuration is empty. The layout passed
-CI and the sign-off command's layout, timing and deck checks (runs ci-6 and
-trial-eco), and its full sign-off run is recorded in *Runs*.
+The pending list of the sign-off configuration is empty, and run signoff-3
+gave SIGNOFF PASS.
 
 The block also has limits of function that the SoC must allow for.
 
