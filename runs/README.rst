@@ -170,6 +170,15 @@ route-r2 is described in the record of route-r3.
      - 0 DRC markers at sign-off
      - 43,407
      - release candidate, clean clone of d1558e1
+   * - release-1.0
+     - release run, SIGNOFF PASS with --release
+     - +30.7
+     - 0
+     - +6.6 (FF)
+     - not kept
+     - 0 DRC markers at sign-off
+     - 43,407
+     - d1558e1 (tag release-1.0); views and their checks pass
 
 Records
 -------
@@ -190,3 +199,4 @@ Records
    ci-5
    ci-6
    signoff-3
+   release-1.0
