@@ -1323,6 +1323,8 @@ Skew limit                30 ps
 Gate clones               none
 Non-default rule          double spacing on M4 to M7 for the trunk nets
 Layers                    M4 to M7, wires estimated on M5 before routing
+Leaf sizing               in the ECO stage, from extracted arrivals, leaves
+                          more than 12 ps from the mean (see below)
 Macro clock pins          22 (the 12 context, directory and bank macros, and
                           the write and read clocks of the five FIFOs)
 ========================= =====================================================
