@@ -653,7 +653,7 @@ Views
 on a planted bad view (``make view-check-tests``). The three run in CI (run
 ci-6), and the views and their checks passed in the release run (run
 release-1.0), where the Liberty views came within 5.5 ps of the block's own
-timing at SS and 1.1 ps at FF.
+timing at SS and 1.0 ps at FF.
 
 ============================= ============================= ==========================================
 View                          File                          Contents and read-back check
