@@ -179,6 +179,15 @@ route-r2 is described in the record of route-r3.
      - 0 DRC markers at sign-off
      - 43,407
      - d1558e1 (tag release-1.0); views and their checks pass
+   * - ci-7
+     - full CI, 25 of 25 steps
+     - +24.1
+     - 0
+     - +7.1
+     - not kept
+     - 0
+     - 43,407
+     - 48894bd, the records of release 1.0
 
 Records
 -------
@@ -200,3 +209,4 @@ Records
    ci-6
    signoff-3
    release-1.0
+   ci-7
