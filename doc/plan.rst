@@ -159,11 +159,27 @@ written, delivery never reads a descriptor before it holds its page.
 A PDU may use the pool's reserve when the mode lookup gives its SN as the
 lower window edge and the PDU is complete (RF 0), or is a segment whose SO is
 at or below the delivered offset that the lookup gives (see "Lower-edge
-streaming"). Its pages then go straight to delivery or are released, and never
-wait in the directory. The engine fetches up to two descriptor indexes ahead
-and keeps them for its next PDU. It asks with ``allocate_reserve`` only for a
-page that has waited a cycle for its index, so that an index kept for a later
-PDU never comes from the reserve.
+streaming"). A complete PDU may also use it as a follower, when its SN is the
+next SN after a complete PDU of its bearer that may use the reserve and is
+still held in an engine (see "Pool and directory capacity"). Its pages then go
+straight to delivery or are released, and never wait in the directory. The
+engine fetches up to two descriptor indexes ahead and keeps them for its next
+PDU. It asks with ``allocate_reserve`` only for a page that has waited a cycle
+for its index, so that an index kept for a later PDU never comes from the
+reserve.
+
+Each engine keeps a chain entry for the last complete PDU that it parsed and
+that may use the reserve: its bearer, the SN that follows it (modulo 32 for
+UM 5-bit SNs and 1,024 otherwise) and a valid bit. The entry is written in the
+first cycle after the header is decoded, and it is cleared when that PDU is
+dropped in the engine and by the core reset. A PDU of another bearer, or one
+that may not use the reserve, leaves the entry as it is. In the same cycle
+every engine compares its own bearer and SN with the entries of all engines,
+its own included. On a match with a complete PDU, the engine sets its reserve
+flag and marks the PDU as a follower unless the lookup already placed it at
+the lower edge. A follower that asks for the reserve while ``pool_low`` is set
+records this in its PDU record (``drop_reason`` 1 with ``drop`` 0, see
+"Record formats").
 
 An engine never waits on the pool beyond a few cycles of arbitration. When it
 needs a descriptor and the pool's flags show the pool empty, or at its reserve
@@ -428,7 +444,11 @@ PDU record (``pdu_record_t``): ``drop`` and ``drop_reason``, ``bearer``,
 ``mode``, ``sn``, ``rf``, ``lsf``, ``poll``, ``fi``, ``so_start`` and
 ``so_end`` (the byte range), ``has_pages``, the chain's ``head`` and ``tail``,
 and the counts of ``pages`` and ``pieces``. A dropped PDU still sends its
-record, so that the order FIFO advances and its pages are released.
+record, so that the order FIFO advances and its pages are released. A record
+with ``drop`` 0 has ``drop_reason`` 0, except a follower that asked for the
+reserve while the pool was at its reserve, whose ``drop_reason`` is 1. The
+reorder manager drops such a record with that reason unless its SN is at the
+lower edge when it is processed.
 
 Mode answer (``mode_answer_t``): ``configured``, ``mode``, ``lower`` and
 ``delivered``.
@@ -715,6 +735,10 @@ handed over in the same way (see "Lower-edge streaming").
 If the lower edge then reaches further held SNs, they are delivered by a walk
 (see "Reorder manager").
 
+A follower that took descriptors from the reserve (see "Record formats") is
+dropped before the receive rules are applied unless its SN is the lower edge,
+so it is never filed.
+
 Any other accepted PDU is filed. A new SN takes a free way of its directory set
 (two ways, set chosen by a hash of bearer and SN). When both ways are taken and
 the SN is the bearer's lower edge, it takes an entry of the four-entry stash.
@@ -795,6 +819,10 @@ beat. The table gives every cause.
      - 1
      - PDUs dropped
    * - No free descriptor, no free directory entry
+     - 1
+     - PDUs dropped
+   * - Follower that took reserve descriptors and is not at the lower edge
+       when processed
      - 1
      - PDUs dropped
    * - AXI error response on a page of the PDU
@@ -880,12 +908,7 @@ A PDU that may not use the reserve is refused a descriptor while 200 or fewer
 are free, and any PDU is refused while none is free. The engine then drops it
 at once, its pages are released (reason 1) and the PDUs-dropped counter is
 incremented. An AM bearer recovers such a PDU by retransmission, and a UM
-bearer loses it. Note that the lower edge and delivered offset seen at the
-lookup do not yet include PDUs of the bearer that are still in other engines.
-While the pool is at its reserve, an in-sequence PDU that follows its
-predecessor within about 32 cycles is therefore dropped as well, and so is a
-lower-edge segment that follows the one before it too closely to see its
-bytes delivered. Each engine also keeps up to two descriptor indexes fetched
+bearer loses it. Each engine also keeps up to two descriptor indexes fetched
 ahead, which count as taken, so out-of-order PDUs can be refused with up to
 2 x ``ENGINES`` (6) pages fewer than 1,848 filed.
 
@@ -900,6 +923,51 @@ size is the most pages that one PDU can take (see "Page writing"), so a
 lower-edge PDU or segment always fits once the reserve is free. One that is
 refused while other lower-edge traffic holds part of the reserve finds it free
 at a later retransmission.
+
+The lower edge that an engine sees at its lookup does not yet include PDUs of
+the bearer that are still in engines, since the reorder manager takes their
+records only after their write responses. In-sequence traffic therefore
+arrives with SNs above the edge that the lookup gives. A complete PDU whose
+SN is the next after a complete PDU of its bearer that may use the reserve,
+and that is the last such PDU of an engine, may use the reserve as a follower
+(see "Parse engine"). Followers chain, so back-to-back in-sequence PDUs of one
+bearer keep the reserve through any number of engines, and PDUs of other
+bearers in between do not break the chain.
+
+Records reach the reorder manager in dispatch order, so a follower is
+processed after its predecessor. If the predecessor was delivered, the
+follower is at the lower edge and is delivered at once as well. If the
+predecessor was dropped after all (bad header, refused descriptor, AXI error,
+ingress reset, duplicate or outside the window) or a timer moved the edge, the
+follower is no longer at the edge. A follower whose record shows that it took
+descriptors from the reserve is then dropped by the reorder manager, with its
+pages released (reason 1) and the PDUs-dropped counter incremented, exactly as
+the engine would have dropped it without the follower rule. A follower that
+took no descriptor from the reserve is handled like any other PDU. Nothing
+is therefore filed in the reserve, and it still drains. While a walk of the
+bearer is queued or in flight, or the segment slow path is busy, the record
+is issued again as any other record, and the rule applies once it ends.
+
+The follower rule has these limits.
+
+* A predecessor is seen only while it is the last complete PDU of its engine
+  that may use the reserve. When that engine has parsed a later such PDU, of
+  any bearer, before the follower's header is decoded, the follower is refused
+  as before while the pool is at its reserve.
+* A segment is never a follower and never a predecessor, since the engine
+  cannot tell whether it completes its SN. The lower-edge segment that follows
+  the one before it too closely to see its bytes delivered is still refused
+  while the pool is at its reserve, and an AM bearer recovers it by
+  retransmission.
+* Followers share the reserve with the lower-edge PDU. The reserve holds one
+  PDU of the largest size, so a lower-edge PDU of more than 200 pages less
+  the pages that followers hold is refused when the pool runs empty. The
+  followers then leave (delivered or dropped), and the retransmission of an
+  AM PDU finds the reserve free again unless new followers take it first.
+* A chain entry that has gone stale (its PDU long delivered) can make a later
+  PDU a follower. Such a PDU is not at the edge when it is processed, so it
+  is dropped if it took reserve descriptors, as it would have been refused
+  without the rule.
 
 This settles the case of an AM bearer whose lower-edge SN is resent as large
 segments while the pool is full of the bearer's own filed PDUs. Each segment
