@@ -472,6 +472,39 @@ wrappers keep every macro from being written while it is high. The scan
 shift simulation of the routed netlist stops ``clk_core`` and ``clk_l2`` low
 and holds both reset pins low while it shifts.
 
+Both modes hold ``scan_en`` constant, so sign-off does not time its buffer
+tree. Run scan-enable-1 timed it on its own, in ``shift`` at the slow corner
+with the case analysis on ``scan_en`` lifted, on the layout built from commit
+d7c1e10, which equals that of release 1.0. A capture cycle keeps
+``test_mode`` at 1, so ``scan_clk`` clocks it through the clock muxes, and the
+tester's change of ``scan_en`` before and after it is judged against the
+``scan_clk`` period.
+
+=================================== =========================================
+Figure                              Value (run scan-enable-1)
+=================================== =========================================
+Input delay of ``scan_en``          2,500 ps after the ``scan_clk`` edge, at
+                                    the mean register clock arrival
+Clock arrival at the reference      347.7 ps
+register of the input delay
+Latest arrival at an SE pin         4,959.0 ps after the edge at the clock
+                                    port, at
+                                    ``g_engine[0].u_engine.pointers[0][29]``
+Of which the tree from the port     2,111.3 ps
+Largest SE setup                    72.4 ps
+Slack at the ``scan_clk`` period    +5,228.3 ps
+(10 ns)
+Slack at the ``clk_core`` period    -3,867.5 ps
+(904.2 ps)
+=================================== =========================================
+
+``scan_en`` reaches all 23,179 SE pins. The tester may therefore change it up
+to 7.73 ns after a ``scan_clk`` edge, counted like the port budgets from the
+mean register clock arrival, which is 2.27 ns before the capture edge. The
+tree alone takes more than two ``clk_core`` periods, so ``scan_en`` could not
+change within one capture cycle at the ``clk_core`` rate. Hold on the tree at
+the fast corner was not checked.
+
 Every flop is scanned except the six stages of the two reset synchronisers.
 The chains hold 23,179 flops, which is the 23,185 registers of run signoff-3
 less those six stages. Chain ``i`` runs from ``scan_in[i]`` to
@@ -822,4 +855,8 @@ The block also has limits of function that the SoC must allow for.
   counted (*Gallinule-RLC specification*, section "Limits of a PDU").
 * The clock muxes are not glitch-free, and only ``func`` and ``shift`` are
   timed (see "Test").
+* The block has no spare cells. Neither release 1.0 nor its functional ECO
+  (release 1.1, which adds cells to the routed database) contains any, so a
+  later change of function needs new base layers and all masks, not a
+  metal-only change.
 * The macro figures are estimates (see "Estimates from the macro models").

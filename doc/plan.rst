@@ -1283,6 +1283,46 @@ arrangement: orientation and pin side of every macro, the 16 um channels,
 the table clock pins at the north end of their channels, the blocked gaps
 and halos, the pin edges and the routing layers.
 
+The descriptor pool's free map (``free_map``, 2,048 scan flops) has no region
+or guide of its own, and timing-driven global placement put it in the north
+end of the west band, against the north and west core edges. Its flops span x
+1.9 to 58.7 um and y 161.1 to 221.3 um around a centroid at (30.4, 191.0), with
+the 64 find-first registers (``candidate_row``) among them. Placement did not
+draw it towards its clients. The engines take a descriptor from it for every
+page, and the allocated index runs from the find-first registers through the
+bank and client selection to the engines' index queues within one cycle,
+across 285 um. The frees of the delivery side come in over a shorter wire. A
+free is registered at delivery's output, again 33 um on at the pool's free
+port, and then crosses 122 um to the map, 145 um in a straight line from
+delivery's register. The banks whose descriptors the map tracks lie 166 to
+334 um away.
+
+The distances below are Manhattan distances from the free map's centroid,
+taken between cell centres on the final DEF built from commit d7c1e10, whose
+layout equals that of release 1.0 (commit d1558e1, run ci-7). The engines and
+delivery are represented by their registers.
+
+================================== ========================== ============
+Group                              Centroid (um)              From the
+                                                              free map (um)
+================================== ========================== ============
+Engines 0, 1 and 2                 (126.8, 58.0)              229.4
+Engine 0                           (146.9, 32.3)              275.2
+Engine 1                           (83.9, 80.6)               163.8
+Engine 2                           (149.7, 61.0)              249.2
+Engines' index queues              (171.9, 47.6)              284.9
+(``indexes``, ``index_count``)
+Banks 0 to 3, upper row            x 185.2, 218.0, 235.7,     166.2 to 249.4
+                                   268.4, y 179.7
+Banks 4 to 7, lower row            x 185.2, 218.0, 235.7,     251.2 to 334.4
+                                   268.4, y 94.7
+All eight banks                    (226.8, 137.2)             250.3
+Delivery                           (195.3, 202.1)             175.9
+Delivery's free port               (151.1, 215.7)             145.3
+(``free_valid``, ``free_index``)
+Pool's register of that port       (123.1, 220.7)             122.4
+================================== ========================== ============
+
 ======== ============================ ===================== ===================
 Edge     Ports                        Layers                Budget
 ======== ============================ ===================== ===================
@@ -1479,10 +1519,13 @@ In ``shift``, ``scan_en`` selects the scan inputs, the clock gates are held
 open through their test enable, the macro wrappers hold the chip enables low,
 and the reset synchronisers are bypassed. ``scan_en`` is distributed on a
 buffer tree. ``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``.
-The scan ports have 2.5 ns of input and output delay on ``scan_clk``. Clusters
-of spare gates and flops, a few hundred cells in all, are placed after global
-placement for metal-only changes. A scan shift simulation flushes a pattern
-through every chain of the final netlist.
+The scan ports have 2.5 ns of input and output delay on ``scan_clk``. A scan
+shift simulation flushes a pattern through every chain of the final netlist.
+
+No spare cells are placed. Release 1.0 has none, and neither has its functional
+ECO (release 1.1), which adds its cells to the routed database. A later change
+of function therefore needs new base layers and a full mask set, not a
+metal-only change.
 
 Gate-level simulations
 ~~~~~~~~~~~~~~~~~~~~~~

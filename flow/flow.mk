@@ -187,3 +187,13 @@ flow-results-tests:
 	! python3 scripts/check_flow_results.py --summary $(BAD_INPUTS)/summary.txt --drc $(BAD_INPUTS)/drc.rpt \
 	  --pending $(BAD_INPUTS)/pending
 	@echo "flow-results-tests: the result check failed on its bad input"
+
+# scan_en from its port to every scan flop in shift at the slow corner, with the case on scan_en lifted
+# like the views, it never reruns a stage of the flow, so it reads the final layout as it stands
+.PHONY: scan-enable-arrival
+
+scan-enable-arrival: flow/settings.tcl flow/scan_enable_arrival.tcl $(SHIFT_SDC_FILE)
+	rm -f $(FLOW_BUILD)/reports/scan_enable_arrival.txt
+	mkdir -p $(FLOW_BUILD)/reports
+	$(RUN_PNR) flow/scan_enable_arrival.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan_enable_arrival.log
+	test -s $(FLOW_BUILD)/reports/scan_enable_arrival.txt

@@ -178,7 +178,7 @@ route-r2 is described in the record of route-r3.
      - not kept
      - 0 DRC markers at sign-off
      - 43,407
-     - d1558e1 (tag release-1.0); views and their checks pass
+     - d1558e1; views and their checks pass
    * - ci-7
      - full CI, 25 of 25 steps
      - +24.1
@@ -188,6 +188,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - 43,407
      - 48894bd, the records of release 1.0
+   * - scan-enable-1
+     - ``scan_en`` tree in shift, slow corner
+     - +5,228.3 (SE pins)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - layout of d7c1e10, equal to release 1.0
 
 Records
 -------
@@ -210,3 +219,4 @@ Records
    signoff-3
    release-1.0
    ci-7
+   scan-enable-1

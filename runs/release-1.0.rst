@@ -1,9 +1,10 @@
 release-1.0: the release run on commit d1558e1
 ==============================================
 
-Release 1.0 of ``rlc_ul`` is commit d1558e1 of main, tagged ``release-1.0``.
-A clean clone of it, with an empty build folder and nothing else on the
-machine, ran three steps in a row:
+Release 1.0 of ``rlc_ul`` is commit d1558e1 of main. Releases are named by
+their commit, and the repository carries no tags. A clean clone of it, with
+an empty build folder and nothing else on the machine, ran three steps in a
+row:
 
 ================================================ ========= ======== ==========
 Step                                             Exit      Time     Memory
