@@ -8,9 +8,11 @@ THREADS ?= 8
 all: place
 
 include tools/tools.mk
+include tools/eco.mk
 include tools/netlist_sim.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -170,16 +170,28 @@ reserve.
 
 Each engine keeps a chain entry for the last complete PDU that it parsed and
 that may use the reserve: its bearer, the SN that follows it (modulo 32 for
-UM 5-bit SNs and 1,024 otherwise) and a valid bit. The entry is written in the
-first cycle after the header is decoded, and it is cleared when that PDU is
-dropped in the engine and by the core reset. A PDU of another bearer, or one
-that may not use the reserve, leaves the entry as it is. In the same cycle
-every engine compares its own bearer and SN with the entries of all engines,
-its own included. On a match with a complete PDU, the engine sets its reserve
-flag and marks the PDU as a follower unless the lookup already placed it at
-the lower edge. A follower that asks for the reserve while ``pool_low`` is set
-records this in its PDU record (``drop_reason`` 1 with ``drop`` 0, see
-"Record formats").
+UM 5-bit SNs and 1,024 otherwise) and a valid bit. In the first cycle after
+the header is decoded, the engine compares its bearer and SN with the entries
+of all engines, its own included. On a match with a complete PDU, it sets its
+reserve flag and marks the PDU as a follower unless the lookup already placed
+it at the lower edge. In the next cycle a complete PDU whose reserve flag is
+set, and which is not being dropped, writes the engine's entry. The entry is
+cleared when that PDU is dropped in the engine, and by the core reset. A PDU
+of another bearer, or one that may not use the reserve, leaves the entry as
+it is. Mode answers reach the engines at most one every second cycle, so a
+PDU decoded right after its predecessor already sees the predecessor's entry.
+A PDU that takes a descriptor from the reserve is marked in its record
+(``drop_reason`` 1 with ``drop`` 0, see "Record formats"), whether it is at the
+lower edge or a follower. It takes one either by asking with
+``allocate_reserve`` while ``pool_low`` is set, or by taking an index that was
+granted from the reserve to an earlier PDU. Such an index stays at the head of
+the engine's index queue when its PDU is dropped or cut before a page takes
+it, and the next PDU takes it without asking. The engine flags it (a reserve
+request while ``pool_low`` was set, answered by a grant) until the queue is
+empty, and a PDU that runs while the flag and ``pool_low`` are set is marked.
+Release 1.0 marked neither, so a lower-edge PDU whose window a record ahead of
+it had moved, or the PDU after a cut lower-edge PDU, could be filed with a
+descriptor of the reserve.
 
 An engine never waits on the pool beyond a few cycles of arbitration. When it
 needs a descriptor and the pool's flags show the pool empty, or at its reserve
@@ -445,10 +457,10 @@ PDU record (``pdu_record_t``): ``drop`` and ``drop_reason``, ``bearer``,
 ``so_end`` (the byte range), ``has_pages``, the chain's ``head`` and ``tail``,
 and the counts of ``pages`` and ``pieces``. A dropped PDU still sends its
 record, so that the order FIFO advances and its pages are released. A record
-with ``drop`` 0 has ``drop_reason`` 0, except a follower that asked for the
-reserve while the pool was at its reserve, whose ``drop_reason`` is 1. The
-reorder manager drops such a record with that reason unless its SN is at the
-lower edge when it is processed.
+with ``drop`` 0 has ``drop_reason`` 0, except one that took a descriptor from
+the reserve (see "Parse engine"), whose ``drop_reason`` is 1. The reorder
+manager drops such a record with that reason unless its SN is at the lower
+edge when it is processed.
 
 Mode answer (``mode_answer_t``): ``configured``, ``mode``, ``lower`` and
 ``delivered``.
@@ -735,9 +747,14 @@ handed over in the same way (see "Lower-edge streaming").
 If the lower edge then reaches further held SNs, they are delivered by a walk
 (see "Reorder manager").
 
-A follower that took descriptors from the reserve (see "Record formats") is
-dropped before the receive rules are applied unless its SN is the lower edge,
-so it is never filed.
+A PDU that took descriptors from the reserve (see "Record formats") is dropped
+before the receive rules are applied unless its SN is the lower edge, so it is
+never filed. A marked duplicate is therefore counted as dropped (reason 1). The test is registered at R2 from the forwarded context
+(lower edge, mode and walking flag) and the segment path's busy flag, and the
+record is dropped at R3. Records issue every second cycle and only a finish
+record issues while the segment path is busy, so the busy flag at R2 is the
+one at R3. The test compares the SN with the lower edge rather than
+subtracting, which keeps it off the R2 paths that the subtractions load.
 
 Any other accepted PDU is filed. A new SN takes a free way of its directory set
 (two ways, set chosen by a hash of bearer and SN). When both ways are taken and
@@ -821,8 +838,8 @@ beat. The table gives every cause.
    * - No free descriptor, no free directory entry
      - 1
      - PDUs dropped
-   * - Follower that took reserve descriptors and is not at the lower edge
-       when processed
+   * - PDU that took reserve descriptors and is not at the lower edge when
+       processed
      - 1
      - PDUs dropped
    * - AXI error response on a page of the PDU
@@ -941,10 +958,12 @@ predecessor was dropped after all (bad header, refused descriptor, AXI error,
 ingress reset, duplicate or outside the window) or a timer moved the edge, the
 follower is no longer at the edge. A follower whose record shows that it took
 descriptors from the reserve is then dropped by the reorder manager, with its
-pages released (reason 1) and the PDUs-dropped counter incremented, exactly as
-the engine would have dropped it without the follower rule. A follower that
-took no descriptor from the reserve is handled like any other PDU. Nothing
-is therefore filed in the reserve, and it still drains. While a walk of the
+pages released (reason 1) and the PDUs-dropped counter incremented, as the
+engine would have dropped it without the follower rule. The same holds for a
+lower-edge PDU whose window moved on before its record was processed, for
+example by a UM window push of a PDU dispatched before it. A PDU that took no
+descriptor from the reserve is handled like any other PDU. Nothing is
+therefore filed in the reserve, and it still drains. While a walk of the
 bearer is queued or in flight, or the segment slow path is busy, the record
 is issued again as any other record, and the rule applies once it ends.
 
@@ -1623,18 +1642,25 @@ The reorder protocol is model-checked with two Murphi models (``make model``,
 outside CI). They were written alongside the reorder manager's RTL rather than
 before it.
 
-* The message model has two bearers, four SNs with a window of two, two
-  engines, a pool of three descriptors with a reserve of two, and two
-  directory ways. It covers new PDUs, AM retransmissions (the same PDU, with
-  its page count fixed at first transmission), loss, UM timer expiry, release
-  of the UM bearer by configuration and the drop rule of the pool. HARQ
-  duplicates of UM PDUs are switched off (``DUPLICATES`` is 0), because with
-  them the model ran past five minutes; duplicates are covered by the pipeline
-  model and the bench. It checks that
-  every page is either free, held or delivered exactly once, that each bearer
+* The message model has two bearers (bearer 0 AM, bearer 1 UM), four SNs with
+  a window of two, two engines, a pool of three descriptors with a reserve of
+  two, and two directory ways. It covers new PDUs, AM retransmissions (the same
+  PDU, with its page count fixed at first transmission), loss, UM timer
+  expiry, PDUs cut in an engine after their header is decoded (a bad header or
+  an ingress reset), the drop rule of the pool and the follower rule, with each
+  engine's chain entry, the mark in the PDU record and the reorder manager's
+  drop of a marked record that is not at the lower edge. HARQ duplicates of UM
+  PDUs and the release of the UM bearer by configuration are switched off
+  (``DUPLICATES`` and ``RELEASES`` are 0) to keep the run under five minutes.
+  Each was run separately without the liveness property and gave no error. The
+  model checks that every page is free, held or delivered exactly once, that
+  the directory never holds more descriptors than the pool less its reserve,
+  that no marked record is filed, that a PDU allowed the reserve is refused
+  only while other traffic holds part of it, that a follower is delivered when
+  its SN is the lower edge as its record is processed, that each bearer
   delivers its SNs in order, and that every page comes back (no deadlock). AM
-  segments are outside it, and are covered by the bench and the reference
-  model.
+  segments and the engines' indexes fetched ahead are outside it, and are
+  covered by the bench and the reference model.
 * The pipeline model runs R0 to R4 cycle by cycle with two bearers, eight SNs
   with a window of four, two sets of two ways and six records (duplicates and
   out-of-order SNs among them), with the write-done forwarding and nothing
@@ -1652,12 +1678,13 @@ descriptor was freed. The engine's drop rule under "Parse engine" removes the
 deadlock, and ``+test=capacity`` fills the pool and sends the refused PDUs
 again.
 
-``make model-faults`` checks that the models can fail. It plants three faults
-in copies of the models and fails unless each is found: an engine that waits
-for a descriptor and a lower-edge PDU larger than the reserve (the case that
-the 200-descriptor reserve and lower-edge streaming now rule out) in the
-message model, and the pipeline
-without its forwarding in the pipeline model.
+``make model-faults`` checks that the models can fail. It plants eight faults
+in copies of the models and fails unless each is found: in the message model an
+engine that waits for a descriptor, a lower-edge PDU larger than the reserve, a
+lower-edge PDU left unmarked when it takes a reserve descriptor, a marked record
+filed when late, a marked follower dropped although at the lower edge, followers
+refused the reserve, and a mark set only by the first page; and in the pipeline
+model the pipeline without its forwarding.
 
 A Python reference model implements the receive rules atomically per PDU, the
 page and beat formats and the counters. It writes the directed cases in

@@ -10,7 +10,8 @@ const
   ENGINES: 2;
   WAYS: 2;
   DUPLICATES: 0;
-  RELEASES: 1;
+  RELEASES: 0;
+  EDGE_MARKS: true;
 
 type
   bearer_t: 0..1;
@@ -30,7 +31,16 @@ type
     need: pages_t;
     have: pages_t;
     reserve: boolean;
+    follower: boolean;
+    marked: boolean;
+    owed: boolean;
     dropped: boolean;
+  end;
+
+  chain_rec: record
+    valid: boolean;
+    bearer: bearer_t;
+    next: sn_t;
   end;
 
   entry_rec: record
@@ -55,6 +65,7 @@ var
   duplicates: 0..DUPLICATES;
   releases: 0..RELEASES;
   engines: array [engine_t] of engine_rec;
+  chain: array [engine_t] of chain_rec;
   order: array [0..ENGINES-1] of engine_t;
   order_count: queue_t;
   free: pool_t;
@@ -105,6 +116,22 @@ begin
     endif;
   endfor;
   return total;
+end;
+
+-- forget chain entries whose next sn can never arrive again; they match
+-- nothing, and keeping them only multiplies the states
+procedure prune();
+begin
+  for e: engine_t do
+    if chain[e].valid then
+      if chain[e].next >= NEW_SNS | !configured[chain[e].bearer] |
+         (chain[e].bearer = 0 & chain[e].next + WINDOW < sent[0]) |
+         (chain[e].bearer = 1 & arrived[1][chain[e].next] & duplicates = DUPLICATES) then
+        undefine chain[e];
+        chain[e].valid := false;
+      endif;
+    endif;
+  endfor;
 end;
 
 procedure pdcp_gets(b: bearer_t; s: sn_t; pages: pages_t);
@@ -160,21 +187,32 @@ var
   b: bearer_t;
   s: sn_t;
   placed: boolean;
+  at_edge: boolean;
+  delivered: boolean;
 begin
   b := engines[e].bearer;
   s := engines[e].sn;
+  at_edge := s = windows[b].lower;
+  delivered := false;
   if engines[e].dropped then
+    release_pages(engines[e].have);
+  elsif engines[e].marked & !at_edge then
+    -- late pdu holding reserve pages: dropped before the receive rules
+    cover "late follower dropped by the manager" engines[e].follower;
     release_pages(engines[e].have);
   elsif offset(windows[b].lower, s) >= WINDOW | filed(b, s) then
     release_pages(engines[e].have);
-  elsif s = windows[b].lower then
+  elsif at_edge then
+    cover "follower with reserve pages delivered after its predecessor" engines[e].owed & engines[e].marked;
     pdcp_gets(b, s, engines[e].have);
+    delivered := true;
     windows[b].lower := (s + 1) % SNS;
     if offset(windows[b].lower, windows[b].highest) >= WINDOW then
       windows[b].highest := windows[b].lower;
     endif;
     advance(b);
   else
+    assert !engines[e].marked "pdu with reserve pages filed";
     placed := false;
     for w: way_t do
       if !placed & !directory[w].valid then
@@ -192,6 +230,7 @@ begin
     endif;
     advance(b);
   endif;
+  assert delivered | !(engines[e].owed & at_edge) "follower at the lower edge not delivered";
   undefine engines[e];
   engines[e].state := idle;
 end;
@@ -206,30 +245,59 @@ ruleset b: bearer_t; pages: pages_t do
   begin
     size[b][sent[b]] := pages;
     sent[b] := sent[b] + 1;
+    prune();
   end;
 end;
 
 -- a sent pdu reaches an idle engine: AM retransmits the same pdu without
--- limit, UM sends once, plus HARQ duplicates; the mode lookup gives the lower edge
+-- limit, UM sends once, plus HARQ duplicates; the mode lookup gives the lower edge.
+-- owed restates the follower rule from the predecessors still held in engines,
+-- apart from the chain entries, and is cleared when the pdu is cut or finds the
+-- pool empty
 ruleset b: bearer_t; s: sn_t; e: engine_t do
   rule "pdu arrives"
     !configuring & engines[e].state = idle & s < sent[b] &
     ((b = 0 & s + WINDOW >= sent[b]) | (b = 1 & (!arrived[b][s] | duplicates < DUPLICATES)))
   ==>
+  var
+    lookup: boolean;
+    match: boolean;
+    entitled: boolean;
   begin
     if b = 1 & arrived[b][s] then
       duplicates := duplicates + 1;
     endif;
     arrived[b][s] := true;
+    lookup := s = windows[b].lower;
+    match := false;
+    entitled := false;
+    for other: engine_t do
+      if chain[other].valid & chain[other].bearer = b & chain[other].next = s then
+        match := true;
+      endif;
+      if engines[other].state != idle & !engines[other].dropped & engines[other].reserve &
+         engines[other].bearer = b & (engines[other].sn + 1) % SNS = s then
+        entitled := true;
+      endif;
+    endfor;
     engines[e].state := configured[b] ? filling : finished;
     engines[e].bearer := b;
     engines[e].sn := s;
     engines[e].need := size[b][s];
     engines[e].have := 0;
-    engines[e].reserve := s = windows[b].lower;
+    engines[e].follower := configured[b] & !lookup & match;
+    engines[e].reserve := configured[b] & (lookup | engines[e].follower);
+    engines[e].marked := false;
+    engines[e].owed := configured[b] & entitled;
     engines[e].dropped := !configured[b];
+    if engines[e].reserve then
+      chain[e].valid := true;
+      chain[e].bearer := b;
+      chain[e].next := (s + 1) % SNS;
+    endif;
     order[order_count] := e;
     order_count := order_count + 1;
+    prune();
   end;
 end;
 
@@ -243,6 +311,11 @@ ruleset e: engine_t do
     (free > RESERVE | (engines[e].reserve & free > 0))
   ==>
   begin
+    -- a lower-edge pdu is marked too: a UM edge skipped while it waits can
+    -- bring its sn back into the window as a new one, to be filed
+    if engines[e].reserve & (engines[e].follower | EDGE_MARKS) & free <= RESERVE then
+      engines[e].marked := true;
+    endif;
     free := free - 1;
     engines[e].have := engines[e].have + 1;
     if engines[e].have = engines[e].need | engines[e].dropped then
@@ -255,6 +328,27 @@ ruleset e: engine_t do
     ((!engines[e].reserve & free <= RESERVE) | free = 0)
   ==>
   begin
+    assert !engines[e].reserve | engine_pages() + delivering > engines[e].have
+      "pdu refused although the reserve held nothing else";
+    if free = 0 then
+      engines[e].owed := false;
+    endif;
+    if engines[e].reserve then
+      undefine chain[e];
+      chain[e].valid := false;
+    endif;
+    engines[e].dropped := true;
+    engines[e].state := finished;
+  end;
+
+  -- bad header or ingress reset once the header is decoded
+  rule "engine cuts a pdu"
+    engines[e].state = filling & engines[e].reserve
+  ==>
+  begin
+    undefine chain[e];
+    chain[e].valid := false;
+    engines[e].owed := false;
     engines[e].dropped := true;
     engines[e].state := finished;
   end;
@@ -337,6 +431,7 @@ begin
   configured[config_bearer] := false;
   configuring := false;
   undefine config_bearer;
+  prune();
 end;
 
 startstate
@@ -360,6 +455,8 @@ begin
   for e: engine_t do
     undefine engines[e];
     engines[e].state := idle;
+    undefine chain[e];
+    chain[e].valid := false;
   endfor;
   order_count := 0;
   free := POOL;
@@ -375,8 +472,10 @@ end;
 invariant "every descriptor and page has one owner"
   free + engine_pages() + held_pages() + delivering = POOL;
 
-liveness "the AM bearer can always go on to deliver every sn"
-  received[0] = NEW_SNS;
+invariant "nothing is filed in the reserve"
+  held_pages() <= POOL - RESERVE;
 
-liveness "every page comes back"
-  free = POOL;
+-- both goals in one property to halve the liveness pass, the longest part of
+-- the run; received[0] never falls, so this is no weaker than two properties
+liveness "the AM bearer delivers every sn and every page comes back"
+  received[0] = NEW_SNS & free = POOL;

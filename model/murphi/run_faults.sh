@@ -27,4 +27,20 @@ check engine_waits
 sed 's/MAX_PAGES: 2;/MAX_PAGES: 3;/' model/murphi/messages.m > "$out/pdu_over_reserve.m"
 check pdu_over_reserve
 
+# follower rule
+sed 's/EDGE_MARKS: true;/EDGE_MARKS: false;/' model/murphi/messages.m > "$out/edge_unmarked.m"
+check edge_unmarked
+
+sed 's/elsif engines\[e\].marked \& !at_edge then/elsif engines[e].marked \& !at_edge \& false then/' model/murphi/messages.m > "$out/late_follower_filed.m"
+check late_follower_filed
+
+sed 's/elsif engines\[e\].marked \& !at_edge then/elsif engines[e].marked \& (!at_edge | engines[e].follower) then/' model/murphi/messages.m > "$out/edge_follower_dropped.m"
+check edge_follower_dropped
+
+sed 's/engines\[e\].reserve := configured\[b\] \& (lookup | engines\[e\].follower);/engines[e].reserve := configured[b] \& lookup;/' model/murphi/messages.m > "$out/follower_refused.m"
+check follower_refused
+
+sed 's/\& free <= RESERVE then/\& free <= RESERVE \& engines[e].have = 0 then/' model/murphi/messages.m > "$out/mark_first_page.m"
+check mark_first_page
+
 exit $status

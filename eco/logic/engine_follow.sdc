@@ -1,0 +1,7 @@
+# budgets from the release layout's arrivals, in ps from the clock edge at the registers
+create_clock -name clk_core -period 904.2 [get_ports clk]
+set_input_delay 250 -clock clk_core [all_inputs]
+set_input_delay 450 -clock clk_core [get_ports {chains_*}]
+set_input_delay 600 -clock clk_core [get_ports {reserve_next stop}]
+set_output_delay 200 -clock clk_core [get_ports {reserve_d reason_d}]
+set_output_delay 450 -clock clk_core [get_ports {chain_*}]
