@@ -3,7 +3,7 @@ TOP := rlc_ul
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place route final signoff bench early checks model ci clean
+.PHONY: all synth floorplan place route final signoff signoff-1.0 bench early checks model ci clean
 
 all: place
 
@@ -35,9 +35,13 @@ model-faults:
 ci:
 	bash scripts/ci.sh
 
-# layout from the netlist to gds, the project's checks, and the sign-off command in full
+# release 1.1: release 1.0 to gds, the eco, the project's checks, and the sign-off command in full
 signoff:
 	bash scripts/signoff.sh
+
+# release 1.0 alone, as it was signed off
+signoff-1.0:
+	bash scripts/signoff_1_0.sh
 
 # unit benches of the engine, the pool with delivery, and the reorder manager
 UNIT_FLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0

@@ -20,7 +20,11 @@ are the architecture changes made since. G and H are faults found after the
 first integration, by the Murphi message model and by the four-state
 simulation. I is the change of floorplan that the first routed layout forced,
 J the change that settles row S4, and K a fault found by the four-state
-simulation of the routed netlist.
+simulation of the routed netlist. L is the change of function of release 1.1,
+M and N are faults of the reserve rules that its message model and its new
+test found, and R1 to R7 come from the review of that change, made from the
+requirements, the changed sections of the specification and the ECO plan
+(*Gallinule-RLC release 1.1 ECO*).
 Each test is marked "run" when it has been run, whatever its result, and
 "planned" when it has not. Bench runs are named as in the specification's
 section on verification, and layout runs as in *Runs*.
@@ -408,3 +412,100 @@ section on verification, and layout runs as in *Runs*.
      - ``make four-state`` on the routed netlist (run);
        ``+test=reset_core``, ``+test=reset_l2`` and ``+test=reset_both``
        (run)
+   * - L
+     - Row A left a known loss: with the pool at its reserve, an in-sequence
+       PDU that follows its predecessor within about 32 cycles does not see
+       itself at the lower edge and is dropped, so a UM bearer loses data
+       whenever the out-of-order backlog of other bearers fills the pool.
+     - moderate
+     - Release 1.1: a complete PDU whose SN is the next after a complete PDU
+       of its bearer that may use the reserve, and that is among the last
+       eight such PDUs in the follower table, may use the reserve. A PDU that
+       takes a reserve descriptor is marked in its record, and the reorder
+       manager drops a marked record unless it is at the lower edge.
+     - ``+test=followers`` (run: fails on release 1.0 with 38 of 40
+       in-sequence PDUs dropped, passes on 1.1); ``make model`` (run)
+   * - M
+     - Found by the message model with the follower rule. UM SN 20 takes the
+       pool to its reserve and SN 0, at the lower edge, takes a reserve
+       descriptor. SN 20's record pushes the window past SN 0, whose record
+       then lies ahead of the new window and is filed, so the directory holds
+       one page of the reserve. Release 1.0 has the same fault.
+     - moderate
+     - Every PDU that takes a reserve descriptor is marked, lower-edge PDUs
+       included, so the late record is dropped (reason 1).
+     - ``make model`` and ``make model-faults`` (fault ``edge_unmarked``)
+       (run); the window-push case of ``+test=followers`` (planned)
+   * - N
+     - Found by ``+test=followers +variant=reset``. An index granted from the
+       reserve stays at the head of an engine's index queue when an ingress
+       reset cuts its PDU before a page takes it. The next PDU takes it
+       without asking and is filed, so 1,849 pages were filed against a
+       limit of 1,848. Release 1.0 has the same fault (12 of 12 seeds).
+     - moderate
+     - The engine flags a reserve index until its queue is empty or the pool
+       leaves its reserve, and a PDU that runs while the flag is set is
+       marked, so it is dropped unless it is at the lower edge.
+     - ``+test=followers`` with its reset variant (run, passes on 1.1 over 8
+       seeds)
+   * - R1
+     - One chain entry per engine, as first planned, is overwritten when the
+       engine takes a lower-edge PDU of another bearer: A/10 in engine 0,
+       then B/5 in engine 0, then A/11 is no follower and is refused,
+       although A/10 is still in engine 0's record queue.
+     - serious
+     - A shared follower table of eight entries, written in turn, replaces
+       the per-engine entries. Eight later reserve PDUs of other bearers
+       between two PDUs of a bearer still break the chain, which is a stated
+       limit of the specification.
+     - the interleaved burst of ``+test=followers`` (run)
+   * - R2
+     - The first trial of the ECO stage hung new flops on clock leaves and
+       scan links of registers up to 86 um away. A release scan net then
+       drove a far SI pin (slew 380 ps), a clock leaf gained far loads
+       (skew 35.6 ps), and a release path lost 38 ps of setup. The repair
+       also shifted a release cell by one site.
+     - serious
+     - Each new flop is placed beside the register whose clock leaf and
+       chain position it takes (at most two new flops a leaf), the tapped
+       scan nets may be buffered, and any release cell that the repair moves
+       or resizes is put back before routing.
+     - ECO trial on the release database (run: skew 26.2 ps, hold +7.1 ps,
+       no release cell moved); sign-off of the ECO (planned)
+   * - R3
+     - A dropped PDU cleared its engine's chain entry even when a different
+       PDU had written it.
+     - moderate
+     - Gone with the shared table: entries are never cleared by a drop, and
+       a stale entry only makes a later PDU a follower that is dropped when
+       late.
+     - ``make model`` (run)
+   * - R4
+     - The reserve flag of the index queue could stay set after the pool
+       left its reserve while a page took the flagged index, and mark a
+       later PDU that took no reserve descriptor.
+     - moderate
+     - The flag is cleared whenever the pool is above its reserve.
+     - ``+test=followers`` (run)
+   * - R5
+     - A marked lower-edge PDU whose edge has moved on (a duplicate copy, or
+       a UM timer) is counted as dropped (reason 1), where release 1.0
+       counted a duplicate or a PDU outside the window.
+     - moderate
+     - Accepted and stated in the specification. Keeping the old counts
+       would need the window comparison at R3, on a critical path.
+     - ``+test=followers`` duplicate variant (run)
+   * - R6
+     - The ECO adds its flops to the chains of the registers beside them, so
+       the 15 ``clk_core`` chains are no longer balanced within one flop.
+     - minor
+     - Accepted: the new flops go to the nearest few chains with the fewest
+       additions. The chain table gives each length, and the shift test uses
+       it.
+     - ``make eco-checks`` (scan shift of the ECO netlist, run)
+   * - R7
+     - The ECO plan gave a wrong flop count and no trial figures.
+     - minor
+     - Corrected in *Gallinule-RLC release 1.1 ECO*.
+     - none needed
+

@@ -168,18 +168,19 @@ PDU. It asks with ``allocate_reserve`` only for a page that has waited a cycle
 for its index, so that an index kept for a later PDU never comes from the
 reserve.
 
-Each engine keeps a chain entry for the last complete PDU that it parsed and
-that may use the reserve: its bearer, the SN that follows it (modulo 32 for
-UM 5-bit SNs and 1,024 otherwise) and a valid bit. In the first cycle after
-the header is decoded, the engine compares its bearer and SN with the entries
-of all engines, its own included. On a match with a complete PDU, it sets its
-reserve flag and marks the PDU as a follower unless the lookup already placed
-it at the lower edge. In the next cycle a complete PDU whose reserve flag is
-set, and which is not being dropped, writes the engine's entry. The entry is
-cleared when that PDU is dropped in the engine, and by the core reset. A PDU
-of another bearer, or one that may not use the reserve, leaves the entry as
-it is. Mode answers reach the engines at most one every second cycle, so a
-PDU decoded right after its predecessor already sees the predecessor's entry.
+A follower table (``follower_table``) beside the engines holds eight entries,
+each for one of the last complete PDUs that may use the reserve: its bearer,
+the SN that follows it (modulo 32 for UM 5-bit SNs and 1,024 otherwise) and a
+valid bit. Entries are written in turn and cleared only by the core reset. In
+the first cycle after its header is decoded, an engine sends its bearer and SN
+to the table, which compares them with every entry. On a match with a complete
+PDU, the engine sets its reserve flag, unless the lookup already set it. In
+the next cycle a complete PDU whose reserve flag is set, and which is not
+being dropped, writes the next entry. Mode answers reach the engines at most
+one every second cycle, so at most one engine asks and one writes in a cycle,
+and a PDU decoded right after its predecessor already finds the predecessor's
+entry.
+
 A PDU that takes a descriptor from the reserve is marked in its record
 (``drop_reason`` 1 with ``drop`` 0, see "Record formats"), whether it is at the
 lower edge or a follower. It takes one either by asking with
@@ -188,7 +189,8 @@ granted from the reserve to an earlier PDU. Such an index stays at the head of
 the engine's index queue when its PDU is dropped or cut before a page takes
 it, and the next PDU takes it without asking. The engine flags it (a reserve
 request while ``pool_low`` was set, answered by a grant) until the queue is
-empty, and a PDU that runs while the flag and ``pool_low`` are set is marked.
+empty, or until the pool leaves its reserve, and a PDU that runs while the
+flag and ``pool_low`` are set is marked.
 Release 1.0 marked neither, so a lower-edge PDU whose window a record ahead of
 it had moved, or the PDU after a cut lower-edge PDU, could be filed with a
 descriptor of the reserve.
@@ -946,10 +948,11 @@ the bearer that are still in engines, since the reorder manager takes their
 records only after their write responses. In-sequence traffic therefore
 arrives with SNs above the edge that the lookup gives. A complete PDU whose
 SN is the next after a complete PDU of its bearer that may use the reserve,
-and that is the last such PDU of an engine, may use the reserve as a follower
+and that is among the last eight such PDUs, may use the reserve as a follower
 (see "Parse engine"). Followers chain, so back-to-back in-sequence PDUs of one
 bearer keep the reserve through any number of engines, and PDUs of other
-bearers in between do not break the chain.
+bearers in between break the chain only when eight complete PDUs that may use
+the reserve come between two PDUs of the bearer.
 
 Records reach the reorder manager in dispatch order, so a follower is
 processed after its predecessor. If the predecessor was delivered, the
@@ -969,10 +972,12 @@ is issued again as any other record, and the rule applies once it ends.
 
 The follower rule has these limits.
 
-* A predecessor is seen only while it is the last complete PDU of its engine
-  that may use the reserve. When that engine has parsed a later such PDU, of
-  any bearer, before the follower's header is decoded, the follower is refused
-  as before while the pool is at its reserve.
+* A predecessor is seen only while it is among the last eight complete PDUs
+  that may use the reserve. When eight later such PDUs, of any bearers, are
+  decoded before the follower's header, the follower is refused as before
+  while the pool is at its reserve. At the workload rate eight PDUs take 64
+  cycles, against write responses of up to 190 cycles, so this happens only
+  when more than eight bearers stream in sequence at the same time.
 * A segment is never a follower and never a predecessor, since the engine
   cannot tell whether it completes its SN. The lower-edge segment that follows
   the one before it too closely to see its bytes delivered is still refused
@@ -983,10 +988,15 @@ The follower rule has these limits.
   the pages that followers hold is refused when the pool runs empty. The
   followers then leave (delivered or dropped), and the retransmission of an
   AM PDU finds the reserve free again unless new followers take it first.
-* A chain entry that has gone stale (its PDU long delivered) can make a later
-  PDU a follower. Such a PDU is not at the edge when it is processed, so it
-  is dropped if it took reserve descriptors, as it would have been refused
+* An entry that has gone stale (its PDU long delivered or dropped) can make a
+  later PDU a follower. Such a PDU is not at the edge when it is processed, so
+  it is dropped if it took reserve descriptors, as it would have been refused
   without the rule.
+* A PDU that took a reserve descriptor at the lower edge and whose SN the edge
+  has passed when its record is processed (a duplicate copy, or a UM timer or
+  window push ahead of it) is counted as dropped (reason 1), where release 1.0
+  counted a duplicate or a PDU outside the window (reasons 2 and 3). Keeping
+  the old counts would put a window comparison on the critical R3 path.
 
 This settles the case of an AM bearer whose lower-edge SN is resent as large
 segments while the pool is full of the bearer's own filed PDUs. Each segment

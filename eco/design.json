@@ -19,6 +19,7 @@
     "build/eco/src/rtl/reorder_segment.sv",
     "build/eco/src/rtl/reorder_manager.sv",
     "build/eco/src/rtl/delivery.sv",
+    "build/eco/src/rtl/follower_table.sv",
     "build/eco/src/rtl/rlc_ul.sv"
   ],
   "inc": [],
@@ -75,8 +76,7 @@
       "+test=reset_both",
       "+test=review +cases=duplicates_back_to_back,modes_interleaved,long_sdu_and_timeout,segment_orders,reestablish_held,um5_wrap_pdcp_stall,release_after_pdu,pdu_length_limit,um5_slow_axi_id,many_lis,lower_edge_segments,lower_edge_streaming,segment_trim,am_timer_poll,clearing_and_status",
       "+test=capacity",
-      "+test=followers",
-      "+test=followers +variant=reset +seed=4"
+      "+test=followers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,6 +24,7 @@ $(ECO_PLAN): $(FLOW_BUILD)/final.odb $(ECO_LOGIC_NETLISTS) scripts/eco_plan.py
 	  --registers $(SYNTH_DIR)/$(TOP).registers.tsv \
 	  --engine-logic $(ECO_LOGIC_DIR)/engine_follow/engine_follow.v \
 	  --manager-logic $(ECO_LOGIC_DIR)/manager_late_drop/manager_late_drop.v \
+	  --table-logic $(ECO_LOGIC_DIR)/follower_table_eco/follower_table_eco.v \
 	  --chains $(FLOW_BUILD)/scan_chains.txt --plan $@.new --new-chains $(ECO_FLOW)/scan_chains.txt \
 	  > $(ECO_BUILD)/plan.log
 	head -1 $(ECO_BUILD)/plan.log
@@ -53,3 +54,29 @@ eco-views: eco-final
 
 eco-view-checks: eco-views
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_BUILD)/views view-checks
+
+# equivalence with the patched rtl: the eco layout's netlist, and the synthesis of the patched rtl
+.PHONY: eco-equivalence eco-equivalence-synthesis eco-followers-on-release
+
+eco-equivalence: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_NETLIST=$(ECO_FLOW)/final.v EQ_SCAN=1 \
+	  EQ_HINTS=$(SYNTH_DIR)/hints
+
+eco-equivalence-synthesis: $(ECO_SRC)/.patched $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  EQ_HINTS=$(ECO_SYNTH_DIR)/hints
+
+# the new test on the release rtl must fail: the patched bench with the rtl of release 1.0
+ECO_RELEASE_BENCH := $(ECO_BUILD)/release_bench
+ECO_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --x-initial unique --x-assign unique --top-module rlc_ul_tb
+
+eco-followers-on-release: $(ECO_SRC)/.patched
+	rm -rf $(ECO_RELEASE_BENCH)
+	verilator $(ECO_BENCH_FLAGS) --Mdir $(ECO_RELEASE_BENCH) -I$(ECO_SRC)/tb -Irtl $(MACRO_MODELS) $(CELL_MODELS) \
+	  $(RTL_FILES) $(ECO_SRC)/tb/rlc_tb_pkg.sv $(ECO_SRC)/tb/rlc_ul_tb.sv > $(ECO_BUILD)/release_bench.log 2>&1
+	$(ECO_RELEASE_BENCH)/Vrlc_ul_tb +test=followers +period_ns=0.9042 > $(ECO_BUILD)/release_followers.log 2>&1 || true
+	grep -E '^followers (alone|interleaved|after)' $(ECO_BUILD)/release_followers.log
+	! grep -q 'BENCH PASS' $(ECO_BUILD)/release_followers.log
+	grep -q 'BENCH FAIL' $(ECO_BUILD)/release_followers.log
+	@echo "eco-followers-on-release: the follower test fails on the rtl of release 1.0, as it must"

@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set held {}
+set start_places {}
 foreach inst [$block getInsts] {
   lappend held $inst
+  dict set start_places [$inst getId] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 puts "eco: [llength $held] cells kept, [llength $fillers] fillers taken out"
 
@@ -40,6 +42,18 @@ foreach cell $eco_cells {
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+proc moved_release_cells {stage} {
+  set moved {}
+  foreach inst $::held {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {$now ne [dict get $::start_places [$inst getId]]} {
+      lappend moved [$inst getName]
+    }
+  }
+  puts "eco: after $stage, [llength $moved] release cells changed master or place [lrange $moved 0 9]"
+  return $moved
 }
 
 proc eco_pin {name pin} {
@@ -102,7 +116,13 @@ foreach item $eco_scan {
 }
 global_connect
 
-# legalise the new cells alone
+# legalise the new cells alone, with room around each, since the new logic gathers where its loads meet
+set new_cells {}
+foreach cell $eco_cells {
+  lappend new_cells [lindex $cell 0]
+}
+set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
+
 set locked {}
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -111,18 +131,16 @@ foreach inst $held {
   }
 }
 detailed_placement
+moved_release_cells "first legalisation"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
 check_placement -verbose
 
 # the new logic crosses between engines, so its nets are buffered and its cells sized on the
 # placement, every cell and net of the release held as it is
 read_modes {} func
-set new_cells {}
-foreach cell $eco_cells {
-  lappend new_cells [lindex $cell 0]
-}
 set kept_cells {}
 foreach inst $held {
   if {[[$inst getMaster] getType] ni {CORE_WELLTAP}} {
@@ -142,18 +160,37 @@ set_dont_touch [get_nets $kept_nets]
 estimate_parasitics -placement
 set_dont_use $dont_use_cells
 repair_design -max_wire_length $max_wire_length
+moved_release_cells "repair_design"
 repair_timing -setup -setup_margin 30 -skip_pin_swap
+# the repair may shift a release cell by a site while it sizes its neighbours: put every one back
+foreach name [moved_release_cells "repair_timing"] {
+  set inst [$block findInst $name]
+  lassign [dict get $start_places [$inst getId]] master_name x y
+  if {[[$inst getMaster] getName] ne $master_name} {
+    $inst swapMaster [$db findMaster $master_name]
+  }
+  $inst setLocation $x $y
+}
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 unset_dont_touch [get_cells $kept_cells]
 unset_dont_touch [get_nets $kept_nets]
+set added_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getId]]} {
+    lappend added_cells [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $added_cells] -left 2 -right 2
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
+moved_release_cells "second legalisation"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -instances [get_cells $added_cells] -left 0 -right 0
 check_placement -verbose
 
 # route the new and changed nets
@@ -179,13 +216,23 @@ foreach inst $held {
 }
 set covered {}
 set added 0
+set changed {}
 foreach inst [$block getInsts] {
   if {[dict exists $kept_ids [$inst getId]]} {
-    continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {$now eq [dict get $start_places [$inst getId]]} {
+      continue
+    }
+    lappend changed "[$inst getName] [dict get $start_places [$inst getId]] -> $now"
+  } else {
+    incr added
   }
-  incr added
   set box [$inst getBBox]
   dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+}
+puts "eco: [llength $changed] release cells changed master or place"
+foreach line [lrange $changed 0 19] {
+  puts "  $line"
 }
 set restored 0
 set dropped_fillers {}

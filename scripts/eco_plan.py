@@ -13,7 +13,11 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
-LEAF_ADDITIONS = 4
+LEAF_ADDITIONS = 2
+BIN = 5000
+WINDOW = 8
+TABLE_REACH = 120000
+NEAREST_CHOICES = 6
 ENGINES = 3
 
 
@@ -45,6 +49,24 @@ def read_module(path):
         for name in names.split(","):
             ports[name.strip()] = (direction, size if width else 0)
     return ports, read_netlist(path)
+
+
+def read_fillers(path):
+    """places and widths (in placement units, from the master's name) of the fillers"""
+    fillers = []
+    in_components = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if in_components and "FILLER" in line:
+            match = re.match(r"\s*-\s+\S+\s+(FILLER\S*).*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                width = 54 if "xp5" in match.group(1) else 108
+                fillers.append((int(match.group(2)), int(match.group(3)), width))
+    return fillers
 
 
 def read_placement(path):
@@ -82,6 +104,7 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--engine-logic", required=True)
     parser.add_argument("--manager-logic", required=True)
+    parser.add_argument("--table-logic", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--new-chains", required=True)
@@ -119,8 +142,10 @@ def main():
     touched = set()
     anchors = {}          # new cell -> location guess
 
-    def add_logic(module_cells, prefix, port_nets, inputs_only):
+    def add_logic(module_cells, prefix, port_nets, flop_prefix=None):
         """instances of a synthesised module under prefix; port_nets maps port bits to block nets"""
+        if flop_prefix is None:
+            flop_prefix = prefix
         net_of = {}
         for name, (master, pins) in module_cells.items():
             for pin, net in pins.items():
@@ -136,7 +161,7 @@ def main():
         for name, (master, pins) in module_cells.items():
             flop = master.startswith("DFF")
             if flop:
-                instance = prefix + name
+                instance = flop_prefix + name
                 master = SCAN_FLOP
             else:
                 instance = prefix + "eco_" + name.replace("_", "")
@@ -175,7 +200,6 @@ def main():
         return min(candidates, key=lambda item: abs(item[1][0] - point[0]) + abs(item[1][1] - point[1]))
 
     flops_by_engine = {}
-    chain_nets = {}
     for engine in range(ENGINES):
         prefix = "g_engine[%d].u_engine." % engine
         rtl = "g_engine[%d].u_engine." % engine
@@ -188,12 +212,7 @@ def main():
 
         for index in range(3):
             bit("state_n", index, qn(rtl + "state[%d]" % index))
-        for index in range(11):
-            bit("bearer_n", index, qn(rtl + "bearer[%d]" % index))
-        for index in range(10):
-            bit("sn_n", index, qn(rtl + "sn[%d]" % index))
         for index in range(2):
-            bit("mode_n", index, qn(rtl + "mode[%d]" % index))
             bit("index_count_n", index, qn(rtl + "index_count[%d]" % index))
         port_nets["reserve_n"] = qn(rtl + "reserve")
         port_nets["reserve_next"] = cells[reserve][1]["D"]
@@ -211,43 +230,72 @@ def main():
         if len(stop_nets) != 1:
             fail("engine %d: the drop flag and reason bit 0 of its records have different next states %s"
                  % (engine, sorted(stop_nets)))
-        port_nets["stop"] = stop_nets.pop()
+        stop_net = stop_nets.pop()
+        port_nets["drop_n"] = qn(rtl + "drop")
+        port_nets["cut_n"] = qn(rtl + "cut")
 
         resets = [(net, location_of_net(net)) for net, polarity in reset_nets.items()
                   if polarity == 0 and location_of_net(net) is not None]
         port_nets["rst"] = nearest(resets, home)[0]
 
         # outputs
-        port_nets["reserve_d"] = prefix + "eco_reserve_next"
-        port_nets["reason_d"] = prefix + "eco_reason_next"
-        new_nets.extend([port_nets["reserve_d"], port_nets["reason_d"]])
-        port_nets["chain_valid"] = prefix + "chain_valid"
-        new_nets.append(port_nets["chain_valid"])
-        for index in range(11):
-            bit("chain_bearer", index, prefix + "chain_bearer[%d]" % index)
-            new_nets.append(prefix + "chain_bearer[%d]" % index)
-        for index in range(10):
-            bit("chain_next", index, prefix + "chain_next[%d]" % index)
-            new_nets.append(prefix + "chain_next[%d]" % index)
-        chain_nets[engine] = port_nets
+        for port in ("reserve_d", "reason_d", "follow_check", "chain_write"):
+            port_nets[port] = prefix + "eco_" + port
+            new_nets.append(port_nets[port])
+        port_nets["follow_match"] = "u_follower_table.eco_match"
         disconnects.append((reserve, "D"))
         connections.append((reserve, "D", port_nets["reserve_d"]))
         for flop in reason_flops:
             disconnects.append((flop, "D"))
             connections.append((flop, "D", port_nets["reason_d"]))
-        touched.update([port_nets["reserve_next"], port_nets["stop"]])
+        touched.update([port_nets["reserve_next"], stop_net])
         flops_by_engine[engine] = (prefix, home, port_nets)
 
-    # chain entries of every engine go to every engine
+    # the follower table, between the engines
+    table_nets = {"match": "u_follower_table.eco_match", "clk": "u_follower_table.eco_clock_placeholder"}
+    new_nets.append(table_nets["match"])
+    # the table's logic goes to the window of most free sites near the engines, since the engines
+    # themselves are packed and their mouths congest the router
+    centre = (sum(flops_by_engine[engine][1][0] for engine in range(ENGINES)) / ENGINES,
+              sum(flops_by_engine[engine][1][1] for engine in range(ENGINES)) / ENGINES)
+    free_bins = collections.Counter()
+    for x, y, width in read_fillers(args.def_file):
+        free_bins[(x // BIN, y // BIN)] += width
+    best = None
+    for (bin_x, bin_y) in list(free_bins):
+        window = sum(free_bins[(bin_x + i, bin_y + j)] for i in range(WINDOW) for j in range(WINDOW))
+        middle = ((bin_x + WINDOW / 2) * BIN, (bin_y + WINDOW / 2) * BIN)
+        if abs(middle[0] - centre[0]) + abs(middle[1] - centre[1]) > TABLE_REACH:
+            continue
+        if best is None or window > best[0]:
+            best = (window, middle)
+    if best is None:
+        fail("no free window for the follower table near the engines")
+    table_home = best[1]
+    print("eco plan: follower table at (%.1f, %.1f) um, %.0f um^2 free in its window"
+          % (table_home[0] / 1000, table_home[1] / 1000, best[0] * 270 / 1e6))
+    resets = [(net, location_of_net(net)) for net, polarity in reset_nets.items()
+              if polarity == 0 and location_of_net(net) is not None]
+    table_nets["rst"] = nearest(resets, table_home)[0]
     for engine in range(ENGINES):
-        prefix, home, port_nets = flops_by_engine[engine]
-        for other in range(ENGINES):
-            other_nets = chain_nets[other]
-            port_nets["chains_valid[%d]" % other] = other_nets["chain_valid"]
-            for index in range(11):
-                port_nets["chains_bearer[%d]" % (other * 11 + index)] = other_nets["chain_bearer[%d]" % index]
-            for index in range(10):
-                port_nets["chains_next[%d]" % (other * 10 + index)] = other_nets["chain_next[%d]" % index]
+        rtl = "g_engine[%d].u_engine." % engine
+        port_nets = flops_by_engine[engine][2]
+        table_nets["check[%d]" % engine] = port_nets["follow_check"]
+        table_nets["write[%d]" % engine] = port_nets["chain_write"]
+        for index in range(11):
+            table_nets["bearer_n[%d]" % (engine * 11 + index)] = qn(rtl + "bearer[%d]" % index)
+        for index in range(10):
+            table_nets["sn_n[%d]" % (engine * 10 + index)] = qn(rtl + "sn[%d]" % index)
+        for index in range(2):
+            table_nets["mode_n[%d]" % (engine * 2 + index)] = qn(rtl + "mode[%d]" % index)
+    table_ports, table_cells = read_module(args.table_logic)
+    missing = [port for port in table_ports if all(not key.startswith(port + "[") and key != port
+                                                   for key in table_nets)]
+    if missing:
+        fail("follower table: ports without a net: %s" % missing)
+    table_made = add_logic(table_cells, "u_follower_table.", table_nets, flop_prefix="")
+    for name, _ in table_made:
+        anchors[name] = table_home
 
     engine_made = {}
     for engine in range(ENGINES):
@@ -257,7 +305,7 @@ def main():
         if missing:
             fail("engine %d: ports without a net: %s" % (engine, missing))
         port_nets["clk"] = prefix + "eco_clock_placeholder"
-        engine_made[engine] = add_logic(engine_cells, prefix, port_nets, False)
+        engine_made[engine] = add_logic(engine_cells, prefix, port_nets)
         for name, _ in engine_made[engine]:
             anchors[name] = home
 
@@ -280,7 +328,7 @@ def main():
     for index in range(6):
         port_nets["segment_state_n[%d]" % index] = qn(prefix + "u_segment.state[%d]" % index)
     old_loads = list(loads[drop_n])
-    manager_made = add_logic(manager_cells, prefix, port_nets, False)
+    manager_made = add_logic(manager_cells, prefix, port_nets)
     for name, _ in manager_made:
         anchors[name] = places[drop_flop]
     for name, pin in old_loads:
@@ -305,9 +353,13 @@ def main():
     for instance, pin, net in connections:
         if instance in new_names and pin != "CLK":
             nets_of_cell[instance].add(net)
+    held_home = {name for name, _ in table_made}
     for _ in range(30):
         moved = {}
         for name in new_names:
+            if name in held_home:
+                moved[name] = position[name]
+                continue
             xs, ys = [], []
             for net in nets_of_cell[name]:
                 for point in fixed_points[net]:
@@ -355,35 +407,41 @@ def main():
             seen += 1
         return None
 
-    # each new flop takes the clock leaf and scan enable of a nearby ungated register of its unit, and
-    # enters the chain just ahead of that register, so the new scan link shares its clock leaf
-    groups = [("g_engine[%d].u_engine." % engine, [name for name, flop in engine_made[engine] if flop])
-              for engine in range(ENGINES)]
-    groups.append(("u_reorder_manager.", [name for name, flop in manager_made if flop]))
+    # each new flop takes the clock leaf and scan enable of the nearest free ungated register, is placed
+    # beside it, and enters the chain just ahead of it, so its scan link is short and shares the leaf.
+    # among the nearest few, the register whose chain has taken the fewest new flops is chosen
+    flops = [name for engine in range(ENGINES) for name, flop in engine_made[engine] if flop]
+    flops += [name for name, flop in table_made if flop]
+    flops += [name for name, flop in manager_made if flop]
+    references = [(name, place) for name, place in ungated("") if name not in first_of]
     used_references = set()
-    for unit, flops in groups:
-        references = [(name, place) for name, place in ungated(unit) if name not in first_of]
-        for name in flops:
-            point = position[name]
-            chosen = None
-            for reference, place in sorted(references, key=lambda item: abs(item[1][0] - point[0])
-                                           + abs(item[1][1] - point[1])):
-                clock = cells[reference][1]["CLK"]
-                if reference in used_references or leaf_added[clock] >= LEAF_ADDITIONS:
-                    continue
-                row = chain_of(reference)
-                if row is None:
-                    continue
-                chosen = reference
+    chain_added = collections.Counter()
+    for name in flops:
+        point = position[name]
+        choices = []
+        for reference, place in sorted(references, key=lambda item: abs(item[1][0] - point[0])
+                                       + abs(item[1][1] - point[1])):
+            clock = cells[reference][1]["CLK"]
+            if reference in used_references or leaf_added[clock] >= LEAF_ADDITIONS:
+                continue
+            row = chain_of(reference)
+            if row is None or row[1] != "clk_core":
+                continue
+            choices.append((chain_added[row[0]], len(choices), reference, clock, row))
+            if len(choices) == NEAREST_CHOICES:
                 break
-            if chosen is None:
-                fail("no register near %s to take its clock and chain position from" % name)
-            used_references.add(chosen)
-            leaf_added[clock] += 1
-            disconnects.append((name, "CLK"))
-            clock_hookup.append((name, clock, cells[chosen][1]["SE"], chosen))
-            scan_inserts.append((chosen, [name], row[0]))
-            row[2] = str(int(row[2]) + 1)
+        if not choices:
+            fail("no register near %s to take its clock and chain position from" % name)
+        _, _, reference, clock, row = min(choices)
+        used_references.add(reference)
+        leaf_added[clock] += 1
+        chain_added[row[0]] += 1
+        position[name] = places[reference]
+        disconnects.append((name, "CLK"))
+        clock_hookup.append((name, clock, cells[reference][1]["SE"], reference))
+        scan_inserts.append((reference, [name], row[0]))
+        touched.add(cells[reference][1]["SI"])
+        row[2] = str(int(row[2]) + 1)
 
     for net in list(touched):
         if net.startswith("1'"):
@@ -425,8 +483,8 @@ def main():
     masters = collections.Counter(master for _, master in new_cells)
     print("eco plan: %d cells (%d flops), %d new nets, %d nets touched, %d pins moved"
           % (len(new_cells), masters[SCAN_FLOP], len(new_nets), len(touched), len(disconnects)))
-    for after, order, chain in scan_inserts:
-        print("eco plan: chain %s takes %d flops ahead of %s" % (chain, len(order), after))
+    for chain, count in sorted(chain_added.items(), key=lambda item: int(item[0])):
+        print("eco plan: chain %s takes %d flops" % (chain, count))
 
 
 if __name__ == "__main__":

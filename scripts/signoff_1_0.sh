@@ -1,7 +1,7 @@
 #!/bin/bash
-# the whole sign-off from a clean checkout: layout to GDS, the project's own checks and the sign-off command in full
+# the sign-off of release 1.0 alone: layout to GDS, the project's own checks and the sign-off command in full
 set -u
-LOG_DIR=build/signoff_steps
+LOG_DIR=build/signoff_steps_1_0
 source scripts/steps.sh
 
 step synthesis make synth
@@ -12,6 +12,6 @@ step flow_results make flow-results
 step scan_shift make scan-shift
 step four_state make four-state
 step equivalence make equivalence EQ_NETLIST=build/flow/final.v EQ_SCAN=1
-step signoff signoff run signoff/rlc_ul.toml -j 4 --record --out build/signoff/full
+step signoff signoff run signoff/rlc_ul.toml -j 4 --out build/signoff/full_1_0
 
 finish
