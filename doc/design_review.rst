@@ -435,7 +435,8 @@ section on verification, and layout runs as in *Runs*.
      - Every PDU that takes a reserve descriptor is marked, lower-edge PDUs
        included, so the late record is dropped (reason 1).
      - ``make model`` and ``make model-faults`` (fault ``edge_unmarked``)
-       (run); the window-push case of ``+test=followers`` (planned)
+       (run); the ``window_push`` case of ``+test=followers`` (run: SN 0 is
+       released with reason 1 on 1.1, filed on 1.0)
    * - N
      - Found by ``+test=followers +variant=reset``. An index granted from the
        reserve stays at the head of an engine's index queue when an ingress

@@ -10,11 +10,12 @@ technology script (``make tech``, which derives the seven-layer technology
 LEF, the routing tracks and the layer RC from the kit) and the stage scripts
 of the flow, together with the views listed under "Views".
 
-Each figure names the run that made it (see *Runs*). The outline, the pins,
-the grid and the scan chains are fixed before the clock tree, and the placed
-layouts of runs signoff-2, ci-6 and signoff-3 are the same file. The full
-sign-off run on a clean checkout of this layout gave SIGNOFF PASS (run
-signoff-3).
+These notes describe release 1.1, a functional ECO on the routed database of
+release 1.0 (*Gallinule-RLC release 1.1 ECO*). Its ports, pins, pin order,
+outline, grid and every cell of release 1.0 are unchanged, and it adds 195
+scan flops and their logic. Each figure names the run that made it (see
+*Runs*). Figures of release 1.0 that the ECO does not change (outline, pins,
+grid, keep-outs) come from its runs, signoff-3 and release-1.0.
 
 Outline and orientation
 -----------------------
@@ -833,16 +834,17 @@ gave SIGNOFF PASS.
 The block also has limits of function that the SoC must allow for.
 
 * The descriptor pool holds 2,048 pages, of which the last 200 are a
-  reserve for PDUs at their bearer's lower window edge. The lower edge that
-  an engine sees at its mode lookup does not yet include PDUs of the bearer
-  still in other engines, and the specification states the consequence
-  (*Gallinule-RLC specification*, section "Pool and directory capacity"):
-  "While the pool is at its reserve, an in-sequence PDU that follows its
-  predecessor within about 32 cycles is therefore dropped as well, and so
-  is a lower-edge segment that follows the one before it too closely to see
-  its bytes delivered." Such PDUs are counted as dropped. AM recovers them by
-  retransmission, and UM loses them (*Gallinule-RLC design review*, rows A
-  and J).
+  reserve for PDUs at their bearer's lower window edge and for the
+  in-sequence PDUs that follow them (*Gallinule-RLC specification*, section
+  "Pool and directory capacity"). A follower is recognised while its
+  predecessor is among the last eight complete PDUs that may use the
+  reserve, so more than eight bearers streaming in sequence at once can
+  still lose in-sequence PDUs while the pool is at its reserve. A lower-edge
+  segment that follows the one before it too closely is refused as in
+  release 1.0. A PDU that took a reserve descriptor and whose edge has moved
+  on by the time its record is processed is counted as dropped (reason 1),
+  where release 1.0 counted a duplicate or a PDU outside the window. AM
+  recovers dropped PDUs by retransmission, and UM loses them.
 * Each engine keeps up to eight finished PDUs waiting for their write
   responses. At the workload rate this covers a NoC write latency of up to
   about 190 ``clk_core`` cycles (170 ns), and a longer latency stalls the

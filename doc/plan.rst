@@ -1653,24 +1653,30 @@ outside CI). They were written alongside the reorder manager's RTL rather than
 before it.
 
 * The message model has two bearers (bearer 0 AM, bearer 1 UM), four SNs with
-  a window of two, two engines, a pool of three descriptors with a reserve of
-  two, and two directory ways. It covers new PDUs, AM retransmissions (the same
-  PDU, with its page count fixed at first transmission), loss, UM timer
-  expiry, PDUs cut in an engine after their header is decoded (a bad header or
-  an ingress reset), the drop rule of the pool and the follower rule, with each
-  engine's chain entry, the mark in the PDU record and the reorder manager's
-  drop of a marked record that is not at the lower edge. HARQ duplicates of UM
-  PDUs and the release of the UM bearer by configuration are switched off
-  (``DUPLICATES`` and ``RELEASES`` are 0) to keep the run under five minutes.
-  Each was run separately without the liveness property and gave no error. The
-  model checks that every page is free, held or delivered exactly once, that
-  the directory never holds more descriptors than the pool less its reserve,
-  that no marked record is filed, that a PDU allowed the reserve is refused
-  only while other traffic holds part of it, that a follower is delivered when
-  its SN is the lower edge as its record is processed, that each bearer
-  delivers its SNs in order, and that every page comes back (no deadlock). AM
-  segments and the engines' indexes fetched ahead are outside it, and are
-  covered by the bench and the reference model.
+  a window of two, two engines, a follower table of two entries, a pool of
+  three descriptors with a reserve of two, and two directory ways. It covers
+  new PDUs, AM retransmissions (the same PDU, with its page count fixed at
+  first transmission), loss, UM timer expiry, PDUs cut in an engine after
+  their header is decoded (a bad header or an ingress reset), the drop rule of
+  the pool and the follower rule, with the table written in turn and left
+  unchanged by a drop, the mark in the PDU record and the reorder manager's
+  drop of a marked record that is not at the lower edge. Two entries is the
+  smallest table whose write pointer moves. An engine holds its PDU until the
+  record is processed, so two engines write at most one entry between a
+  predecessor and a follower decoded while the predecessor is still held, and
+  only the entries of processed predecessors are overwritten in the model.
+  HARQ duplicates of UM PDUs and the release of the UM bearer by configuration
+  are switched off (``DUPLICATES`` and ``RELEASES`` are 0) to keep the run
+  under five minutes. Each was run separately without the liveness property
+  and gave no error. The model checks that every page is free, held or
+  delivered exactly once, that the directory never holds more descriptors than
+  the pool less its reserve, that no marked record is filed, that a PDU
+  allowed the reserve is refused only while other traffic holds part of it,
+  that a follower whose predecessor was among the last two table writes at its
+  decode is delivered when its SN is the lower edge as its record is
+  processed, that each bearer delivers its SNs in order, and that every page
+  comes back (no deadlock). AM segments and the engines' indexes fetched ahead
+  are outside it, and are covered by the bench and the reference model.
 * The pipeline model runs R0 to R4 cycle by cycle with two bearers, eight SNs
   with a window of four, two sets of two ways and six records (duplicates and
   out-of-order SNs among them), with the write-done forwarding and nothing
@@ -1688,13 +1694,15 @@ descriptor was freed. The engine's drop rule under "Parse engine" removes the
 deadlock, and ``+test=capacity`` fills the pool and sends the refused PDUs
 again.
 
-``make model-faults`` checks that the models can fail. It plants eight faults
-in copies of the models and fails unless each is found: in the message model an
+``make model-faults`` checks that the models can fail. It plants ten faults in
+copies of the models and fails unless each is found: in the message model an
 engine that waits for a descriptor, a lower-edge PDU larger than the reserve, a
 lower-edge PDU left unmarked when it takes a reserve descriptor, a marked record
 filed when late, a marked follower dropped although at the lower edge, followers
-refused the reserve, and a mark set only by the first page; and in the pipeline
-model the pipeline without its forwarding.
+refused the reserve, a mark set only by the first page, a follower table whose
+write pointer never advances and a table entry never written; and in the
+pipeline model the pipeline without its forwarding. A fault whose edit leaves
+the model unchanged fails the check.
 
 A Python reference model implements the receive rules atomically per PDU, the
 page and beat formats and the counters. It writes the directed cases in

@@ -8,6 +8,7 @@ const
   RESERVE: 2;
   MAX_PAGES: 2;
   ENGINES: 2;
+  ENTRIES: 2;
   WAYS: 2;
   DUPLICATES: 0;
   RELEASES: 0;
@@ -22,6 +23,7 @@ type
   engine_t: scalarset(ENGINES);
   queue_t: 0..ENGINES;
   way_t: 0..WAYS-1;
+  slot_t: 0..ENTRIES-1;
   engine_state_t: enum { idle, filling, finished };
 
   engine_rec: record
@@ -37,7 +39,7 @@ type
     dropped: boolean;
   end;
 
-  chain_rec: record
+  follower_rec: record
     valid: boolean;
     bearer: bearer_t;
     next: sn_t;
@@ -65,7 +67,9 @@ var
   duplicates: 0..DUPLICATES;
   releases: 0..RELEASES;
   engines: array [engine_t] of engine_rec;
-  chain: array [engine_t] of chain_rec;
+  followers: array [slot_t] of follower_rec;
+  follower_slot: slot_t;
+  history: array [slot_t] of follower_rec; -- last writes, newest first
   order: array [0..ENGINES-1] of engine_t;
   order_count: queue_t;
   free: pool_t;
@@ -118,18 +122,27 @@ begin
   return total;
 end;
 
--- forget chain entries whose next sn can never arrive again; they match
--- nothing, and keeping them only multiplies the states
+function stale(f: follower_rec): boolean;
+begin
+  return f.valid &
+    (f.next >= NEW_SNS | !configured[f.bearer] |
+     (f.bearer = 0 & f.next + WINDOW < sent[0]) |
+     (f.bearer = 1 & arrived[1][f.next] & duplicates = DUPLICATES));
+end;
+
+-- forget follower entries whose next sn can never arrive again; they match
+-- nothing, and keeping them only multiplies the states. the slot pointer
+-- still moves over them as over any other entry
 procedure prune();
 begin
-  for e: engine_t do
-    if chain[e].valid then
-      if chain[e].next >= NEW_SNS | !configured[chain[e].bearer] |
-         (chain[e].bearer = 0 & chain[e].next + WINDOW < sent[0]) |
-         (chain[e].bearer = 1 & arrived[1][chain[e].next] & duplicates = DUPLICATES) then
-        undefine chain[e];
-        chain[e].valid := false;
-      endif;
+  for i: slot_t do
+    if stale(followers[i]) then
+      undefine followers[i];
+      followers[i].valid := false;
+    endif;
+    if stale(history[i]) then
+      undefine history[i];
+      history[i].valid := false;
     endif;
   endfor;
 end;
@@ -251,9 +264,9 @@ end;
 
 -- a sent pdu reaches an idle engine: AM retransmits the same pdu without
 -- limit, UM sends once, plus HARQ duplicates; the mode lookup gives the lower edge.
--- owed restates the follower rule from the predecessors still held in engines,
--- apart from the chain entries, and is cleared when the pdu is cut or finds the
--- pool empty
+-- owed restates the follower rule from the history, which keeps the last ENTRIES
+-- writes by shifting rather than by the slot pointer, and is cleared when the
+-- pdu is cut or finds the pool empty
 ruleset b: bearer_t; s: sn_t; e: engine_t do
   rule "pdu arrives"
     !configuring & engines[e].state = idle & s < sent[b] &
@@ -271,12 +284,11 @@ ruleset b: bearer_t; s: sn_t; e: engine_t do
     lookup := s = windows[b].lower;
     match := false;
     entitled := false;
-    for other: engine_t do
-      if chain[other].valid & chain[other].bearer = b & chain[other].next = s then
+    for i: slot_t do
+      if followers[i].valid & followers[i].bearer = b & followers[i].next = s then
         match := true;
       endif;
-      if engines[other].state != idle & !engines[other].dropped & engines[other].reserve &
-         engines[other].bearer = b & (engines[other].sn + 1) % SNS = s then
+      if history[i].valid & history[i].bearer = b & history[i].next = s then
         entitled := true;
       endif;
     endfor;
@@ -290,11 +302,27 @@ ruleset b: bearer_t; s: sn_t; e: engine_t do
     engines[e].marked := false;
     engines[e].owed := configured[b] & entitled;
     engines[e].dropped := !configured[b];
+
+    -- table write
     if engines[e].reserve then
-      chain[e].valid := true;
-      chain[e].bearer := b;
-      chain[e].next := (s + 1) % SNS;
+      cover "follower entry overwritten while its sn can still arrive"
+        followers[follower_slot].valid & !stale(followers[follower_slot]);
+      followers[follower_slot].valid := true;
+      followers[follower_slot].bearer := b;
+      followers[follower_slot].next := (s + 1) % SNS;
+      follower_slot := (follower_slot + 1) % ENTRIES;
+
+      -- history shift
+      for i: slot_t do
+        if i < ENTRIES - 1 then
+          history[ENTRIES - 1 - i] := history[ENTRIES - 2 - i];
+        endif;
+      endfor;
+      history[0].valid := true;
+      history[0].bearer := b;
+      history[0].next := (s + 1) % SNS;
     endif;
+
     order[order_count] := e;
     order_count := order_count + 1;
     prune();
@@ -333,10 +361,6 @@ ruleset e: engine_t do
     if free = 0 then
       engines[e].owed := false;
     endif;
-    if engines[e].reserve then
-      undefine chain[e];
-      chain[e].valid := false;
-    endif;
     engines[e].dropped := true;
     engines[e].state := finished;
   end;
@@ -346,8 +370,6 @@ ruleset e: engine_t do
     engines[e].state = filling & engines[e].reserve
   ==>
   begin
-    undefine chain[e];
-    chain[e].valid := false;
     engines[e].owed := false;
     engines[e].dropped := true;
     engines[e].state := finished;
@@ -455,9 +477,14 @@ begin
   for e: engine_t do
     undefine engines[e];
     engines[e].state := idle;
-    undefine chain[e];
-    chain[e].valid := false;
   endfor;
+  for i: slot_t do
+    undefine followers[i];
+    followers[i].valid := false;
+    undefine history[i];
+    history[i].valid := false;
+  endfor;
+  follower_slot := 0;
   order_count := 0;
   free := POOL;
   for w: way_t do
