@@ -33,7 +33,7 @@ $(ECO_PLAN): $(FLOW_BUILD)/final.odb $(ECO_LOGIC_NETLISTS) scripts/eco_plan.py
 # the eco stage on the routed database, then the release's final stage in the eco's own folder
 eco-layout: $(ECO_FLOW)/5_1_eco.odb
 
-$(ECO_FLOW)/5_1_eco.odb: $(ECO_PLAN) $(FLOW_BUILD)/final.odb flow/settings.tcl flow/eco_function.tcl
+$(ECO_FLOW)/5_1_eco.odb: $(ECO_PLAN) $(FLOW_BUILD)/final.odb flow/settings.tcl flow/eco_function.tcl $(ECO_FUNCTION_REPAIR_HOOK)
 	rm -rf $(ECO_FLOW)/tech $(ECO_FLOW)/final.* $@
 	mkdir -p $(ECO_FLOW)/logs
 	cp -r $(FLOW_BUILD)/tech $(ECO_FLOW)/tech
@@ -55,12 +55,9 @@ eco-views: eco-final
 eco-view-checks: eco-views
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_BUILD)/views view-checks
 
-# equivalence with the patched rtl: the eco layout's netlist, and the synthesis of the patched rtl
-.PHONY: eco-equivalence eco-equivalence-synthesis eco-followers-on-release
-
-eco-equivalence: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_NETLIST=$(ECO_FLOW)/final.v EQ_SCAN=1 \
-	  EQ_HINTS=$(SYNTH_DIR)/hints
+# equivalence of the synthesis of the patched rtl with that rtl; the eco layout's netlist is proved equal to
+# that synthesis (eco-equivalence, with the tool setup)
+.PHONY: eco-equivalence-synthesis eco-followers-on-release
 
 eco-equivalence-synthesis: $(ECO_SRC)/.patched $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_NETLIST=$(ECO_SYNTH_NETLIST) \

@@ -140,7 +140,7 @@ check_placement -verbose
 
 # the new logic crosses between engines, so its nets are buffered and its cells sized on the
 # placement, every cell and net of the release held as it is
-read_modes {} func
+read_modes
 set kept_cells {}
 foreach inst $held {
   if {[[$inst getMaster] getType] ni {CORE_WELLTAP}} {
@@ -208,6 +208,53 @@ global_route -end_incremental
 puts "eco: [llength $eco_cells] cells added, $destroyed routed nets taken up again"
 detailed_route -output_drc $build_dir/reports/5_1_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+
+# routed repair of the new logic by the tool setup's hook, every release cell and net held as it is
+set_dont_touch [get_cells $kept_cells]
+set_dont_touch [get_nets $kept_nets]
+source $::env(ECO_FUNCTION_REPAIR_HOOK)
+unset_dont_touch [get_cells $kept_cells]
+unset_dont_touch [get_nets $kept_nets]
+# the placer's repair can still shift or resize a release cell: put each back and route its nets again
+set restored_cells [moved_release_cells "routed repair"]
+if {[llength $restored_cells] > 0} {
+  set renets {}
+  foreach name $restored_cells {
+    set inst [$block findInst $name]
+    lassign [dict get $start_places [$inst getId]] master_name x y
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster [$db findMaster $master_name]
+    }
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        lappend renets $net
+      }
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $renets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_1_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  if {[llength [moved_release_cells "put back"]] > 0} {
+    error "eco: release cells changed after they were put back"
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # fillers back outside the new cells, and new fillers in the gaps that are left
 set kept_ids {}

@@ -334,6 +334,33 @@ def main():
     for name, pin in old_loads:
         disconnects.append((name, pin))
         connections.append((name, pin, port_nets["r3_drop_n_after"]))
+
+    # the scan chain keeps the register's own output: a scan input reached from it through buffers and
+    # inverters is taken back to it, through an inverter where the path inverted
+    def scan_inputs(net, polarity):
+        found = []
+        for name, pin in loads[net]:
+            master = cells[name][0]
+            if pin == "SI":
+                found.append((name, polarity))
+            elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                found += scan_inputs(cells[name][1]["Y"], polarity ^ (1 if master.startswith("INV") else 0))
+        return found
+
+    for index, (name, polarity) in enumerate(scan_inputs(drop_n, 0)):
+        disconnects.append((name, "SI"))
+        if polarity == 0:
+            connections.append((name, "SI", drop_n))
+        else:
+            inverter = prefix + "eco_scan_inverter_%d" % index
+            inverter_net = prefix + "eco_scan_net_%d" % index
+            new_cells.append((inverter, "INVx1_ASAP7_75t_L"))
+            new_nets.append(inverter_net)
+            connections.append((inverter, "A", drop_n))
+            connections.append((inverter, "Y", inverter_net))
+            connections.append((name, "SI", inverter_net))
+            anchors[inverter] = places[name]
+        touched.add(cells[name][1]["SI"])
     touched.add(drop_n)
 
     # placement guess: each new cell at the mean of the cells that it connects to, repeated
