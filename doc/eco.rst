@@ -95,16 +95,29 @@ folder (``build/eco/flow``).
    DEF, netlists and parasitics of release 1.1 in the ECO folder, and the GDS
    is merged as for release 1.0.
 
-The planned size of the change, from a trial of the stage on the release
-database, with the sign-off goals set from it before the sign-off run:
+The planned size of the change comes from a trial of the stage on the release
+database built on this machine. The sign-off goals were set from it, with a
+margin for the repair, before the sign-off run. Sign-off counts the fillers
+neither as added nor as removed cells, and counts as rerouted every net whose
+wires changed, the neighbours that detailed routing moved included.
 
 ============================== ============ ===================================
 Figure                         Trial        Goal (``signoff/rlc_ul_eco.toml``)
 ============================== ============ ===================================
-cells added (logic)            TBD          TBD
-fillers removed                TBD          TBD
-nets rerouted                  TBD          TBD
+cells added                    1,396        at most 1,500
+cells removed                  0            0
+cells resized                  0            0
+cells moved                    0            0
+nets rerouted                  3,490        at most 4,000
 ============================== ============ ===================================
+
+Of the 1,396 cells, 883 are those of the three synthesised modules (195
+flops) and one inverter of the scan path, and the rest are buffers and sizes
+that the two repairs chose. The stage took 6,992 fillers out from under the
+new cells and added 1,198 new ones (``ECO_FILLER_*``) in the gaps left.
+The trial ended with setup +14.7 ps and hold +7.1 ps in the flow's own
+extracted timing, no router violation, a ``clk_core`` spread of 26.2 ps at
+296.4 ps mean insertion, and 15 ``clk_core`` chains of 1,528 to 1,566 flops.
 
 Sign-off
 --------

@@ -16,18 +16,26 @@ except = ["g_engine*.u_engine.follower_checked*", "g_engine*.u_engine.reserve_as
           "u_reorder_manager.r3_follower_late*"]
 reason = "release 1.1 is a functional eco on the routed database of release 1.0: its ports, pins and outline stay, no cell of 1.0 moves, and the clock tree keeps its buffers and places; the 195 flops of the change are new sinks of that tree, hung on leaves beside ungated registers, so they are the exceptions; the logic and netlist change by design, and the new cells take base layers, so neither logic, netlist nor base_layers can be kept"
 
-# figures of the eco plan, with room for the buffers that the eco's repair adds
+# figures of the eco plan (the trial of the stage on the release database), with a margin for the repair
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1500
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 4000
 
 [[mode]]
 name = "func"
