@@ -1539,8 +1539,11 @@ Test
 Every flop is scanned except the stages of the reset synchronisers, which
 have an asynchronous reset. The two-flop synchronisers of the crossings are
 scanned. There are 16 chains on ``scan_in`` and ``scan_out``. Each chain keeps
-to one clock tree. One chain holds the ``clk_l2`` domain, and the other 15 are
-balanced within one flop over ``clk_core``. The flops are swapped for scan
+to one clock tree. One chain holds the ``clk_l2`` domain, and the other 15
+were balanced within one flop over ``clk_core`` in release 1.0. The ECO of
+release 1.1 puts each of its 195 flops into the chain of the register beside
+it, so those chains now hold 1,528 to 1,566 flops (*Gallinule-RLC release 1.1
+ECO*). The flops are swapped for scan
 flops after the floorplan and stitched by location after a first global
 placement. No chain ends on the first stage of a synchroniser.
 
