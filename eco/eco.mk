@@ -77,3 +77,12 @@ eco-followers-on-release: $(ECO_SRC)/.patched
 	! grep -q 'BENCH PASS' $(ECO_BUILD)/release_followers.log
 	grep -q 'BENCH FAIL' $(ECO_BUILD)/release_followers.log
 	@echo "eco-followers-on-release: the follower test fails on the rtl of release 1.0, as it must"
+
+# placement of release 1.1 with the eco's cells marked, written to ECO_IMAGE
+ECO_IMAGE ?= $(ECO_BUILD)/eco_cells.png
+
+.PHONY: eco-image
+
+eco-image:
+	$(PYTHON_EXE) scripts/placement_image.py --def $(ECO_FLOW)/final.def --lef $(CHECK_LEFS) --width 800 \
+	  --mark-new-since $(FLOW_BUILD)/final.def --output $(ECO_IMAGE)

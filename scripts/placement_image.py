@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800, help="pixels")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--mark-new-since", help="a DEF of the start of an ECO: cells that it lacks are marked")
     args = parser.parse_args()
 
     _, masters = read_lef(args.lef)
@@ -211,9 +212,27 @@ def main():
         shapes("pin").insert(box)
     shapes("die").insert(db.Box(left, bottom, right, top_edge))
 
+    # cells that the eco added, each drawn at least a bin wide so that it shows
+    marked = 0
+    if args.mark_new_since:
+        start = Def(args.mark_new_since)
+        for name, component in design.components.items():
+            if name in start.components or component.master not in cell_masters \
+                    or PHYSICAL_CELLS.match(component.master):
+                continue
+            width, height = placed_size(masters[component.master], component.orient, units)
+            x = component.x + width // 2
+            y = component.y + height // 2
+            shapes("eco").insert(db.Box(x - step // 2, y - step // 2, x + step // 2, y + step // 2))
+            marked += 1
+        if marked == 0:
+            sys.exit("placement_image: no cell is new since " + args.mark_new_since)
+
     # legend
     entries = [(f"unit{index}", name) for index, (name, _, _) in enumerate(UNITS)]
     entries += [(f"unit{OTHER}", OTHER_NAME), ("strap", "M7 supply straps"), ("pin", "I/O pins")]
+    if marked:
+        entries.append(("eco", "cells added by the ECO"))
     per_row = 4
     column_width = (right - left) // per_row
     row_height = round(1.9 * TEXT_UM * units)
@@ -227,7 +246,8 @@ def main():
 
     # fill, frame and frame width of each layer
     styles = {"strap": ("#dfe4ee", "#c6cedc", 0), "die": (None, "#202020", 1),
-              "pin": ("#101010", "#101010", 0), "label": ("#101010", "#101010", 0)}
+              "pin": ("#101010", "#101010", 0), "label": ("#101010", "#101010", 0),
+              "eco": ("#d40000", "#d40000", 0)}
     for unit in range(OTHER + 1):
         colour = UNITS[unit][1] if unit < OTHER else OTHER_COLOUR
         styles[f"unit{unit}"] = (colour, colour, 0)
@@ -243,7 +263,7 @@ def main():
 
     # later layers are drawn on top, so the straps show over the macros and in the gaps only
     order = [name for name in layers if name.startswith("macro")] + ["strap"] + \
-            [f"unit{unit}" for unit in range(OTHER + 1)] + ["die", "pin", "label"]
+            [f"unit{unit}" for unit in range(OTHER + 1)] + (["eco"] if marked else []) + ["die", "pin", "label"]
     for name in order:
         fill, frame, width = styles[name]
         node = lay.LayerPropertiesNode()
@@ -265,6 +285,8 @@ def main():
         name = UNITS[unit][0] if unit < OTHER else OTHER_NAME
         print(f"{name:<28} {counts[unit]:>7} cells")
     print(f"{'flat logic of no unit':<28} {unknown:>7} cells, drawn grey")
+    if marked:
+        print(f"{'added by the eco':<28} {marked:>7} cells, marked")
     print(f"placement_image: {sum(counts.values())} cells, {args.width} x {height} px, {args.output}")
 
 
