@@ -1812,6 +1812,22 @@ SDUs (at least one for each case). The last line of a run is ``BENCH PASS`` or
        Neither may be refused, every SDU of SN 0 must arrive, and the window
        must drain (``FIGURE drain_beats`` and ``FIGURE drain_cycles``, at
        least 1,022 page beats). The refused PDUs are sent again at the end.
+   * - ``+test=followers``
+     - release 1.1 only. The pool is held at its reserve by out-of-order
+       PDUs of two AM bearers, then in-sequence PDUs of one bearer are sent
+       back to back through different engines (UM 5-bit with sizes from 1 to
+       1,200 bytes, alone and with out-of-order PDUs of another bearer in
+       between, then UM 10-bit and AM), and none may be dropped. Variants
+       whose predecessor is dropped after all (a PDU over 9,600 bytes, an LI
+       of 0, an AXI error, a duplicate, an ingress reset in mid-PDU) may drop
+       the followers but must not file one, and the pool must come back to
+       its level. The cases of the message model follow: a UM window push
+       past a lower-edge PDU that took a reserve descriptor, a follower whose
+       predecessor turns out bad, a follower at the edge of a UM 10-bit
+       bearer, and a two-page follower split across the reserve line. A
+       200-page lower-edge PDU must then still be taken whole, and the
+       PDUs-dropped counter must match every drop. On release 1.0 this run
+       fails (38 of 40 in-sequence PDUs of the first burst dropped).
 
 ``LIST`` is ``duplicates_back_to_back``, ``modes_interleaved``,
 ``long_sdu_and_timeout``, ``segment_orders``, ``reestablish_held``,
