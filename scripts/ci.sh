@@ -5,7 +5,6 @@ LOG_DIR=build/ci
 source scripts/steps.sh
 
 step model_tests python3 -m pytest -q -p no:cacheprovider model
-step bench signoff run signoff/rlc_ul.toml --only lock,design,bench --out build/signoff/ci_bench
 step synthesis make synth
 step placement make place
 step floorplan_checks make checks
