@@ -507,37 +507,41 @@ change within one capture cycle at the ``clk_core`` rate. Hold on the tree at
 the fast corner was not checked.
 
 Every flop is scanned except the six stages of the two reset synchronisers.
-The chains hold 23,179 flops, which is the 23,185 registers of run signoff-3
-less those six stages. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. Each stage of a chain inverts, so a chain of odd length
-gives its input back inverted. A full load of the longest chain takes 1,525
-``scan_clk`` cycles (15.25 us at 100 MHz).
+The chains hold 23,374 flops: the 23,179 of release 1.0 (its 23,185 registers
+of run signoff-3 less those six stages) and the 195 flops of the ECO of
+release 1.1, each in the chain of the register beside it. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``, and the chain table of the layout
+(``scan_chains.txt`` in the ECO's build folder) gives each length, 1,528 to
+1,566 flops for the ``clk_core`` chains and 315 for the ``clk_l2`` chain. Each
+stage of a chain inverts, so a chain of odd length gives its input back
+inverted. A full load of the longest chain takes 1,566 ``scan_clk`` cycles
+(15.66 us at 100 MHz).
 
 ===== ======== ====== =============== ===============
 Chain Domain   Flops  ``scan_in``     ``scan_out``
                       (layer, x um)   (layer, x um)
 ===== ======== ====== =============== ===============
-0     clk_core 1,524  M5, 96.300      M7, 96.400
-1     clk_core 1,525  M5, 96.684      M7, 96.784
-2     clk_core 1,524  M5, 95.052      M5, 95.148
-3     clk_core 1,524  M7, 94.480      M7, 94.608
-4     clk_core 1,524  M7, 95.760      M7, 95.888
-5     clk_core 1,525  M7, 96.144      M7, 96.272
+0     clk_core 1,528  M5, 96.300      M7, 96.400
+1     clk_core 1,549  M5, 96.684      M7, 96.784
+2     clk_core 1,533  M5, 95.052      M5, 95.148
+3     clk_core 1,528  M7, 94.480      M7, 94.608
+4     clk_core 1,550  M7, 95.760      M7, 95.888
+5     clk_core 1,530  M7, 96.144      M7, 96.272
 6     clk_l2   315    M5, 93.900      M5, 93.996
-7     clk_core 1,524  M7, 96.528      M7, 96.656
-8     clk_core 1,524  M5, 95.628      M5, 95.724
-9     clk_core 1,524  M5, 95.244      M5, 95.340
-10    clk_core 1,524  M7, 94.864      M7, 94.992
-11    clk_core 1,525  M5, 95.436      M5, 95.532
-12    clk_core 1,524  M5, 95.916      M5, 96.108
-13    clk_core 1,524  M7, 94.096      M7, 94.224
-14    clk_core 1,524  M5, 94.284      M5, 94.476
-15    clk_core 1,525  M5, 94.668      M5, 94.764
+7     clk_core 1,530  M7, 96.528      M7, 96.656
+8     clk_core 1,566  M5, 95.628      M5, 95.724
+9     clk_core 1,548  M5, 95.244      M5, 95.340
+10    clk_core 1,528  M7, 94.864      M7, 94.992
+11    clk_core 1,542  M5, 95.436      M5, 95.532
+12    clk_core 1,536  M5, 95.916      M5, 96.108
+13    clk_core 1,532  M7, 94.096      M7, 94.224
+14    clk_core 1,528  M5, 94.284      M5, 94.476
+15    clk_core 1,531  M5, 94.668      M5, 94.764
 ===== ======== ====== =============== ===============
 
-The lengths are those of the chain table written at scan stitching for the
-layout of run signoff-3. The x positions are the centres of the pins on the
-south edge.
+The lengths are those of the chain table of release 1.1 (run signoff-1-1),
+which the ECO wrote from the table of scan stitching for release 1.0. The x
+positions are the centres of the pins on the south edge.
 
 Port budgets
 ------------
@@ -682,12 +686,13 @@ estimates, and sign-off reports them as such.
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-``build/views/``, and ``make view-checks`` reads each back. Each check fails
-on a planted bad view (``make view-check-tests``). The three run in CI (run
-ci-6), and the views and their checks passed in the release run (run
-release-1.0), where the Liberty views came within 5.5 ps of the block's own
-timing at SS and 1.0 ps at FF.
+``make eco-views`` writes the hand-off views of release 1.1 from the ECO
+layout into ``build/eco/views/``, and ``make eco-view-checks`` reads each
+back. Each check fails on a planted bad view (``make view-check-tests`` with
+the ECO's folders). They run in CI (run ci-8) and in the release run of 1.1
+(run release-1.1). ``make views`` still writes the views of release 1.0 from
+its own layout, as in its release run (run release-1.0), where the Liberty
+views came within 5.5 ps of the block's own timing at SS and 1.0 ps at FF.
 
 ============================= ============================= ==========================================
 View                          File                          Contents and read-back check
@@ -745,8 +750,8 @@ layout alone.
 Layer usage
 -----------
 
-The routed layout of run ci-6 uses the metal layers as follows. M8 and M9
-read zero, and the generating script fails if they do not.
+The routed layout of release 1.1 (run signoff-1-1) uses the metal layers as
+follows. M8 and M9 read zero, and the generating script fails if they do not.
 
 .. layer usage begin
 
@@ -766,42 +771,42 @@ layout, with ``make layer-usage LAYER_USAGE_DOC=doc/integration.rst``.
      - vertical
      - 0.036
      - 0
-     - 351,166
+     - 355,591
      -
    * - M2
      - horizontal
      - 0.036
-     - 134,714
-     - 454,027
+     - 138,696
+     - 466,812
      -
    * - M3
      - vertical
      - 0.036
-     - 209,988
-     - 184,659
+     - 218,329
+     - 194,109
      -
    * - M4
      - horizontal
      - 0.048
-     - 202,428
-     - 80,313
+     - 213,194
+     - 88,317
      -
    * - M5
      - vertical
      - 0.048
-     - 165,937
-     - 44,247
+     - 179,474
+     - 50,406
      -
    * - M6
      - horizontal
      - 0.064
-     - 176,732
-     - 20,887
+     - 193,517
+     - 24,991
      - 13.9
    * - M7
      - vertical
      - 0.064
-     - 75,486
+     - 87,471
      - 0
      - 11.9
    * - M8
@@ -819,8 +824,8 @@ layout, with ``make layer-usage LAYER_USAGE_DOC=doc/integration.rst``.
    * - Total
      -
      -
-     - 965,285
-     - 1,135,299
+     - 1,030,681
+     - 1,180,226
      -
 
 .. layer usage end
