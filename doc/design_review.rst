@@ -472,7 +472,9 @@ section on verification, and layout runs as in *Runs*.
        scan nets may be buffered, and any release cell that the repair moves
        or resizes is put back before routing.
      - ECO trial on the release database (run: skew 26.2 ps, hold +7.1 ps,
-       no release cell moved); sign-off of the ECO (planned)
+       no release cell moved); signoff-1-1 (run: frozen, placement, clocks,
+       electrical and slack pass; parasitics failed on unescaped names, see
+       that record)
    * - R3
      - A dropped PDU cleared its engine's chain entry even when a different
        PDU had written it.

@@ -197,6 +197,34 @@ route-r2 is described in the record of route-r3.
      - not run
      - not measured
      - layout of d7c1e10, equal to release 1.0
+   * - eco-1
+     - ECO of release 1.1 on the routed release database
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 1,396 cells added, 195 of them flops
+   * - ci-8
+     - full CI with the ECO, 28 of 28 steps
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - a4930fe
+   * - signoff-1-1
+     - make signoff of release 1.1, SIGNOFF FAIL (parasitics and rtl, from
+       unescaped names)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0 DRC markers at sign-off
+     - not measured
+     - clean clone of a4930fe; fix in e4a0d35 passes those checks alone
 
 Records
 -------
@@ -220,3 +248,6 @@ Records
    release-1.0
    ci-7
    scan-enable-1
+   eco-1
+   ci-8
+   signoff-1-1
