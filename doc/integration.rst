@@ -352,13 +352,15 @@ derates, the final stage measures the following.
 Clock      Clock pins   Mean         Spread      Run
                         arrival (ps) (ps)
 ========== ============ ============ =========== ==========================
-clk_core   22,884       295.1        25.9        ci-6
-clk_l2     318          297.8        5.1         ci-6
+clk_core   23,079       296.4        26.2        ci-8, signoff-1-1
+clk_l2     318          298.0        5.1         ci-8, signoff-1-1
 ========== ============ ============ =========== ==========================
 
-The aims are 300 ps of insertion and 30 ps of skew at SS. Sign-off measured
-26.7 ps of skew, and 27.0 ps of clock slew at TT against 60 ps, in run
-signoff-3. The final stage's figures are those of the same layout.
+The aims are 300 ps of insertion and 30 ps of skew at SS. The table gives
+release 1.1, whose ECO hung 195 new flops on existing leaves, at most two on
+a leaf. For release 1.0, sign-off measured 26.7 ps of skew and 27.0 ps of
+clock slew at TT against 60 ps (run signoff-3), and its final stage 295.1 ps
+and 25.9 ps over 22,884 pins (run ci-6).
 
 Crossing between clk_l2 and clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
