@@ -98,7 +98,9 @@ was rebuilt from it on this machine, with the same flow figures as this run
 and ``--only rtl,equiv`` passed rtl (6 of 6, 320 s) and equiv (6 of 6).
 ``--only slack`` on the same layout passed 45 of 45 items: setup +21.9 ps
 (func, SS) and hold +6.6 ps (func and shift, FF), with +6.89 ns of setup in
-shift. Power and IR were not run again on it.
+shift. Power and IR were not run again on it. ``make eco-checks`` (scan
+shift of 16 chains, four-state run, final checks, routed results) and ``make
+eco-equivalence`` also passed on it.
 
 A full sign-off run of commit e4a0d35 was started but stopped before its
 sign-off step, so release 1.1 is not signed off. That run, followed by the
