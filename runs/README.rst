@@ -225,6 +225,15 @@ route-r2 is described in the record of route-r3.
      - 0 DRC markers at sign-off
      - not measured
      - clean clone of a4930fe; fix in e4a0d35 passes those checks alone
+   * - signoff-1-2
+     - make signoff of release 1.1, SIGNOFF PASS (29 checks)
+     - +21.9
+     - 0
+     - +6.6 (FF)
+     - not kept
+     - 0 DRC markers at sign-off
+     - 43,593
+     - clean clone of 3116594; ECO 1,396 cells added, 3,490 nets rerouted
 
 Records
 -------
@@ -251,3 +260,4 @@ Records
    eco-1
    ci-8
    signoff-1-1
+   signoff-1-2

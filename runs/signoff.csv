@@ -17,3 +17,21 @@ rlc_ul,setup_slack_ns,0.030703
 rlc_ul,synth_cells,74329
 rlc_ul,timed_endpoints,102072
 rlc_ul,wire_length_um,965285
+rlc_ul_eco,bench_drain_beats,1920
+rlc_ul_eco,bench_drain_cycles,2038
+rlc_ul_eco,bench_window_cycles,6196
+rlc_ul_eco,bench_window_pdus,960
+rlc_ul_eco,cell_area_um2,17639.3
+rlc_ul_eco,core_area_um2,60822
+rlc_ul_eco,cycles_per_pdu,6.45417
+rlc_ul_eco,die_area_um2,61898.7
+rlc_ul_eco,excepted_endpoints,84
+rlc_ul_eco,exceptions,12
+rlc_ul_eco,hold_slack_ns,0.006632
+rlc_ul_eco,max_delays_ns,1.4
+rlc_ul_eco,period_ns,0.9042
+rlc_ul_eco,power_mw,158.314
+rlc_ul_eco,setup_slack_ns,0.021935
+rlc_ul_eco,synth_cells,74881
+rlc_ul_eco,timed_endpoints,102852
+rlc_ul_eco,wire_length_um,1.03068e+06
