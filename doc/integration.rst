@@ -352,15 +352,17 @@ derates, the final stage measures the following.
 Clock      Clock pins   Mean         Spread      Run
                         arrival (ps) (ps)
 ========== ============ ============ =========== ==========================
-clk_core   23,079       296.4        26.2        ci-8, signoff-1-1
-clk_l2     318          298.0        5.1         ci-8, signoff-1-1
+clk_core   23,079       296.4        26.2        ci-8, signoff-1-2
+clk_l2     318          298.0        5.1         ci-8, signoff-1-2
 ========== ============ ============ =========== ==========================
 
 The aims are 300 ps of insertion and 30 ps of skew at SS. The table gives
 release 1.1, whose ECO hung 195 new flops on existing leaves, at most two on
-a leaf. For release 1.0, sign-off measured 26.7 ps of skew and 27.0 ps of
-clock slew at TT against 60 ps (run signoff-3), and its final stage 295.1 ps
-and 25.9 ps over 22,884 pins (run ci-6).
+a leaf; sign-off measured 26.8 ps of skew at 287.4 ps mean arrival and 29.1
+ps of clock slew at TT against 60 ps on it (run signoff-1-2). For release
+1.0, sign-off measured 26.7 ps of skew and 27.0 ps of clock slew (run
+signoff-3), and its final stage 295.1 ps and 25.9 ps over 22,884 pins (run
+ci-6).
 
 Crossing between clk_l2 and clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +543,7 @@ Chain Domain   Flops  ``scan_in``     ``scan_out``
 15    clk_core 1,531  M5, 94.668      M5, 94.764
 ===== ======== ====== =============== ===============
 
-The lengths are those of the chain table of release 1.1 (run signoff-1-1),
+The lengths are those of the chain table of release 1.1 (run signoff-1-2),
 which the ECO wrote from the table of scan stitching for release 1.0. The x
 positions are the centres of the pins on the south edge.
 
@@ -640,21 +642,23 @@ fabric has to support is summarised here.
 Power
 -----
 
-The sign-off power check of run signoff-3 took its activity from the bench's
-workload run (``+test=workload``, 96-byte PDUs with four SDU pieces, 6.45
-cycles per PDU) and computed the power in ``func`` at the typical corner,
-with every pin annotated.
+The sign-off power check took its activity from the bench's workload run
+(``+test=workload``, 96-byte PDUs with four SDU pieces, 6.45 cycles per PDU)
+and computed the power in ``func`` at the typical corner, with every pin
+annotated: on the layout of release 1.1 in run signoff-1-2, and on that of
+release 1.0 in run signoff-3.
 
-================================ ============
-Group                            Power (mW)
-================================ ============
-Total                            157.8
-Macros                           111.4
-Clock network                    24.3
-Sequential cells                 14.5
-Combinational cells              7.5
-Leakage (of the total)           2.7
-================================ ============
+================================ ============= =============
+Group                            Release 1.1   Release 1.0
+                                 (mW)          (mW)
+================================ ============= =============
+Total                            158.3         157.8
+Macros                           111.4         111.4
+Clock network                    24.5          24.3
+Sequential cells                 14.8          14.5
+Combinational cells              7.7           7.5
+Leakage (of the total)           2.7           2.7
+================================ ============= =============
 
 The activity comes from a run without cell delays, so glitch power is left
 out.
@@ -677,7 +681,7 @@ estimates, and sign-off reports them as such.
    * - Hold at macro inputs
      - that 10% derate and the 20 ps hold margin that repair keeps at macro
        inputs (10 ps after the ECO stage)
-   * - Macro power (111.4 mW) and the total of 157.8 mW
+   * - Macro power (111.4 mW) and the total of 158.3 mW
      - the macro models and 3 mW per macro (*Gallinule-RLC specification*,
        section "Power grid")
    * - Static IR drop (2.06%)
@@ -692,9 +696,10 @@ Views
 layout into ``build/eco/views/``, and ``make eco-view-checks`` reads each
 back. Each check fails on a planted bad view (``make view-check-tests`` with
 the ECO's folders). They run in CI (run ci-8) and in the release run of 1.1
-(run release-1.1). ``make views`` still writes the views of release 1.0 from
-its own layout, as in its release run (run release-1.0), where the Liberty
-views came within 5.5 ps of the block's own timing at SS and 1.0 ps at FF.
+(run release-1.1), where the Liberty views came within 4.9 ps of the
+block's own timing at SS and 1.4 ps at FF. ``make views`` still writes the
+views of release 1.0 from its own layout, as in its release run (run
+release-1.0), where they came within 5.5 ps at SS and 1.0 ps at FF.
 
 ============================= ============================= ==========================================
 View                          File                          Contents and read-back check
@@ -752,7 +757,7 @@ layout alone.
 Layer usage
 -----------
 
-The routed layout of release 1.1 (run signoff-1-1) uses the metal layers as
+The routed layout of release 1.1 (run signoff-1-2) uses the metal layers as
 follows. M8 and M9 read zero, and the generating script fails if they do not.
 
 .. layer usage begin

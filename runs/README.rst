@@ -234,6 +234,15 @@ route-r2 is described in the record of route-r3.
      - 0 DRC markers at sign-off
      - 43,593
      - clean clone of 3116594; ECO 1,396 cells added, 3,490 nets rerouted
+   * - release-1.1
+     - release run, SIGNOFF PASS with --release (30 checks)
+     - +21.9
+     - 0
+     - +6.6 (FF)
+     - not kept
+     - 0 DRC markers at sign-off
+     - 43,593
+     - 3116594; views of 1.1 and their checks pass
 
 Records
 -------
@@ -261,3 +270,4 @@ Records
    ci-8
    signoff-1-1
    signoff-1-2
+   release-1.1

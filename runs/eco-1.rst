@@ -48,18 +48,23 @@ nets rerouted                  none                3,490 (sign-off), 476 taken
                                                    up by the stage
 setup, flow (SS, extracted)    +24.1 ps            +14.7 ps
 hold, flow (FF, extracted)     +7.1 ps             +7.1 ps
-setup, sign-off (SS)           +30.7 ps            +21.9 ps (e4a0d35)
-hold, sign-off (FF)            +6.6 ps             +6.6 ps (e4a0d35)
-power at the workload          157.8 mW            not measured
+setup, sign-off (SS)           +30.7 ps            +21.9 ps
+hold, sign-off (FF)            +6.6 ps             +6.6 ps
+power at the workload (TT)     157.8 mW            158.3 mW
+static IR drop, VDD / VSS      2.06% / 1.85%       2.06% / 1.85%
 clk_core mean insertion and    295.1 and 25.9 ps   296.4 and 26.2 ps
 spread (final-layout check)
 router violations              0                   0
 ============================== =================== ===========================
 
-Release 1.0 figures are those of signoff-3 and ci-6. The sign-off slack of
-release 1.1 comes from ``signoff run --only slack`` on the layout of commit
-e4a0d35 (see signoff-1-1); the power of release 1.1 was not measured, because
-the power check of signoff-1-1 stopped on the fault of the new names.
+Release 1.0 figures are those of signoff-3 and ci-6. The sign-off figures of
+release 1.1 (slack, power, IR drop) come from the full sign-off run
+signoff-1-2 on commit 3116594, whose ECO layout equals that of e4a0d35 byte
+for byte. The stage figures above were first measured in signoff-1-1, whose
+ECO differed only in the escaping of the new names, and came out the same in
+signoff-1-2 (flow setup +14.72 ps, hold +7.12 ps). The power grew by 0.5 mW, in the
+clock network (+0.2 mW), sequential (+0.3 mW) and combinational cells
+(+0.2 mW), rounded.
 
 The stage took 6,992
 fillers out from under the new cells, put the other 424,219 back where they
