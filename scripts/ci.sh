@@ -1,30 +1,67 @@
 #!/bin/bash
 # every ci step from a clean clone: release 1.0 through routing, then the eco of release 1.1 and its checks.
-# two lanes: the layout of release 1.0 on THREADS threads, and beside it the simulation and synthesis
-# steps of the eco, which read only source files and write only under build/eco and build/signoff
+# the layout steps of release 1.0 run on THREADS threads; beside them run lanes of steps that read only
+# source files or the placed DEF and write only their own folders
 set -u
 LOG_DIR=build/ci
 source scripts/steps.sh
-lane_file=$log_dir/simulation_lane.counts
-rm -f "$lane_file"
+lane_names=""
+lane_pids=""
 
-# lane: models, patched sources, bench of the patched rtl, the new test on release 1.0, patched synthesis
-(
-  passed=0; failed=0; open=0; failed_steps=""
+# lane NAME FUNCTION: runs the function's steps in the background with counts of their own
+lane() {
+  rm -f "$log_dir/$1.counts"
+  (
+    passed=0; failed=0; open=0; failed_steps=""
+    $2
+    printf 'passed=%d\nfailed=%d\nopen=%d\nfailed_steps="%s"\n' $passed $failed $open "$failed_steps" > "$log_dir/$1.counts"
+  ) > "$log_dir/$1.out" 2>&1 &
+  lane_names="$lane_names $1"
+  lane_pids="$lane_pids $!"
+}
+
+# join_lanes: waits for every lane and adds its counts; a lane that ends without its counts fails
+join_lanes() {
+  local names=($lane_names) pids=($lane_pids) i
+  local total_passed=$passed total_failed=$failed total_open=$open total_failed_steps=$failed_steps
+  for i in "${!names[@]}"; do
+    wait "${pids[$i]}"
+    cat "$log_dir/${names[$i]}.out"
+    if [ -f "$log_dir/${names[$i]}.counts" ]; then
+      source "$log_dir/${names[$i]}.counts"
+      total_passed=$((total_passed + passed)); total_failed=$((total_failed + failed))
+      total_open=$((total_open + open)); total_failed_steps="$total_failed_steps$failed_steps"
+    else
+      echo "=== ${names[$i]}: FAIL, the lane left no counts"
+      total_failed=$((total_failed + 1)); total_failed_steps="$total_failed_steps ${names[$i]}"
+    fi
+  done
+  passed=$total_passed; failed=$total_failed; open=$total_open; failed_steps=$total_failed_steps
+  lane_names=""; lane_pids=""
+}
+
+simulation_lane() {
   step model_tests python3 -m pytest -q -p no:cacheprovider model
-  step eco_sources make eco-src
   step eco_bench signoff run signoff/rlc_ul_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_bench
-  step eco_followers_on_release make eco-followers-on-release
   step eco_synthesis make eco-synth
-  printf 'passed=%d\nfailed=%d\nopen=%d\nfailed_steps="%s"\n' $passed $failed $open "$failed_steps" > "$lane_file"
-) > "$log_dir/simulation_lane.out" 2>&1 &
-lane_pid=$!
+}
+release_test_lane() {
+  step eco_followers_on_release make eco-followers-on-release
+}
+early_lane() {
+  step early signoff run signoff/rlc_ul.toml --early build/flow/3_place.def --out build/signoff/ci_early
+}
+
+# the patched sources first, which both eco lanes read
+step eco_sources make eco-src
+lane simulation_lane simulation_lane
+lane release_test_lane release_test_lane
 
 step synthesis make synth
 step placement make place
 step floorplan_checks make checks
 step check_bad_inputs make check-tests
-step early signoff run signoff/rlc_ul.toml --early build/flow/3_place.def --out build/signoff/ci_early
+lane early_lane early_lane
 step clock_tree make cts
 step routing make route
 step eco make eco
@@ -34,20 +71,7 @@ step final_check_tests make final-check-tests
 step flow_results make flow-results
 step flow_results_check make flow-results-tests
 step equivalence make equivalence EQ_NETLIST=build/flow/final.v EQ_SCAN=1
-
-# the lane's steps count with the rest; a lane that ends without its counts fails
-wait $lane_pid
-cat "$log_dir/simulation_lane.out"
-lane_passed=$passed; lane_failed=$failed; lane_open=$open; lane_failed_steps=$failed_steps
-if [ -f "$lane_file" ]; then
-  source "$lane_file"
-  lane_passed=$((lane_passed + passed)); lane_failed=$((lane_failed + failed)); lane_open=$((lane_open + open))
-  lane_failed_steps="$lane_failed_steps$failed_steps"
-else
-  echo "=== simulation_lane: FAIL, the lane left no counts"
-  lane_failed=$((lane_failed + 1)); lane_failed_steps="$lane_failed_steps simulation_lane"
-fi
-passed=$lane_passed; failed=$lane_failed; open=$lane_open; failed_steps=$lane_failed_steps
+join_lanes
 
 # release 1.1
 step eco_equivalence_synthesis make eco-equivalence-synthesis
