@@ -243,6 +243,15 @@ route-r2 is described in the record of route-r3.
      - 0 DRC markers at sign-off
      - 43,593
      - 3116594; views of 1.1 and their checks pass
+   * - ci-9
+     - full CI in two lanes, 27 of 27 steps, 33.6 min alone
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 0799960; both layouts equal those of signoff-1-2
 
 Records
 -------
@@ -271,3 +280,4 @@ Records
    signoff-1-1
    signoff-1-2
    release-1.1
+   ci-9
