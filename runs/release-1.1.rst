@@ -57,6 +57,12 @@ SDC, func and shift              read to the end on the final netlist with
 The checks' planted bad views run in CI (runs ci-8 and ci-9), not in this
 run.
 
+After these three steps, ``make views view-checks`` on the same clone built
+the views of release 1.0 from its own layout and read each back: all pass,
+with the Liberty views within +5.46 ps (setup, SS) and +1.02 ps (hold, FF)
+of the block, the figures of release-1.0. So both releases' views build from
+commit 3116594.
+
 README figures against this run
 -------------------------------
 
