@@ -252,6 +252,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 0799960; both layouts equal those of signoff-1-2
+   * - ci-10
+     - full CI in four lanes, 27 of 27 steps, 28.1 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 8ae951b; both layouts equal those of signoff-1-2
 
 Records
 -------
@@ -281,3 +290,4 @@ Records
    signoff-1-2
    release-1.1
    ci-9
+   ci-10

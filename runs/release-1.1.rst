@@ -54,7 +54,7 @@ SDC, func and shift              read to the end on the final netlist with
                                  unconstrained
 ================================ =============================================
 
-The checks' planted bad views run in CI (runs ci-8 and ci-9), not in this
+The checks' planted bad views run in CI (runs ci-9 and ci-10), not in this
 run.
 
 After these three steps, ``make views view-checks`` on the same clone built
