@@ -1,36 +1,24 @@
 ci-9: CI in two lanes, alone on the machine
-===========================================
-
-The CI script of commit 0799960 ran from a clean clone with an empty HOME and
-an empty build folder, with nothing else on the machine. In that commit the
-release 1.0 layout steps (8 threads) run in one lane and the simulation and
-synthesis steps of the ECO in a second lane beside them; the ECO's layout
-and checks follow once both are done. Every step passed, 27 of 27, in 2,014
-s (33.6 minutes).
-
-================================= ======== =====================================
-Step                              Seconds  Lane
-================================= ======== =====================================
-synthesis, placement              16, 62   layout
-floorplan_checks, check_bad_      48, 34   layout
-inputs
-early                             341      layout
-clock_tree, routing               256, 169 layout
-eco, final                        105, 89  layout (the ECO stage of release 1.0)
-final_checks, flow_results and    88       layout
-their tests, equivalence
-model_tests, eco_sources          1, 1     simulation
-eco_bench                         746      simulation (lock, design, bench,
-                                           mutants and coverage of the patched
-                                           RTL)
-eco_followers_on_release          533      simulation
-eco_synthesis                     14       simulation
-eco_equivalence_synthesis         37       after both
-eco_layout                        415      after both
-eco_checks, eco_equivalence       66, 71   after both
-eco_views, eco_view_check_tests   78, 15   after both
-layer_check, netlist_sim_tests    4, 32    after both
-================================= ======== =====================================
+==================================== ========= ======================================
+Step                                 Seconds   Lane
+==================================== ========= ======================================
+synthesis, placement                 16, 62    layout
+floorplan_checks and their tests     48, 34    layout
+early                                341       layout
+clock_tree, routing                  256, 169  layout
+eco, final                           105, 89   layout (ECO stage of release 1.0)
+final and flow-result checks, tests  49        layout
+equivalence                          39        layout
+model_tests, eco_sources             1, 1      simulation
+eco_bench                            746       simulation
+eco_followers_on_release             533       simulation
+eco_synthesis                        14        simulation
+eco_equivalence_synthesis            37        after both
+eco_layout                           415       after both
+eco_checks, eco_equivalence          66, 71    after both
+eco_views, eco_view_check_tests      78, 15    after both
+layer_check, netlist_sim_tests       4, 32     after both
+==================================== ========= ======================================
 
 The layout lane ended after 20.0 minutes and the simulation lane after 21.5,
 so the simulation lane set the time. The release 1.0 DEF equals the
