@@ -23,7 +23,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # inner stages and the hints on gated registers guide the equivalence check
-synthesize -stages $out_dir/hints
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  synthesize -stages $out_dir/hints -effort $::env(SYNTH_EFFORT)
+} else {
+  synthesize -stages $out_dir/hints
+}
 write_hints $out_dir/hints
 
 write_netlist $out_dir/$top.v
