@@ -10,9 +10,11 @@ all: place
 include tools/tools.mk
 include tools/eco.mk
 include tools/netlist_sim.mk
+include tools/fast.mk
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include fast/fast.mk
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench

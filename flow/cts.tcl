@@ -1,6 +1,7 @@
 source flow/settings.tcl
 read_db $build_dir/3_place.odb
 read_sdc $::env(SDC_FILE)
+grade_settings
 source $build_dir/tech/set_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -47,9 +48,11 @@ set_wire_rc -clock -layer M5
 # rooted at the ports, the builder stopped at the muxes and left the registers 94 ps apart, and
 # rooted at each register clock net, it left the gated branches unbalanced (190 ps), so for the
 # build alone the clocks stand at the mux outputs, and the design's clocks come back after it
+set core_period [get_property [get_clocks clk_core] period]
+set l2_period [get_property [get_clocks clk_l2] period]
 delete_clock -all
-create_clock -name clk_core -period 904.2 [get_pins u_core_clock_mux.u_mux/Y]
-create_clock -name clk_l2 -period 1808.4 [get_pins u_l2_clock_mux.u_mux/Y]
+create_clock -name clk_core -period $core_period [get_pins u_core_clock_mux.u_mux/Y]
+create_clock -name clk_l2 -period $l2_period [get_pins u_l2_clock_mux.u_mux/Y]
 
 # slvt buffers took 100 ps off the insertion delay
 # no non-default rule: the layout is read at sign-off with the kit's nine layers, and a rule
@@ -149,6 +152,7 @@ detailed_placement
 
 # port budgets follow the tree
 read_modes
+grade_settings
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

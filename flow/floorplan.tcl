@@ -239,6 +239,8 @@ foreach box $macro_boxes {
 }
 puts "blocked gaps: $gap_count"
 
+grade_floorplan
+
 # rows and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

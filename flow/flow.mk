@@ -13,7 +13,7 @@ floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(NETLIST) $(TECH_LEF) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl
+$(FLOW_BUILD)/2_1_floorplan.odb: $(NETLIST) $(TECH_LEF) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(GRADE_FLOORPLAN)
 	rm -f $@
 	$(RUN_PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_1_floorplan.log
 	test -f $@
@@ -23,14 +23,14 @@ $(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/settings.tcl flo
 	$(RUN_PNR) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_2_pdn.log
 	test -f $@
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(GRADE_SETTINGS)
 	rm -f $@
 	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
 	test -f $@
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/cts.tcl
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/cts.tcl $(GRADE_SETTINGS)
 	rm -f $@
 	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	test -f $@
@@ -40,7 +40,7 @@ route: $(FLOW_BUILD)/5_route.odb
 # the router's own thread count is pinned, whatever FLOW_THREADS says
 ROUTE_THREADS := 8
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/route.tcl
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/route.tcl $(GRADE_SETTINGS)
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs && $(PNR) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
 	test -f $@
@@ -50,7 +50,7 @@ eco: $(FLOW_BUILD)/5_1_eco.odb
 # extraction and repair in sessions of their own, since extraction drops the router's patches
 # the repair itself is a hook of the tool setup
 # clock leaf sizing first, so that the repair sees the clock arrivals that the layout keeps
-$(FLOW_BUILD)/5_1_eco.odb: $(FLOW_BUILD)/5_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco.tcl $(ECO_REPAIR_HOOK)
+$(FLOW_BUILD)/5_1_eco.odb: $(FLOW_BUILD)/5_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco.tcl $(ECO_REPAIR_HOOK) $(GRADE_SETTINGS)
 	rm -f $@ $(FLOW_BUILD)/5_route.spef $(FLOW_BUILD)/5_1_clock.odb $(FLOW_BUILD)/5_1_clock.spef
 	mkdir -p $(FLOW_BUILD)/logs
 	ECO_STAGE=5_route $(PNR) -exit -no_init -threads $(FLOW_THREADS) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_route_extract.log

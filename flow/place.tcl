@@ -1,6 +1,7 @@
 source flow/settings.tcl
 read_db $build_dir/2_2_pdn.odb
 read_sdc $::env(SDC_FILE)
+grade_settings
 source $build_dir/tech/set_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells

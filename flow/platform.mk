@@ -39,5 +39,9 @@ NETLIST ?= $(BUILD)/synth/$(TOP).v
 SDC_FILE ?= constraints/func.sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 FLOW_THREADS ?= 4
+# a grade's own settings and floorplan additions, none for the releases
+GRADE_SETTINGS ?=
+GRADE_FLOORPLAN ?=
 
 export FLOW_HOME PLATFORM_DIR FLOW_BUILD TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES FAST_LIB_FILES NETLIST SDC_FILE SHIFT_SDC_FILE TOP
+export GRADE_SETTINGS GRADE_FLOORPLAN

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 read_db $build_dir/4_cts.odb
 read_modes
+grade_settings
 source $build_dir/tech/set_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells

@@ -31,6 +31,20 @@ proc read_modes {{spef {}} {modes {func shift}}} {
   set_mode [lindex $modes 0]
 }
 
+# a grade's own settings, read by each stage once its design and constraints are in
+proc grade_settings {} {
+  if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(GRADE_SETTINGS)]
+  }
+}
+
+# a grade's own floorplan additions, read once the macros stand
+proc grade_floorplan {} {
+  if {[info exists ::env(GRADE_FLOORPLAN)] && $::env(GRADE_FLOORPLAN) ne ""} {
+    uplevel #0 [list source $::env(GRADE_FLOORPLAN)]
+  }
+}
+
 # longest unbuffered wire, in um
 # sign-off reads the slew that a long wire adds at its far loads, which this flow's timer leaves out:
 # a buffer driving 130 um read 132 ps here and 332 ps there, over the library's 320 ps limit
