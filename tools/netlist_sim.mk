@@ -9,6 +9,9 @@ FOUR_STATE_CYCLES ?= 5000
 GATE_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 GATE_MACROS = $(wildcard rtl/macros/*.sv)
 SIM_OPTIONS = --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify
+# a grade's patched copy of the gate-level benches, and its clock periods
+SIM_GATE_TB ?= tb/gate
+SIM_PLUSARGS ?=
 
 .PHONY: scan-shift four-state netlist-sim-tests
 
@@ -19,13 +22,13 @@ sim_prepare = mkdir -p $(3) && cp $(1) $(3)/netlist.v && cp $(2) $(3)/scan_chain
 
 scan_shift_run = (start=$$(date +%s); $(sim_prepare) && \
   $(POPPY) sim --top scan_shift_tb $(SIM_OPTIONS) $(3)/cells.v $(GATE_MACROS) $(3)/netlist.v \
-    tb/gate/scan_shift_tb.sv +chains=$(3)/scan_chains.txt > $(3)/scan_shift.log 2>&1; \
+    $(SIM_GATE_TB)/scan_shift_tb.sv +chains=$(3)/scan_chains.txt > $(3)/scan_shift.log 2>&1; \
   status=$$?; grep -E '^(scan shift|ERROR)' $(3)/scan_shift.log || tail -20 $(3)/scan_shift.log; \
   echo "scan-shift: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status)
 
 four_state_run = (start=$$(date +%s); $(sim_prepare) && \
   $(POPPY) sim --top four_state_tb $(SIM_OPTIONS) $(3)/cells.v $(GATE_MACROS) $(3)/netlist.v \
-    tb/gate/four_state_tb.sv +cycles=$(FOUR_STATE_CYCLES) > $(3)/four_state.log 2>&1; \
+    $(SIM_GATE_TB)/four_state_tb.sv +cycles=$(FOUR_STATE_CYCLES) $(SIM_PLUSARGS) > $(3)/four_state.log 2>&1; \
   status=$$?; grep -E '^(four state|ERROR)' $(3)/four_state.log || tail -20 $(3)/four_state.log; \
   echo "four-state: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status)
 
