@@ -3,7 +3,7 @@ TOP := rlc_ul
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place route final signoff signoff-1.0 bench early checks model ci clean
+.PHONY: all synth floorplan place route final signoff signoff-1.0 signoff-fast bench early checks model ci clean
 
 all: place
 
@@ -44,6 +44,11 @@ signoff:
 # release 1.0 alone, as it was signed off
 signoff-1.0:
 	bash scripts/signoff_1_0.sh
+
+# release 2.0, the 1228.8 MHz grade: what its frozen start and pin check need, the grade to gds, the project's
+# checks and the sign-off command in full
+signoff-fast:
+	bash scripts/signoff_fast.sh
 
 # unit benches of the engine, the pool with delivery, and the reorder manager
 UNIT_FLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0

@@ -1,5 +1,6 @@
 #!/bin/bash
-# every ci step from a clean clone: release 1.0 through routing, then the eco of release 1.1 and its checks.
+# every ci step from a clean clone: release 1.0 through routing, then the eco of release 1.1 and its checks,
+# with the 1228.8 MHz grade through routing beside them.
 # the layout steps of release 1.0 run on THREADS threads; beside them run lanes of steps that read only
 # source files or the placed DEF and write only their own folders
 set -u
@@ -40,9 +41,10 @@ join_lanes() {
   lane_names=""; lane_pids=""
 }
 
+# release 1.1's mutants and coverage are left to make signoff, since its rtl, bench and patches are locked
 simulation_lane() {
   step model_tests python3 -m pytest -q -p no:cacheprovider model
-  step eco_bench signoff run signoff/rlc_ul_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_bench
+  step eco_bench signoff run signoff/rlc_ul_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
   step eco_synthesis make eco-synth
 }
 release_test_lane() {
@@ -51,11 +53,31 @@ release_test_lane() {
 early_lane() {
   step early signoff run signoff/rlc_ul.toml --early build/flow/3_place.def --out build/signoff/ci_early
 }
+# the 1228.8 MHz grade through routing, on threads of its own
+fast_layout_lane() {
+  step fast_synthesis make fast-synth
+  step fast_placement make fast-place
+  step fast_floorplan_checks make fast-checks
+  step fast_early signoff run signoff/rlc_ul_fast.toml --early build/fast/flow/3_place.def --out build/signoff/ci_fast_early
+  step fast_clock_tree make fast-cts
+  step fast_routing make fast-route
+  step fast_final make fast-final
+  step fast_final_checks make fast-final-checks
+  step fast_flow_results make fast-flow-results
+}
+fast_test_lane() {
+  step fast_bench signoff run signoff/rlc_ul_fast.toml --only lock,design,bench --out build/signoff/ci_fast_bench
+  step fast_unit_benches make fast-unit-benches
+  step fast_equivalence_synthesis make fast-equivalence-synthesis
+}
 
-# the patched sources first, which both eco lanes read
+# the patched sources first, which the eco and grade lanes read
 step eco_sources make eco-src
+step fast_sources make fast-src
 lane simulation_lane simulation_lane
 lane release_test_lane release_test_lane
+lane fast_layout_lane fast_layout_lane
+lane fast_test_lane fast_test_lane
 
 step synthesis make synth
 step placement make place
@@ -66,6 +88,7 @@ step clock_tree make cts
 step routing make route
 step eco make eco
 step final make final
+step release_1_0_layout sh -c "grep ' build/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
 step final_checks make final-checks
 step final_check_tests make final-check-tests
 step flow_results make flow-results
@@ -76,6 +99,7 @@ join_lanes
 # release 1.1
 step eco_equivalence_synthesis make eco-equivalence-synthesis
 step eco_layout make eco-final
+step release_1_1_layout sh -c "grep ' build/eco/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
 step eco_checks make eco-checks
 step eco_equivalence make eco-equivalence
 step eco_views make eco-view-checks
