@@ -36,4 +36,4 @@ $(FAST_SYNTH_NETLIST): $(FAST_SRC)/.patched fast/design.json $(FAST_SDC) tools/s
 # the grade's synthesis against the grade's rtl
 fast-equivalence-synthesis: $(FAST_SRC)/.patched $(FAST_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equivalence RTL_FILES="$(FAST_RTL_FILES)" EQ_NETLIST=$(FAST_SYNTH_NETLIST) \
-	  EQ_HINTS=$(FAST_SYNTH_DIR)/hints
+	  EQ_HINTS=$(FAST_SYNTH_DIR)/hints EQ_DIR=$(shell mkdir -p $(FAST_BUILD) && readlink -f $(FAST_BUILD))/eqcheck
