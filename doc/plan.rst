@@ -1533,6 +1533,166 @@ shown.
 The design is one flat level, so timing is closed on the whole block at once
 and no flat timing across a hierarchy is needed.
 
+1228.8 MHz grade
+----------------
+
+The grade runs ``clk_core`` at 1228.8 MHz, 40 times the 30.72 MHz sample
+rate, with a period of 813.8 ps at the slow corner. It has the function,
+ports and ordering rules of release 1.1 and drops into its outline, pins, pin
+order and supply straps. Everything else stays as specified above:
+``clk_l2`` and ``scan_clk``, the corners and modes, the uncertainties and
+derates, scan and clock gating, and the port budgets in ps, which are delays
+outside the block and so leave less time inside. The grade is a new layout of
+the patched RTL of release 1.1 with the three changes below.
+
+Budget
+~~~~~~
+
+A flop-to-flop stage is budgeted as in "Timing budget", with 90.4 ps less.
+
+============================================ ========== ==========
+Item                                         904.2 ps   813.8 ps
+============================================ ========== ==========
+Setup uncertainty, skew, unshared derate     -77        -77
+Scan flop clock-to-output and setup          about -90  about -90
+Left for logic and wire                      737        647
+With 5% OCV on the data path (/ 1.05)        about 700  about 616
+Aim for the placed netlist                   640        556
+============================================ ========== ==========
+
+A port's budget counts from the mean clock arrival at the registers, taken
+late, while the flop that captures an input is clocked early. Behind the tree
+the two differ by about 45 ps at an arrival of 300 ps (run fast-trial-1).
+With the 27 ps uncertainty and a flop's setup of about 25 ps, an input has
+this much left for its pin wire, port buffer and logic:
+
+======================== ======= ================ =========================
+Input                    Outside Inside, period   Left behind the tree
+                                 less outside and and setup, / 1.05
+                                 uncertainty
+======================== ======= ================ =========================
+``axi_``, ``pp_``        400     386.8            about 300
+``pdcp_ready``           450     336.8            about 253
+``ms_tick``              500     286.8            about 206
+======================== ======= ================ =========================
+
+The trial (run fast-trial-1) synthesised release 1.1 at 813.8 ps and placed it
+on the release floorplan. After the clock tree 445 endpoints missed, by up to
+65.8 ps. Each class, its budget and the change made for it:
+
+=============================== ======== =========== ============================================
+Class (endpoints after the      Trial    Budget      Change
+tree)                           (ps)     (ps)
+=============================== ======== =========== ============================================
+core reset register to the      -42.8    230 to 280  RTL: the port gates take copies of the
+valid and ready outputs         (synth.              reset register (below). Synthesis had taken
+(synthesis's estimate)          est.)                the whole clock as missed by this path and
+                                                     built every cone for a longer period.
+``pdcp_ready`` to the beat      -65.8    253         none of its own: synthesised at the full
+register of delivery (133)                           period, the ready input is the last select
+free map to the find-first      -50.2    616         floorplan: the allocation region (below)
+registers (26)
+engines: sums and record        -49.8    616         none of its own: synthesised and repaired
+distances (65)                                       for the full period, the same ripple sums
+                                                     meet with faster cells (``so_end``: +21.4
+                                                     ps after the tree)
+``ms_tick`` to the timer scan   -45.6    206         RTL: the tick is registered at the port
+(10)                                                 (below)
+reorder manager R3 (26)         -40.5    616         synthesis at the full period
+``axi_wready`` and others to    -32.9    300         synthesis at the full period
+the write master (141)
+macro read data to R3 (4)       -30.4    376         synthesis at the full period
+others (9)                      -17.6    616         synthesis at the full period
+=============================== ======== =========== ============================================
+
+Synthesis for the grade runs at high effort, which builds at medium and high
+and keeps the better. The clock tree keeps the release's settings and came
+out at 274.7 ps of insertion, 27.2 ps of spread (run fast-1). Repair may use
+SLVT cells within the 25% share, and the grade's layout has 14.4% (release
+1.0: 8.6%). Setup repair goes on past the worst endpoint, so that endpoints
+within reach close too.
+
+Registers
+~~~~~~~~~
+
+Every register of release 1.1 stays, with its name, in its unit. The grade
+adds three.
+
+========================================== ==========================================
+Register                                   Function
+========================================== ==========================================
+``u_reset_control.delivery_port_reset_q``  copy of ``core_reset_q``, gates
+                                           ``pdcp_valid``
+``u_reset_control.master_port_reset_q``    copy of ``core_reset_q``, gates
+                                           ``pp_ready``, ``axi_awvalid``,
+                                           ``axi_wvalid`` and ``axi_bready``
+``u_reorder_manager.tick``                 ``ms_tick`` registered at the port
+========================================== ==========================================
+
+The copies load the output of the core reset synchroniser on the same edge as
+``core_reset_q``, so each holds its value in every cycle and the ports behave
+as in release 1.1. ``core_reset_q`` resets the whole core and drives a large
+buffer tree, and the port gates behind it were the slowest path of the trial's
+synthesis.
+
+The timer scan counts the registered tick, so every timer starts and expires
+one ``clk_core`` cycle later than in release 1.1, 0.81 ns in a millisecond.
+The register is cleared in reset, so a tick during a core reset is lost, as
+before, and a tick in the first cycle after reset is counted one cycle later.
+A tick while a timer check is pending is counted, as *Gallinule-RLC interface*
+requires. The unit bench of the reorder manager (``make fast-unit-benches``)
+checks t-Reordering and the AM timers through the changed scan, and fails
+when the register never takes the tick.
+
+Loops
+~~~~~
+
+The running payload offset still updates in one cycle, as offset plus two
+masked length indicators, and the engine is unchanged. The reorder manager's
+pipeline is unchanged too: a second PDU of one bearer reaches R3 two cycles
+after the first, through the same forwarding mux, so the grade takes 2 of the
+4 cycles that the requirements allow.
+
+Floorplan
+~~~~~~~~~
+
+The macros, pins and grid stay where release 1.1 has them. The descriptor
+pool's allocation state (the free map, the find-first registers, the bank and
+client pointers, the free count and the registered free ports, 2,172
+registers) is held in a region in the north-west corner, x 1.1 to 56.0 um and
+y 140.0 to 221.7 um, with the 9,809 logic cells that it encloses: a cell joins
+when all its inputs come from the region or all its outputs go into it, nets of
+more than 16 pins aside. Left to placement, the map spread along the bank
+channels in the trial (x 142 to 257 um) and in one build of the grade, where
+its search path missed by 122 ps at placement. The north-west corner is the one
+free area that no macro pin, port group or data path of the west band needs.
+A region in the band's middle, above the FIFOs (y 100 to 172 um), was 20 um
+nearer the engines and placed as well (+26.1 ps against +26.9 ps), but left
+1.6 ps after the tree against 9.5 ps (run fast-1). The allocation reaches the
+engines' index queues, about 200 um away, in one cycle, which the timing of
+the grade's layout includes.
+
+Resets
+~~~~~~
+
+With Tc = 0.8138 ns the bound of ``rst_core_n`` is 4 Tl + Tc = 8.05 ns, 9.9
+clk_core cycles. The specified minimum stays 12 ``clk_core`` cycles, 9.77 ns
+at the grade's clock, a margin of 1.72 ns (2.1 cycles). ``rst_l2_n`` is
+unchanged at 2 Tl = 3.62 ns against 6 ``clk_l2`` cycles (10.9 ns).
+
+The grade's constraints bound every asynchronous input by 750 ps, the resets
+and ``scan_in`` (800 ps in the releases), and keep 600 ps on the crossings
+between the clocks. Each is short of the 813.8 ps period by more than the
+30 ps of skew that ``-ignore_clock_latency`` leaves out.
+
+Workload
+~~~~~~~~
+
+The ingress carries a workload PDU in three ``clk_l2`` cycles, which are 6
+``clk_core`` cycles in the releases and 6.67 at the grade's ratio of 2.22. The
+grade's workload run measured 6.67 cycles per PDU (6,404 cycles for 960
+PDUs), under the limit of 8, so the ingress sets the rate.
+
 Test
 ----
 

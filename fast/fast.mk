@@ -77,3 +77,16 @@ fast-views fast-view-checks: $(FAST_SYNTH_NETLIST)
 fast-lef-pins: fast-views
 	python3 scripts/compare_lef_pins.py --reference $(ECO_BUILD)/views/$(TOP).lef --lef $(FAST_BUILD)/views/$(TOP).lef \
 	  --top $(TOP)
+
+# latest and earliest arrival of scan_en at the SE pins, at each corner in a session of its own
+.PHONY: fast-scan-enable-window
+
+fast-scan-enable-window: flow/settings.tcl fast/flow/scan_enable_window.tcl $(FAST_SHIFT_SDC)
+	mkdir -p $(FAST_FLOW)/reports $(FAST_FLOW)/logs
+	for corner in slow fast; do \
+	  rm -f $(FAST_FLOW)/reports/scan_enable_window_$$corner.txt; \
+	  $(FAST_FLOW_VARS) SCAN_CORNER=$$corner $(PNR) -exit -no_init -threads $(FAST_FLOW_THREADS) \
+	    fast/flow/scan_enable_window.tcl > $(FAST_FLOW)/logs/scan_enable_window_$$corner.log 2>&1 \
+	    || { tail -20 $(FAST_FLOW)/logs/scan_enable_window_$$corner.log; exit 1; }; \
+	  cat $(FAST_FLOW)/reports/scan_enable_window_$$corner.txt; \
+	done
