@@ -24,7 +24,10 @@ simulation of the routed netlist. L is the change of function of release 1.1,
 M and N are faults of the reserve rules that its message model and its new
 test found, and R1 to R7 come from the review of that change, made from the
 requirements, the changed sections of the specification and the ECO plan
-(*Gallinule-RLC release 1.1 ECO*).
+(*Gallinule-RLC release 1.1 ECO*). G1, G2, G6 and G7 come from the review
+of the limits and plan of the 1228.8 MHz grade (the specification's section
+of that name), and V1 onwards from the review of the grade's changed
+sections, made from the requirements, those sections and the grade's RTL.
 Each test is marked "run" when it has been run, whatever its result, and
 "planned" when it has not. Bench runs are named as in the specification's
 section on verification, and layout runs as in *Runs*.
@@ -511,4 +514,41 @@ section on verification, and layout runs as in *Runs*.
      - minor
      - Corrected in *Gallinule-RLC release 1.1 ECO*.
      - none needed
-
+   * - G1
+     - The bench derives the ``clk_l2`` period from ``+period_ns`` (twice the
+       core period, slightly off). At the grade's 0.8138 ns ``clk_l2`` would
+       run at 613.7 MHz against 552.96 MHz, fail the sign-off clock items of
+       the bench and the power run, and feed the engines about 10% more
+       beats per core cycle than the grade sees.
+     - serious
+     - The grade's bench patch (``fast/tb.patch``) has the block's bench and
+       the four-state bench take the ``clk_l2`` period from
+       ``+l2_period_ns``, whose default keeps the ratio of releases 1.0 and
+       1.1. Every run of the grade passes 1.8084 ns, and the workload and
+       reset bounds are derived again at that ratio.
+     - sign-off's bench check on the grade (run fast-1: 17 of 17, 6.67
+       cycles per PDU)
+   * - G2
+     - The plan forbade any extra cycle in both architectural loops, while
+       the requirements allow the window update up to 4 cycles.
+     - serious
+     - The grade may take up to 4 cycles. It keeps the 2 of releases 1.0
+       and 1.1 with the same forwarding, stated in the grade's section.
+     - back-to-back cases of the bench on the grade's RTL
+       (``duplicates_back_to_back``, ``modes_interleaved``; run fast-1)
+   * - G6
+     - A crossing bound of 0.81 ns lies within 4 ps of the 813.8 ps period,
+       less than the launch skew that ``-ignore_clock_latency`` leaves out,
+       so a Gray pointer of ``clk_core`` could change twice in flight.
+     - minor
+     - Every bound at most 750 ps: the resets and ``scan_in`` at 750 ps, the
+       crossings at 600 ps.
+     - sign-off's sdc and constrained checks (run fast-1)
+   * - G7
+     - The minimum reset length of 12 core cycles is 9.77 ns at 813.8 ps
+       against the derived 8.05 ns, so the margin falls from 3 to 2.1 core
+       cycles.
+     - minor
+     - The grade's section restates each reset's bound and margin.
+     - ``reset_core``, ``reset_l2`` and ``reset_both`` at the grade's clocks
+       (run fast-1)
