@@ -552,3 +552,50 @@ section on verification, and layout runs as in *Runs*.
      - The grade's section restates each reset's bound and margin.
      - ``reset_core``, ``reset_l2`` and ``reset_both`` at the grade's clocks
        (run fast-1)
+   * - V1
+     - The grade's section said that every timer starts and expires one
+       ``clk_core`` cycle later than in release 1.1. A UM bearer with
+       t-Reordering of 1 ms whose record is in R3 one edge after the sampled
+       tick takes the count from before the tick in the grade and from after
+       it in release 1.1, so the grade delivers the waiting SN in that tick's
+       round and release 1.1 a tick later.
+     - minor
+     - Restated: the grade behaves as release 1.1 does when ``ms_tick``
+       comes one cycle later, so such a timer expires one tick sooner, within
+       the t-1 to t ms of t-Reordering. The interface rules hold.
+     - a two-manager simulation of the case made by the review (run); no
+       case of the project's benches places a record at that cycle
+       (planned)
+   * - V2
+     - The reset copies and ``core_reset_q`` sample the asynchronously
+       rising output of the reset synchroniser independently, so in silicon
+       they may resolve one edge apart. For one cycle ``pdcp_valid`` may
+       still offer its beat while delivery is in reset, or the write master's
+       ports go quiet a cycle before the core.
+     - minor
+     - Accepted and stated in the grade's section: from the second edge the
+       three agree, the ports are low from the second edge as the interface
+       requires, and the partners share the reset pin. Gating each port with
+       ``core_reset_q`` as well would bring back the path that the copies
+       remove.
+     - none: a zero-delay simulation cannot reach it
+   * - V3
+     - The grade's class table added up to 414 of the trial's 445 failing
+       endpoints. The 17 ``axi_wdata`` registers to their ports, whose
+       budget is about 265 ps, stood under "others" with 616 ps.
+     - minor
+     - Rows added for the output registers, the pool macro paths and the
+       clock gate enables.
+     - ``make fast-paths`` on the trial (run fast-trial-1)
+   * - V4
+     - The budget of macro read data to R3 (376 ps) subtracted the flop's
+       clock-to-output as well as the read that replaces it.
+     - minor
+     - 449 ps, derived as in "Timing budget".
+     - none needed
+   * - V5
+     - The engine row quoted engine 1's ``so_end`` slack (+21.4 ps), where
+       engine 0's is the worst (+12.0 ps).
+     - minor
+     - Corrected.
+     - ``make fast-paths`` after the tree (run fast-1)

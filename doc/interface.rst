@@ -31,7 +31,7 @@ Clocks, resets and test (south edge)
 ============= ===== ===== ====================================================
 Port          Dir   Width Description
 ============= ===== ===== ====================================================
-clk_core      in    1     core clock, 1105.92 MHz
+clk_core      in    1     core clock, 1105.92 MHz (1228.8 MHz in the grade)
 clk_l2        in    1     MAC clock, 552.96 MHz, asynchronous to clk_core
 scan_clk      in    1     scan shift clock, 100 MHz, used only in shift mode
 rst_core_n    in    1     core reset, active low, asynchronous assertion
@@ -314,7 +314,7 @@ between the two clocks.
 =================== ===========================================================
 Reset               Minimum length while both clocks run
 =================== ===========================================================
-rst_core_n          12 clk_core cycles (10.9 ns)
+rst_core_n          12 clk_core cycles (10.9 ns, 9.77 ns in the 1228.8 MHz grade)
 rst_l2_n            6 clk_l2 cycles (10.9 ns)
 =================== ===========================================================
 

@@ -1594,15 +1594,19 @@ free map to the find-first      -50.2    616         floorplan: the allocation r
 registers (26)
 engines: sums and record        -49.8    616         none of its own: synthesised and repaired
 distances (65)                                       for the full period, the same ripple sums
-                                                     meet with faster cells (``so_end``: +21.4
-                                                     ps after the tree)
+                                                     meet with faster cells (``so_end``: +12.0
+                                                     ps after the tree, worst engine)
 ``ms_tick`` to the timer scan   -45.6    206         RTL: the tick is registered at the port
 (10)                                                 (below)
 reorder manager R3 (26)         -40.5    616         synthesis at the full period
 ``axi_wready`` and others to    -32.9    300         synthesis at the full period
 the write master (141)
-macro read data to R3 (4)       -30.4    376         synthesis at the full period
-others (9)                      -17.6    616         synthesis at the full period
+macro read data to R3 (4)       -30.4    449         synthesis at the full period
+``axi_wdata`` registers to      -16.2    about 265   none of its own: repair places them by the
+their ports (17)                                     east pins
+pool macro paths (20)           -13.8    449         synthesis at the full period
+clock gate enables (2) and a    -17.6    616         synthesis at the full period
+write master path (1)
 =============================== ======== =========== ============================================
 
 Synthesis for the grade runs at high effort, which builds at medium and high
@@ -1630,17 +1634,24 @@ Register                                   Function
 ========================================== ==========================================
 
 The copies load the output of the core reset synchroniser on the same edge as
-``core_reset_q``, so each holds its value in every cycle and the ports behave
-as in release 1.1. ``core_reset_q`` resets the whole core and drives a large
+``core_reset_q``, so in simulation each holds its value in every cycle and the
+ports behave as in release 1.1. The synchroniser's output rises as the pin
+falls, asynchronously, so in silicon the three registers may resolve that edge
+one cycle apart: for one cycle a port may still offer its last beat while the
+core is in reset, or go quiet a cycle before the core. From the second edge
+they agree, as *Gallinule-RLC interface* requires, and the partners share the
+reset pin. ``core_reset_q`` resets the whole core and drives a large
 buffer tree, and the port gates behind it were the slowest path of the trial's
 synthesis.
 
-The timer scan counts the registered tick, so every timer starts and expires
-one ``clk_core`` cycle later than in release 1.1, 0.81 ns in a millisecond.
-The register is cleared in reset, so a tick during a core reset is lost, as
-before, and a tick in the first cycle after reset is counted one cycle later.
-A tick while a timer check is pending is counted, as *Gallinule-RLC interface*
-requires. The unit bench of the reorder manager (``make fast-unit-benches``)
+The timer scan counts the registered tick, so the grade behaves as release
+1.1 does when ``ms_tick`` comes one ``clk_core`` cycle later. A timer started
+in the cycle after the tick pulse takes the count from before the tick, where
+release 1.1 takes the count after it, and so expires one tick sooner. Its
+duration stays within the t-1 to t ms of "t-Reordering". The register is
+cleared in reset, so a tick during a core reset is lost, as before, and a tick
+in the first cycle after reset is counted one cycle later. A tick while a
+timer check is pending is counted, as *Gallinule-RLC interface* requires. The unit bench of the reorder manager (``make fast-unit-benches``)
 checks t-Reordering and the AM timers through the changed scan, and fails
 when the register never takes the tick.
 
