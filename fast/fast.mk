@@ -4,7 +4,7 @@
 FAST_FLOW := $(FAST_BUILD)/flow
 FAST_FLOW_THREADS := 8
 FAST_FLOW_VARS = FLOW_BUILD=$(FAST_FLOW) NETLIST=$(FAST_SYNTH_NETLIST) SDC_FILE=$(FAST_SDC) \
-  SHIFT_SDC_FILE=$(FAST_SHIFT_SDC) GRADE_SETTINGS=fast/flow/settings.tcl GRADE_FLOORPLAN=fast/flow/floorplan.tcl \
+  SHIFT_SDC_FILE=$(FAST_SHIFT_SDC) GRADE_SETTINGS=fast/flow/settings.tcl GRADE_FLOORPLAN=fast/flow/floorplan.tcl GRADE_FLOORPLAN_DATA=fast/flow/release_pins.txt \
   FLOW_THREADS=$(FAST_FLOW_THREADS)
 
 .PHONY: fast-floorplan fast-place fast-cts fast-route fast-eco fast-final fast-gds fast-checks fast-final-checks \

@@ -239,8 +239,6 @@ foreach box $macro_boxes {
 }
 puts "blocked gaps: $gap_count"
 
-grade_floorplan
-
 # rows and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -261,6 +259,8 @@ set_io_pin_constraint -pin_names [get_ports {clk_core clk_l2 scan_clk test_mode}
 set_io_pin_constraint -pin_names [get_ports {rst_core_n rst_l2_n scan_en scan_in* scan_out*}] \
   -region bottom:$core_left-$core_right
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+grade_floorplan
 
 write_db $build_dir/2_1_floorplan.odb
 write_def $build_dir/2_1_floorplan.def

@@ -13,7 +13,7 @@ floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(NETLIST) $(TECH_LEF) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(GRADE_FLOORPLAN)
+$(FLOW_BUILD)/2_1_floorplan.odb: $(NETLIST) $(TECH_LEF) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(GRADE_FLOORPLAN) $(GRADE_FLOORPLAN_DATA)
 	rm -f $@
 	$(RUN_PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_1_floorplan.log
 	test -f $@

@@ -103,3 +103,37 @@ foreach inst [$block getInsts] {
 set logic [add_enclosed_logic $group $members]
 puts [format "allocation region %.1f %.1f %.1f %.1f: %d registers, %d logic cells" {*}$allocation_box \
   [llength $members] $logic]
+
+# pins of release 1.1, which are those of release 1.0, shape for shape
+# the placer of the pins orders them by the netlist it is given, so the grade's own netlist moved 828 of
+# them; the shapes are read from a table written from release 1.0's final DEF
+set pin_table [open [file join [file dirname [info script]] release_pins.txt]]
+set kept 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line name layer_name x1 y1 x2 y2 status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "release pin $name is no port of the grade"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus $status
+  incr kept
+}
+close $pin_table
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$kept != $signal_ports} {
+  error "the release pin table holds $kept pins, the grade has $signal_ports signal ports"
+}
+puts "release pins kept: $kept"
