@@ -261,6 +261,24 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 8ae951b; both layouts equal those of signoff-1-2
+   * - fast-trial-1
+     - clock tree, release 1.1 at 813.8 ps
+     - -65.8
+     - -9,337
+     - not run
+     - not run
+     - not run
+     - 43,279 est.
+     - patched RTL of 1.1, 75,035 cells, release floorplan
+   * - fast-1
+     - final, GDS, grade at 813.8 ps
+     - +4.1
+     - 0
+     - +3.5 (FF)
+     - 460
+     - 0
+     - 44,079
+     - acccd47; grade RTL, 72,199 cells, allocation region, release pins
 
 Records
 -------
@@ -291,3 +309,5 @@ Records
    release-1.1
    ci-9
    ci-10
+   fast-trial-1
+   fast-1

@@ -1,0 +1,87 @@
+fast-1: the 1228.8 MHz grade to GDS
+====================================
+
+From the trial (run fast-trial-1) the grade was built in steps, each judged
+at placement and after the clock tree, with ``clk_core`` at 813.8 ps, scan,
+clock gates, OCV and uncertainty in. Slacks below are the flow's own at SS
+(estimated wires before routing, extracted after), hold at FF. The steps were
+run in build folders of their own with the synthesised netlist and flow of
+their row; the last row is ``make fast-gds`` at commit acccd47, eight threads
+(pinned in ``fast/fast.mk``).
+
+========== ================================================ ========== ============= =============== =========
+Step       Change                                           Placed     After the     Routed, final   Hold
+                                                            (ps)       tree (ps)     (ps)            (ps)
+========== ================================================ ========== ============= =============== =========
+trial      release 1.1 at 813.8 ps, release floorplan       -22.1      -65.8         not run         not run
+t3         copies of the core reset for the port gates;     +7.8       -37.5         not run         not run
+           synthesis at high effort, which now meets the
+           clock by its estimate (+4 ps, 72,152 cells)
+t4         ``ms_tick`` registered                           -122.5     -49.5         not run         +3.5
+t5         allocation region, registers alone               +13.7      +8.2          global route    +5.3
+                                                                                     failed
+t5b        region with logic that half its nets reach       -155.6     not run       not run         not run
+t6         region with the logic it encloses (9,809 cells)  +26.9      +9.5          +14.7           +3.8
+t7         as t6, region above the FIFOs                    +26.1      +1.6          not run         not run
+fast-1     as t6, with release 1.1's pins                   +20.7      +1.0          +4.1            +3.5
+========== ================================================ ========== ============= =============== =========
+
+Causes and fixes, in order:
+
+- Synthesis at 813.8 ps took its worst path, the core reset register
+  through the valid gates to the output ports, as a miss of 43 ps, and then
+  built the whole clock for a longer period. With a copy of the reset
+  register for each group of port gates it met its estimate, and every later
+  figure gained.
+- ``ms_tick`` reached the timer scan through seven cells from the north
+  edge, with 206 ps left after the tree. It is registered at the port.
+- With the tick change the placement drew the free map into the channels
+  between the banks (bank 1's map spread from x 144 to 254 um), and its
+  search path missed by 122 ps. The free map and the pool's allocation state
+  got a region in the north-west corner. The region keeps other cells out,
+  so with its registers alone the map's logic stood outside and 4,534 nets
+  crossed its edge, which global routing could not carry (t5). Taking in
+  every cell that had half its nets in the region pulled in logic of the
+  segment unit and the bank address path (t5b). The region now takes the
+  cells whose inputs all come from it or whose outputs all go into it (t6).
+- A region in the middle of the west band, above the FIFOs, placed as well
+  but kept less after the tree (t7), so the north-west corner stays.
+- The pin placer orders the pins by the netlist it is given, and moved 828
+  of the 839 signal pins of release 1.1. The grade takes them from a table
+  written from release 1.0's final DEF (``fast/flow/release_pins.txt``), so
+  its pins equal those of releases 1.0 and 1.1 shape for shape. This cost 9
+  ps after the tree and 10 ps at the end (t6 against fast-1).
+
+Lines of ``build/fast/flow/reports/final_summary.txt`` and
+``clock_summary.txt`` of fast-1::
+
+    setup_slack_ps 4.05
+    hold_slack_ps 3.45
+
+The sign-off command's slack, clocks and electrical checks passed on t6
+(setup +16.7 ps at SS in ``func``, hold +3.9 ps at FF), before the pins were
+taken from release 1.1.
+
+Other results on the grade's RTL and the layout of t6, whose netlist is the
+same as fast-1's synthesis:
+
+================================================ ===============================
+Check                                            Result
+================================================ ===============================
+sign-off bench, 17 runs at 0.8138 and 1.8084 ns  PASS, 6.67 cycles per PDU
+                                                 (6,404 cycles, 960 PDUs)
+``make fast-unit-benches``                       PASS: pool with delivery 63,887
+                                                 checks, reorder manager 76
+                                                 cases; with the tick register
+                                                 never set, 3 errors (FAIL)
+``make fast-equivalence-synthesis``              EQUIVALENT
+``make fast-equivalence`` (t6 final netlist)     EQUIVALENT
+``make fast-gate-runs`` (t6)                     scan shift of 16 chains and the
+                                                 four-state run PASS
+``make fast-view-checks`` (t6)                   PASS, Liberty within 1.4 ps
+                                                 setup and 2.7 ps hold
+================================================ ===============================
+
+Not yet run on fast-1: the sign-off command in full, the grade's pin
+comparison with release 1.1's LEF (on t6 it listed the 828 moved pins, which
+led to the table above), and the views.
