@@ -57,9 +57,8 @@ create_clock -name clk_l2 -period $l2_period [get_pins u_l2_clock_mux.u_mux/Y]
 # slvt buffers took 100 ps off the insertion delay
 # no non-default rule: the layout is read at sign-off with the kit's nine layers, and a rule
 # written for the seven routing layers of this flow stops that reader
-set clock_skew 30
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -max_skew $clock_skew -no_gate_clones -apply_ndr none
+  -max_skew $clock_skew -no_gate_clones -apply_ndr none {*}$clock_tree_options
 delete_clock -all
 
 # macro clock pins on buffers of their own, one level above the register leaves

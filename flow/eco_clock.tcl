@@ -7,6 +7,7 @@ file mkdir $build_dir/reports
 
 # extracted arrivals, functional mode, no derates, as the final clock figures read them
 read_modes $build_dir/5_route.spef func
+grade_settings
 unset_timing_derate
 report_parasitic_annotation
 report_clock_arrivals
@@ -84,6 +85,94 @@ foreach clock_name {clk_core clk_l2} {
 }
 puts "clock leaf buffers resized: [llength $resized]"
 report_clock_arrivals
+
+# subtree sizing
+# where a whole branch lies outside the window, as a far corner may, the buffer at its top is tried in
+# the three sizes, top down, so that one change moves the branch as a whole
+proc subtree_names {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$load getMTerm] getName] eq "CLK"} {
+        lappend names "[$cell getName]/CLK"
+      } elseif {[regexp {^(BUF|ICG)} $master]} {
+        lappend names {*}[subtree_names $cell]
+      }
+    }
+  }
+  return $names
+}
+
+if {$clock_subtree_sizing} {
+  set root [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
+  set arrival [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+  set low [expr {$mean - $window}]
+  set high [expr {$mean + $window}]
+  set queue [lmap iterm [$root getITerms] { $iterm getInst }]
+  set subtree_resized {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set inst [lindex $queue $index]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} {
+      continue
+    }
+    set names [lmap name [subtree_names $inst] { expr {[dict exists $arrival $name] ? $name : [continue]} }]
+    if {[llength $names] > 0 && $master in $clock_buffers} {
+      set times [lmap name $names { dict get $arrival $name }]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      if {$earliest > $high || $latest < $low} {
+        set pins [get_pins $names]
+        set range [group_range $pins]
+        set best_excess [window_excess $range $low $high]
+        set cell [get_cells [$inst getName]]
+        set best $master
+        foreach other $clock_buffers {
+          if {$other eq $master} {
+            continue
+          }
+          replace_cell $cell $other
+          set excess [window_excess [group_range $pins] $low $high]
+          if {$excess < $best_excess - 0.5} {
+            set best $other
+            set best_excess $excess
+          }
+        }
+        replace_cell $cell $best
+        if {$best ne $master} {
+          lappend subtree_resized [$inst getName]
+          lappend resized [$inst getName]
+          puts [format "clock branch %s: %s to %s, %d pins, arrivals %.1f-%.1f ps become %.1f-%.1f ps" \
+            [$inst getName] $master $best [llength $pins] {*}$range {*}[group_range $pins]]
+          continue
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getIoType] eq "INPUT"} {
+            lappend queue [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  puts "clock branch buffers resized: [llength $subtree_resized]"
+  report_clock_arrivals
+}
 
 # legalise the resized buffers alone, every other cell held in place
 set held {}

@@ -45,6 +45,13 @@ proc grade_floorplan {} {
   }
 }
 
+# skew limit of the clock tree builder, in ps; within it the builder may skew registers on purpose
+set clock_skew 30
+set clock_tree_options {}
+
+# the eco stage sizes clock leaves from extracted arrivals, and with this set whole branches too
+set clock_subtree_sizing 0
+
 # longest unbuffered wire, in um
 # sign-off reads the slew that a long wire adds at its far loads, which this flow's timer leaves out:
 # a buffer driving 130 um read 132 ps here and 332 ps there, over the library's 320 ps limit
