@@ -272,13 +272,14 @@ route-r2 is described in the record of route-r3.
      - patched RTL of 1.1, 75,035 cells, release floorplan
    * - fast-1
      - final, GDS, grade at 813.8 ps
-     - +4.1
+     - +7.9
      - 0
-     - +3.5 (FF)
-     - 460
+     - +4.3 (FF)
+     - 537
      - 0
-     - 44,079
-     - acccd47; grade RTL, 72,199 cells, allocation region, release pins
+     - 43,747
+     - 20a1943; grade RTL, 72,199 cells, allocation region, release pins,
+       tree without skew on purpose
 
 Records
 -------

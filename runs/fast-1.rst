@@ -6,8 +6,8 @@ at placement and after the clock tree, with ``clk_core`` at 813.8 ps, scan,
 clock gates, OCV and uncertainty in. Slacks below are the flow's own at SS
 (estimated wires before routing, extracted after), hold at FF. The steps were
 run in build folders of their own with the synthesised netlist and flow of
-their row; the last row is ``make fast-gds`` at commit acccd47, eight threads
-(pinned in ``fast/fast.mk``).
+their row; the last row is ``make fast-final`` at commit 20a1943, eight
+threads (pinned in ``fast/fast.mk``).
 
 ========== ================================================ ========== ============= =============== =========
 Step       Change                                           Placed     After the     Routed, final   Hold
@@ -23,7 +23,8 @@ t5         allocation region, registers alone               +13.7      +8.2     
 t5b        region with logic that half its nets reach       -155.6     not run       not run         not run
 t6         region with the logic it encloses (9,809 cells)  +26.9      +9.5          +14.7           +3.8
 t7         as t6, region above the FIFOs                    +26.1      +1.6          not run         not run
-fast-1     as t6, with release 1.1's pins                   +20.7      +1.0          +4.1            +3.5
+pins       as t6, with release 1.1's pins                   +20.7      +1.0          +4.1            +3.5
+fast-1     as pins, the tree without skew on purpose        +20.7      +1.3          +7.9            +4.3
 ========== ================================================ ========== ============= =============== =========
 
 Causes and fixes, in order:
@@ -50,17 +51,32 @@ Causes and fixes, in order:
   of the 839 signal pins of release 1.1. The grade takes them from a table
   written from release 1.0's final DEF (``fast/flow/release_pins.txt``), so
   its pins equal those of releases 1.0 and 1.1 shape for shape. This cost 9
-  ps after the tree and 10 ps at the end (t6 against fast-1).
+  ps after the tree and 10 ps at the end (t6 against the row pins).
+- With those pins the clock tree builder spent skew on timing: 52.7 ps at
+  the tree against its limit of 30 ps, which it counts apart from skew on
+  purpose, and 39.9 ps of spread over the clock pins at the end, the free map
+  registers in the north-west corner 26 ps after the mean. The project's
+  final check holds the spread to 30 ps. Built with a limit of 0, the tree
+  takes no skew on purpose and repair leaves it as built. The leaf sizing of
+  the ECO stage then took the spread from 37.0 to 29.8 ps. Trees built with
+  other options on the same placement came out worse (smaller sink
+  clusters 55.8 ps, shorter buffer distance 53.5 ps, the tree built without
+  timing 71.7 ps, a region south of the middle 95.6 ps, one above the FIFOs
+  129.9 ps, all at the tree). The ECO stage can now also size a whole
+  branch that lies outside the window; on fast-1 it found none.
 
 Lines of ``build/fast/flow/reports/final_summary.txt`` and
 ``clock_summary.txt`` of fast-1::
 
-    setup_slack_ps 4.05
-    hold_slack_ps 3.45
+    setup_slack_ps 7.94
+    hold_slack_ps 4.29
+    clock_clk_core_pins 23082
+    clock_clk_core_insertion_ps 279.3
+    clock_clk_core_skew_ps 29.8
 
 The sign-off command's slack, clocks and electrical checks passed on t6
-(setup +16.7 ps at SS in ``func``, hold +3.9 ps at FF), before the pins were
-taken from release 1.1.
+(setup +16.7 ps at SS in ``func``, hold +3.9 ps at FF), and its slack check
+on the row pins (setup +13.9 ps, hold +3.3 ps).
 
 Other results on the grade's RTL and the layout of t6, whose netlist is the
 same as fast-1's synthesis:
@@ -82,6 +98,6 @@ sign-off bench, 17 runs at 0.8138 and 1.8084 ns  PASS, 6.67 cycles per PDU
                                                  setup and 2.7 ps hold
 ================================================ ===============================
 
-Not yet run on fast-1: the sign-off command in full, the grade's pin
+Not run on fast-1 here: the sign-off command in full, the grade's pin
 comparison with release 1.1's LEF (on t6 it listed the 828 moved pins, which
-led to the table above), and the views.
+led to the pin table), and the views. ``make signoff-fast`` runs them.
