@@ -1610,11 +1610,16 @@ write master path (1)
 =============================== ======== =========== ============================================
 
 Synthesis for the grade runs at high effort, which builds at medium and high
-and keeps the better. The clock tree keeps the release's settings and came
-out at 274.7 ps of insertion, 27.2 ps of spread (run fast-1). Repair may use
-SLVT cells within the 25% share, and the grade's layout has 14.4% (release
-1.0: 8.6%). Setup repair goes on past the worst endpoint, so that endpoints
-within reach close too.
+and keeps the better. The clock tree keeps the release's cells, roots and
+rule, but is built with a skew limit of 0, so that the builder takes no skew
+on purpose and repair leaves the tree as built. With the release's limit of
+30 ps the builder spent skew on timing, and the spread over the clock pins
+ended at 39.9 ps. The ECO stage sizes leaves as in the releases, and may
+also size the buffer at the top of a whole branch that lies outside its
+window. The grade's tree came out at 279.3 ps of insertion and 29.8 ps of
+spread (run fast-1). Repair may use SLVT cells within the 25% share. Setup
+repair goes on past the worst endpoint, so that endpoints within reach close
+too.
 
 Registers
 ~~~~~~~~~
