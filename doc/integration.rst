@@ -837,6 +837,61 @@ layout, with ``make layer-usage LAYER_USAGE_DOC=doc/integration.rst``.
 
 .. layer usage end
 
+1228.8 MHz grade
+----------------
+
+The 1228.8 MHz grade (``signoff/rlc_ul_fast.toml``, ``make signoff-fast``,
+build folder ``build/fast``) is a new layout of release 1.1's function that
+drops into the same place. Its outline, pins, pin order, M7 supply straps
+and keep-outs are those given above: the pins are placed shape for shape
+from release 1.0's final DEF, and ``make fast-lef-pins`` compares every
+signal and supply pin shape of the grade's LEF with release 1.1's. The
+integrator sees the following change.
+
+=========================================== ======================= =======================
+Item                                        Release 1.1             Grade
+=========================================== ======================= =======================
+``clk_core``                                1105.92 MHz (904.2 ps)  1228.8 MHz (813.8 ps)
+``clk_core`` mean arrival and spread over   296.4 ps, 26.2 ps       279.3 ps, 29.8 ps
+all clock pins, SS, final stage
+Port budgets outside the block              as in "Port budgets"    the same, in ps
+Bounds on the resets and ``scan_in``        800 ps                  750 ps
+Minimum length of ``rst_core_n``            12 cycles, 10.9 ns      12 cycles, 9.77 ns
+Write latency that the record queues cover  about 190 cycles,       about 190 cycles,
+                                            170 ns                  155 ns
+Registers                                   23,380                  23,383
+SLVT share of the cells                     8.58%                   14.04%
+=========================================== ======================= =======================
+
+The grade adds three registers to release 1.1: two copies of the core reset
+register that gate the valid and ready outputs, and a register on
+``ms_tick`` (*Gallinule-RLC specification*, section "1228.8 MHz grade"). The
+ports behave as in release 1.1, with the tick taken one ``clk_core`` cycle
+later. The views of the grade are written by ``make fast-views`` into
+``build/fast/views`` and read back by ``make fast-view-checks``, as for the
+releases; its Liberty carries the 813.8 ps clock.
+
+``scan_en`` is held constant in both modes, so its tree is timed only by
+``make fast-scan-enable-window``, at SS and FF in sessions of their own, in
+``shift`` with the case analysis on ``scan_en`` lifted. Arrivals count from
+the ``scan_clk`` edge at the clock port, with the shift constraints' input
+delay of 2.5 ns for the latest arrival and 0 for the earliest, both taken
+from the mean register clock arrival as every port budget is.
+
+======== ================ ============== ================ ============== ===========
+Corner   Latest arrival   Setup slack    Earliest arrival Hold slack     Largest SE
+         at an SE pin     at 10 ns       at an SE pin                    hold
+======== ================ ============== ================ ============== ===========
+SS       5,408.6 ps       +4,766.9 ps    311.3 ps         -32.1 ps       19.8 ps
+FF       4,118.1 ps       +5,971.0 ps    196.7 ps         -22.1 ps       10.7 ps
+======== ================ ============== ================ ============== ===========
+
+The tester must therefore change ``scan_en`` no sooner than 32.1 ps after
+the registers' mean ``scan_clk`` arrival and no later than 7.27 ns after it
+(2.5 ns and the 4.77 ns of slack at SS). The earliest path runs from the
+port to an SE pin on the port's own net, ahead of the tree. Release 1.0's
+figures (run scan-enable-1) give the latest arrival at SS only.
+
 Known limitations
 -----------------
 
