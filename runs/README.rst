@@ -261,6 +261,25 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 8ae951b; both layouts equal those of signoff-1-2
+   * - ci-11
+     - full CI with the grade's lanes, 40 of 42 steps, 36.9 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 944d36d; release DEFs equal; model test and the grade's clock spread
+       failed
+   * - ci-12
+     - full CI with the grade's lanes, 42 of 42 steps, 30.9 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 20a1943; release DEFs equal, the grade's layout as fast-1
    * - fast-trial-1
      - clock tree, release 1.1 at 813.8 ps
      - -65.8
@@ -312,3 +331,5 @@ Records
    ci-10
    fast-trial-1
    fast-1
+   ci-11
+   ci-12
