@@ -31,14 +31,14 @@ fast-paths:
 	  || { tail -20 $(FAST_FLOW)/logs/paths.log; exit 1; }
 	python3 scripts/path_classes.py --paths $(FAST_PATHS_FILE) --count 300 | tee $(FAST_FLOW)/reports/$(FAST_PATHS_STAGE)_classes.txt
 
-# unit benches of the changed units, the delivery with the pool and the reorder manager, on the grade's rtl;
-# the pool bench's copy gets the delivery's new port reset
+# unit benches of the changed units on the grade's rtl: the delivery with the pool, the reorder manager, and the
+# reset copies against the core reset; the pool bench's copy gets the delivery's new port reset
 FAST_UNIT := $(FAST_BUILD)/unit
 FAST_RTL = $(FAST_SRC)/rtl
 
 .PHONY: fast-unit-benches
 
-fast-unit-benches: $(FAST_SRC)/.patched fast/unit_tb.patch
+fast-unit-benches: $(FAST_SRC)/.patched fast/unit_tb.patch fast/tb/reset_copies_tb.sv
 	rm -rf $(FAST_UNIT)
 	mkdir -p $(FAST_UNIT)/src
 	cp -r $(FAST_SRC)/tb $(FAST_UNIT)/src/
@@ -55,6 +55,11 @@ fast-unit-benches: $(FAST_SRC)/.patched fast/unit_tb.patch
 	  > $(FAST_UNIT)/reorder_build.log 2>&1 || { tail -20 $(FAST_UNIT)/reorder_build.log; exit 1; }
 	$(FAST_UNIT)/reorder/Vreorder_tb > $(FAST_UNIT)/reorder.log 2>&1; status=$$?; grep -cE '^ok ' $(FAST_UNIT)/reorder.log; \
 	  grep -E '^FAIL|errors$$' $(FAST_UNIT)/reorder.log | tail -3; test $$status -eq 0 && grep -qx '0 errors' $(FAST_UNIT)/reorder.log
+	verilator $(UNIT_FLAGS) --top-module reset_copies_tb --Mdir $(FAST_UNIT)/reset $(CELL_MODELS) $(FAST_RTL)/rlc_sync.sv \
+	  $(FAST_RTL)/rlc_reset_sync.sv $(FAST_RTL)/reset_control.sv fast/tb/reset_copies_tb.sv > $(FAST_UNIT)/reset_build.log 2>&1 \
+	  || { tail -20 $(FAST_UNIT)/reset_build.log; exit 1; }
+	$(FAST_UNIT)/reset/Vreset_copies_tb > $(FAST_UNIT)/reset.log 2>&1; status=$$?; grep -E '^reset_copies_tb|^FAIL' $(FAST_UNIT)/reset.log | tail -3; \
+	  test $$status -eq 0 && grep -qx PASS $(FAST_UNIT)/reset.log
 
 # the grade's final netlist: scan shift and four-state runs with the grade's benches and clocks, and its
 # equivalence with the grade's rtl

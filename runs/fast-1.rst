@@ -88,8 +88,11 @@ sign-off bench, 17 runs at 0.8138 and 1.8084 ns  PASS, 6.67 cycles per PDU
                                                  (6,404 cycles, 960 PDUs)
 ``make fast-unit-benches``                       PASS: pool with delivery 63,887
                                                  checks, reorder manager 76
-                                                 cases; with the tick register
-                                                 never set, 3 errors (FAIL)
+                                                 cases, reset copies equal to
+                                                 the core reset over 400 resets;
+                                                 with the tick register never
+                                                 set, 3 errors (FAIL), with a
+                                                 copy a cycle late, 470 (FAIL)
 ``make fast-equivalence-synthesis``              EQUIVALENT
 ``make fast-equivalence`` (t6 final netlist)     EQUIVALENT
 ``make fast-gate-runs`` (t6)                     scan shift of 16 chains and the
