@@ -7,3 +7,7 @@ set clock_skew 0
 
 # the eco stage sizes whole clock branches as well as leaves
 set clock_subtree_sizing 1
+
+# every port keeps a buffer of its own: the repair of the critical pdcp_ready path had hung two gates
+# straight on the port, which sign-off's electrical check refuses
+set_opt_config -keep_port_buffers 1
