@@ -299,6 +299,16 @@ route-r2 is described in the record of route-r3.
      - 43,747
      - 20a1943; grade RTL, 72,199 cells, allocation region, release pins,
        tree without skew on purpose
+   * - fast-2
+     - final, GDS, grade at 813.8 ps
+     - +16.3
+     - 0
+     - +6.9 (FF)
+     - 307
+     - 0
+     - 43,838
+     - ae6fd85; as fast-1 with a buffer kept on every port; clk_core spread
+       30.9 ps, 0.9 ps over the aim
 
 Records
 -------

@@ -6,8 +6,8 @@ at placement and after the clock tree, with ``clk_core`` at 813.8 ps, scan,
 clock gates, OCV and uncertainty in. Slacks below are the flow's own at SS
 (estimated wires before routing, extracted after), hold at FF. The steps were
 run in build folders of their own with the synthesised netlist and flow of
-their row; the last row is ``make fast-final`` at commit 20a1943, eight
-threads (pinned in ``fast/fast.mk``).
+their row; fast-1 is ``make fast-final`` at commit 20a1943 and fast-2 ``make
+fast-gds`` at commit ae6fd85, eight threads (pinned in ``fast/fast.mk``).
 
 ========== ================================================ ========== ============= =============== =========
 Step       Change                                           Placed     After the     Routed, final   Hold
@@ -25,6 +25,7 @@ t6         region with the logic it encloses (9,809 cells)  +26.9      +9.5     
 t7         as t6, region above the FIFOs                    +26.1      +1.6          not run         not run
 pins       as t6, with release 1.1's pins                   +20.7      +1.0          +4.1            +3.5
 fast-1     as pins, the tree without skew on purpose        +20.7      +1.3          +7.9            +4.3
+fast-2     as fast-1, every port keeps a buffer of its own  +29.0      +5.7          +16.3           +6.9
 ========== ================================================ ========== ============= =============== =========
 
 Causes and fixes, in order:
@@ -59,20 +60,39 @@ Causes and fixes, in order:
   final check holds the spread to 30 ps. Built with a limit of 0, the tree
   takes no skew on purpose and repair leaves it as built. The leaf sizing of
   the ECO stage then took the spread from 37.0 to 29.8 ps. Trees built with
-  other options on the same placement came out worse (smaller sink
-  clusters 55.8 ps, shorter buffer distance 53.5 ps, the tree built without
-  timing 71.7 ps, a region south of the middle 95.6 ps, one above the FIFOs
-  129.9 ps, all at the tree). The ECO stage can now also size a whole
-  branch that lies outside the window; on fast-1 it found none.
+  other options on the same placement spread wider after the tree (smaller
+  sink clusters 55.8 ps, a shorter buffer distance 53.5 ps, the tree built
+  without timing 71.7 ps, against 48.2 ps), and so did the allocation region
+  south of the middle (95.6 ps) or above the FIFOs (129.9 ps). The ECO stage
+  can now also size a whole branch that lies outside the window; on fast-1 it
+  found none.
+- The sign-off command's electrical check failed on fast-1 (run
+  signoff-2-0-1): the repair of the critical ``pdcp_ready`` path had taken
+  out the port's buffer and hung two gates straight on the port. With
+  ``set_opt_config -keep_port_buffers 1`` every port keeps its buffer
+  (fast-2), and ``pdcp_ready`` drives only its BUFx6f. The placement
+  changed with it: setup and hold improved, but the ``clk_core`` spread came
+  out at 30.9 ps (insertion 290.4 ps), 0.9 ps over the 30 ps that the final
+  check allows. The latest pins are macro clock pins behind the twins of
+  their leaf buffers (304.7 ps), the earliest a leaf of 19 registers (273.8
+  ps). Leaf sizing in six sizes and two passes made it 33.7 ps, because a
+  resized leaf moves its siblings, and is not used. The miss stands in
+  ``signoff/pending`` as ``fast_final_checks``.
 
 Lines of ``build/fast/flow/reports/final_summary.txt`` and
-``clock_summary.txt`` of fast-1::
+``clock_summary.txt`` of fast-1, and of fast-2 after it::
 
     setup_slack_ps 7.94
     hold_slack_ps 4.29
     clock_clk_core_pins 23082
     clock_clk_core_insertion_ps 279.3
     clock_clk_core_skew_ps 29.8
+
+    setup_slack_ps 16.32
+    hold_slack_ps 6.85
+    clock_clk_core_pins 23082
+    clock_clk_core_insertion_ps 290.4
+    clock_clk_core_skew_ps 30.9
 
 The sign-off command's slack, clocks and electrical checks passed on t6
 (setup +16.7 ps at SS in ``func``, hold +3.9 ps at FF), and its slack check
