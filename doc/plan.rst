@@ -1616,10 +1616,13 @@ on purpose and repair leaves the tree as built. With the release's limit of
 30 ps the builder spent skew on timing, and the spread over the clock pins
 ended at 39.9 ps. The ECO stage sizes leaves as in the releases, and may
 also size the buffer at the top of a whole branch that lies outside its
-window. The grade's tree came out at 279.3 ps of insertion and 29.8 ps of
-spread (run fast-1). Repair may use SLVT cells within the 25% share. Setup
-repair goes on past the worst endpoint, so that endpoints within reach close
-too.
+window. Every port keeps the buffer that placement gives it, since the
+repair of the ``pdcp_ready`` path had otherwise wired the port straight to
+two gates, which the sign-off command's electrical check refuses. The grade's
+tree came out at 290.4 ps of insertion and 30.9 ps of spread, 0.9 ps over the
+aim, which stays open (run fast-2). Repair may use SLVT cells within the 25%
+share. Setup repair goes on past the worst endpoint, so that endpoints within
+reach close too.
 
 Registers
 ~~~~~~~~~
