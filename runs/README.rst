@@ -280,6 +280,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 20a1943; release DEFs equal, the grade's layout as fast-1
+   * - ci-13
+     - full CI, 41 of 42 steps passed, 1 open (listed), 34.2 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - ae6fd85; release DEFs equal, the grade's layout as fast-2
    * - fast-trial-1
      - clock tree, release 1.1 at 813.8 ps
      - -65.8
@@ -343,3 +352,4 @@ Records
    fast-1
    ci-11
    ci-12
+   ci-13
