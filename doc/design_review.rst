@@ -526,8 +526,8 @@ section on verification, and layout runs as in *Runs*.
        ``+l2_period_ns``, whose default keeps the ratio of releases 1.0 and
        1.1. Every run of the grade passes 1.8084 ns, and the workload and
        reset bounds are derived again at that ratio.
-     - sign-off's bench check on the grade (run fast-1: 17 of 17, 6.67
-       cycles per PDU)
+     - sign-off's bench check on the grade (runs fast-1 and signoff-2-0-1:
+       17 of 17, 6.67 cycles per PDU)
    * - G2
      - The plan forbade any extra cycle in both architectural loops, while
        the requirements allow the window update up to 4 cycles.
@@ -543,7 +543,8 @@ section on verification, and layout runs as in *Runs*.
      - minor
      - Every bound at most 750 ps: the resets and ``scan_in`` at 750 ps, the
        crossings at 600 ps.
-     - sign-off's sdc and constrained checks (run fast-1)
+     - sign-off's sdc and constrained checks (run signoff-2-0-1: 24 of 24,
+       19 of 19)
    * - G7
      - The minimum reset length of 12 core cycles is 9.77 ns at 813.8 ps
        against the derived 8.05 ns, so the margin falls from 3 to 2.1 core

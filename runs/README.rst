@@ -289,6 +289,16 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - ae6fd85; release DEFs equal, the grade's layout as fast-2
+   * - signoff-2-0-1
+     - make signoff-fast, sign-off in full on fast-1 (report so far)
+     - +19.3
+     - 0
+     - +4.0 (FF)
+     - not kept
+     - pending
+     - 43,747
+     - 20a1943; project steps pass; electrical fails on pdcp_ready's
+       missing port buffer
    * - fast-trial-1
      - clock tree, release 1.1 at 813.8 ps
      - -65.8
@@ -353,3 +363,4 @@ Records
    ci-11
    ci-12
    ci-13
+   signoff-2-0-1

@@ -1,0 +1,55 @@
+signoff-2-0-1: make signoff-fast on the layout of fast-1
+========================================================
+
+``make signoff-fast`` ran on a clean clone of commit 20a1943 with an empty
+build folder: release 1.0 to its final DEF (the frozen start), release 1.1's
+ECO and views, the grade to GDS, the project's checks on the grade's layout,
+and the sign-off command in full on ``signoff/rlc_ul_fast.toml`` with
+``--record`` (four jobs). CI of the same commit (run ci-12) ran beside the
+project steps for their first 30 minutes, and CI of commit ae6fd85 (run
+ci-13) beside the sign-off command for 34 minutes.
+
+The release DEFs rebuilt byte for byte (release 1.0 MD5 4b91e03c, release
+1.1 c282f1cb), and the grade's final DEF equals that of run fast-1 (MD5
+ff917a97).
+
+==================================== ======= ============ =============================================
+Project step                         Result  Seconds      Figure
+==================================== ======= ============ =============================================
+synthesis, release_layout            PASS    17, 695      release 1.0 to its final DEF
+eco_layout, eco_views                PASS    439, 63      release 1.1 and its LEF
+fast_synthesis                       PASS    39           72,199 cells, 23,383 registers
+fast_equivalence_synthesis           PASS    39           EQUIVALENT
+fast_layout                          PASS    652          to GDS, nothing above M7
+fast_floorplan_checks                PASS    52
+fast_final_checks                    PASS    49           clk_core 279.3 ps, spread 29.8 ps
+fast_flow_results                    PASS    1            setup +7.94 ps, hold +4.29 ps, 0 router
+                                                          violations
+fast_unit_benches                    PASS    39           pool with delivery, reorder manager
+fast_gate_runs                       PASS    10           scan shift of 16 chains, four-state
+fast_equivalence                     PASS    43           final netlist EQUIVALENT to the grade's RTL
+fast_views                           PASS    78           Liberty within +2.23 ps setup, -0.45 ps hold
+fast_lef_pins                        PASS    1            841 pins (2 supply), 891 shapes equal to
+                                                          release 1.1's LEF
+==================================== ======= ============ =============================================
+
+Sign-off checks as reported so far:
+
+::
+
+    PASS  lock, size, structure, design, frozen (4 of 4), lvs, crossings, placement,
+          grid, equiv, parasitics, slack (45 of 45), corners, coverage, bench (17 of 17),
+          macros, power, exceptions, constrained, clocks (13 of 13), sdc, ir
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: pdcp_ready
+    N/A   rebuilt, antenna
+
+From the check folders: setup slack +19.3 ps at SS and hold +4.0 ps at FF in
+``func`` (shift: +6.77 ns, +4.0 ps); static IR drop 2.24% on VDD and 2.02% on
+VSS against 3%.
+
+The electrical fault comes from the repair of the ``pdcp_ready`` path,
+which took out the port buffer and hung two gates straight on the port. The
+next layout (run fast-2, commit ae6fd85) keeps a buffer on every port, and
+``pdcp_ready`` there drives only its BUFx6f. The sign-off command has not yet
+been run on fast-2.
