@@ -39,14 +39,29 @@ Sign-off checks as reported so far:
 
     PASS  lock, size, structure, design, frozen (4 of 4), lvs, crossings, placement,
           grid, equiv, parasitics, slack (45 of 45), corners, coverage, bench (17 of 17),
-          macros, power, exceptions, constrained, clocks (13 of 13), sdc, ir
+          macros, power, exceptions, constrained, clocks (13 of 13), sdc, ir, routing
     FAIL  electrical   12 of 13 items passed
           fail port_buffers: 1 ports meet logic with no buffer or pad between: pdcp_ready
+    FAIL  rtl          5 of 6 items passed, 8301 s
+          fail registers: 2182 of 23183 registers' next states differ from the RTL:
+          g_engine[0].u_engine.indexes[0][0], ... and 2177 more
+          note: 231 registers of the RTL have no partner ...
+          note: 200 registers of the final netlist have no partner:
+          u_descriptor_pool.candidate_row[0][0], ...
     N/A   rebuilt, antenna
 
 From the check folders: setup slack +19.3 ps at SS and hold +4.0 ps at FF in
 ``func`` (shift: +6.77 ns, +4.0 ps); static IR drop 2.24% on VDD and 2.02% on
 VSS against 3%.
+
+The rtl check failed with 2,182 registers unmatched, the count with which
+the same check failed on release 1.0 while the machine was loaded (run
+signoff-2) and passed six times of six alone. Here CI ran beside it. The
+equiv check (final netlist against the grade's synthesis) passed, and
+eqcheck proved the final netlist equal to the grade's RTL
+(``fast_equivalence``), so the rtl result is not taken as a fault of the
+design; the check is to be run again with nothing else on the machine. No
+fault of the sign-off command is claimed.
 
 The electrical fault comes from the repair of the ``pdcp_ready`` path,
 which took out the port buffer and hung two gates straight on the port. The
