@@ -871,6 +871,12 @@ later. The views of the grade are written by ``make fast-views`` into
 ``build/fast/views`` and read back by ``make fast-view-checks``, as for the
 releases; its Liberty carries the 813.8 ps clock.
 
+The sign-off power check on the grade's layout of run fast-1 (run
+signoff-2-0-1), with the workload at the grade's clocks, gave 174.1 mW at TT
+against release 1.1's 158.3 mW: macros 122.8 mW (at 3.34 mW a macro for the
+grid), clock network 26.9 mW, sequential cells 16.2 mW, combinational cells
+8.2 mW, leakage 2.8 mW. Static IR drop was 2.24% on VDD and 2.02% on VSS.
+
 ``scan_en`` is held constant in both modes, so its tree is timed only by
 ``make fast-scan-enable-window``, at SS and FF in sessions of their own, in
 ``shift`` with the case analysis on ``scan_en`` lifted. Arrivals count from

@@ -33,13 +33,15 @@ fast_lef_pins                        PASS    1            841 pins (2 supply), 8
                                                           release 1.1's LEF
 ==================================== ======= ============ =============================================
 
-Sign-off checks as reported so far:
+The sign-off command ended ``SIGNOFF FAIL rlc_ul_fast (not signed off): 27
+passed; failed: rtl, electrical`` after 9,260 s:
 
 ::
 
     PASS  lock, size, structure, design, frozen (4 of 4), lvs, crossings, placement,
           grid, equiv, parasitics, slack (45 of 45), corners, coverage, bench (17 of 17),
-          macros, power, exceptions, constrained, clocks (13 of 13), sdc, ir, routing
+          macros, power, exceptions, constrained, clocks (13 of 13), sdc, ir, routing,
+          gatesim (24 of 24), drc (3 of 3), mutants, goals (6 of 6)
     FAIL  electrical   12 of 13 items passed
           fail port_buffers: 1 ports meet logic with no buffer or pad between: pdcp_ready
     FAIL  rtl          5 of 6 items passed, 8301 s
@@ -48,11 +50,33 @@ Sign-off checks as reported so far:
           note: 231 registers of the RTL have no partner ...
           note: 200 registers of the final netlist have no partner:
           u_descriptor_pool.candidate_row[0][0], ...
-    N/A   rebuilt, antenna
+    N/A   rebuilt, antenna, levels, faults, record
 
-From the check folders: setup slack +19.3 ps at SS and hold +4.0 ps at FF in
-``func`` (shift: +6.77 ns, +4.0 ps); static IR drop 2.24% on VDD and 2.02% on
-VSS against 3%.
+=================================== ====================================
+Figure                              Sign-off on the layout of fast-1
+=================================== ====================================
+setup slack, func, SS               +19.3 ps
+hold slack, FF                      +4.0 ps (shift +4.0 ps)
+cycles per PDU (workload)           6.67
+synthesized cells                   72,182 (sign-off's count)
+wire length                         986,510 um
+static IR drop, VDD / VSS           2.24% / 2.02%, macros at 3.34 mW
+clk_core mean arrival, skew (SS)    270.6 ps, 35.5 ps
+port skew, clock slew               23.2 ps (at most 40.7), 49.2 ps
+power at the workload (TT)          174.1 mW: macros 122.8, clock 26.9,
+                                    sequential 16.2, combinational 8.2,
+                                    leakage 2.8
+coverage, lines / branches          96.1% / 93.9%
+mutants, all / control              27 of 30, 19 of 20
+=================================== ====================================
+
+The sign-off command's skew figure (35.5 ps) is not one of its pass or fail
+items, and it lies 5.7 ps above the project's final-stage spread of the same
+layout (29.8 ps); for release 1.1 the two were 26.8 and 26.2 ps. Against the
+30 ps of the requirements it is a miss, which the ``fast_final_checks`` row
+in ``signoff/pending`` carries with the spread of fast-2. The 18 figures that
+``--record`` wrote to the clone's ``runs/signoff.csv`` are not carried over,
+since the run failed.
 
 The rtl check failed with 2,182 registers unmatched, the count with which
 the same check failed on release 1.0 while the machine was loaded (run
