@@ -298,7 +298,8 @@ route-r2 is described in the record of route-r3.
      - pending
      - 43,747
      - 20a1943; project steps pass; electrical fails on pdcp_ready's
-       missing port buffer, rtl on 2,182 unmatched registers under load
+       missing port buffer, rtl on 2,182 unmatched registers under load;
+       both pass on fast-2 run alone
    * - fast-trial-1
      - clock tree, release 1.1 at 813.8 ps
      - -65.8

@@ -92,3 +92,17 @@ which took out the port buffer and hung two gates straight on the port. The
 next layout (run fast-2, commit ae6fd85) keeps a buffer on every port, and
 ``pdcp_ready`` there drives only its BUFx6f. The sign-off command has not yet
 been run on fast-2.
+
+Follow-up on fast-2
+-------------------
+
+With the layout of run fast-2 in the build folder of the main checkout
+(final DEF MD5 033381c0, commit ae6fd85) and nothing else on the machine,
+``signoff run signoff/rlc_ul_fast.toml --only electrical,rtl -j 4`` ran the
+two checks that had failed::
+
+    PASS  rtl          6 of 6 items passed, 444 s
+    PASS  electrical   13 of 13 items passed, 654 s
+    SIGNOFF PARTIAL rlc_ul_fast (not signed off): 2 passed
+
+The other checks have not been run on fast-2.
