@@ -174,6 +174,152 @@ if {$clock_subtree_sizing} {
   report_clock_arrivals
 }
 
+# spread pass
+# the window of the sizing above leaves groups at both ends, among them macro clock pins behind twins;
+# here the group that holds the earliest or the latest pin is tried in each listed master, then the
+# buffers above it, and a change stays where the whole spread narrows, or where it stays as wide
+# and the group leaves the end, so that the next group at that end comes next
+proc spread_ends {pins} {
+  set low {}
+  set high {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$low eq {} || $arrival < [lindex $low 0]} {
+      set low [list $arrival $pin]
+    }
+    if {$high eq {} || $arrival > [lindex $high 0]} {
+      set high [list $arrival $pin]
+    }
+  }
+  list {*}$low {*}$high
+}
+
+proc group_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+
+# how far a group stands from the end it holds: higher is better
+proc end_distance {pins end} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  if {$end eq "low"} {
+    return [tcl::mathfunc::min {*}$arrivals]
+  }
+  expr {-[tcl::mathfunc::max {*}$arrivals]}
+}
+
+# tries a buffer in each master no wider than its own, which then keeps its place; returns the
+# master kept and the spread it leaves
+proc spread_try {cell pins end masters all_pins slew_bound} {
+  set original [get_property $cell ref_name]
+  set width [[[ord::get_db] findMaster $original] getWidth]
+  lassign [spread_ends $all_pins] low - high -
+  set best $original
+  set best_spread [expr {$high - $low}]
+  set best_distance [end_distance $pins $end]
+  foreach master $masters {
+    if {$master eq $original || [[[ord::get_db] findMaster $master] getWidth] > $width} {
+      continue
+    }
+    replace_cell $cell $master
+    lassign [spread_ends $all_pins] try_low - try_high -
+    set spread [expr {$try_high - $try_low}]
+    set distance [end_distance $pins $end]
+    if {[group_slew $pins] > $slew_bound} {
+      continue
+    }
+    if {$spread < $best_spread - 0.2 || ($spread < $best_spread + 0.05 && $distance > $best_distance + 0.5)} {
+      set best $master
+      set best_spread $spread
+      set best_distance $distance
+    }
+  }
+  replace_cell $cell $best
+  list $best $best_spread
+}
+
+if {$clock_spread_steps > 0} {
+  set groups [clock_groups clk_core]
+  set all_pins [concat {*}[dict values $groups]]
+  set owner [dict create]
+  dict for {driver pins} $groups {
+    foreach pin $pins {
+      dict set owner [get_full_name $pin] $driver
+    }
+  }
+  set stuck {}
+  set spread_resized {}
+  lassign [spread_ends $all_pins] low low_pin high high_pin
+  puts [format "spread pass: clk_core %.1f-%.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
+  for {set step 0} {$step < $clock_spread_steps} {incr step} {
+    set moved 0
+    foreach end {low high} end_pin [list $low_pin $high_pin] {
+      set driver [dict get $owner [get_full_name $end_pin]]
+      set pins [dict get $groups $driver]
+      set masters $clock_spread_masters
+      if {[llength $pins] <= 2} {
+        set masters [concat $clock_spread_small_masters $masters]
+      }
+      # the group's own buffer, then the buffer that feeds it
+      set candidates [list $driver $masters]
+      set inst $driver
+      for {set level 0} {$level < $clock_spread_levels} {incr level} {
+        set ref [get_property [get_cells $inst] ref_name]
+        if {[string match BUF* $ref]} {
+          set input [get_pins $inst/A]
+        } elseif {[string match ICG* $ref]} {
+          set input [get_pins $inst/CLK]
+        } else {
+          break
+        }
+        set source [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+        if {$source eq {}} {
+          break
+        }
+        set inst [get_full_name [$source instance]]
+        lappend candidates $inst $clock_spread_masters
+      }
+      foreach {candidate candidate_masters} $candidates {
+        if {$candidate in $stuck} {
+          continue
+        }
+        set cell [get_cells $candidate]
+        set original [get_property $cell ref_name]
+        if {$original ni $candidate_masters} {
+          lappend stuck $candidate
+          puts [format "spread step %d: %s %s, not a listed master" $step $candidate $original]
+          continue
+        }
+        set slew_bound [expr {max($clock_spread_slew, [group_slew $pins])}]
+        set before [expr {$high - $low}]
+        lassign [spread_try $cell $pins $end $candidate_masters $all_pins $slew_bound] best best_spread
+        if {$best eq $original} {
+          lappend stuck $candidate
+          puts [format "spread step %d: %s %s, kept: no listed master moves the %s end" $step $candidate $original $end]
+          continue
+        }
+        if {$candidate ni $resized} {
+          lappend resized $candidate
+        }
+        lappend spread_resized $candidate
+        puts [format "spread step %d: %s %s to %s for a group of %d pins at the %s end, spread %.1f ps becomes %.1f ps" \
+          $step $candidate $original $best [llength $pins] $end $before $best_spread]
+        set moved 1
+        break
+      }
+      if {$moved} {
+        break
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    lassign [spread_ends $all_pins] low low_pin high high_pin
+  }
+  puts [format "spread pass: %d changes, clk_core %.1f-%.1f ps, spread %.1f ps" [llength $spread_resized] \
+    $low $high [expr {$high - $low}]]
+  report_clock_arrivals
+}
+
 # legalise the resized buffers alone, every other cell held in place
 set held {}
 foreach inst [$block getInsts] {

@@ -52,6 +52,15 @@ set clock_tree_options {}
 # the eco stage sizes clock leaves from extracted arrivals, and with this set whole branches too
 set clock_subtree_sizing 0
 
+# steps of the spread pass, none for the releases: each step tries the buffer of the earliest or the
+# latest clock group in the listed masters, small ones for groups of one or two pins, then the buffers
+# of the levels above it, and keeps the one that narrows the whole spread without a pin slew over the bound
+set clock_spread_steps 0
+set clock_spread_levels 0
+set clock_spread_masters {}
+set clock_spread_small_masters {}
+set clock_spread_slew 45.0
+
 # longest unbuffered wire, in um
 # sign-off reads the slew that a long wire adds at its far loads, which this flow's timer leaves out:
 # a buffer driving 130 um read 132 ps here and 332 ps there, over the library's 320 ps limit

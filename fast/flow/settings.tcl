@@ -11,3 +11,10 @@ set clock_subtree_sizing 1
 # every port keeps a buffer of its own: the repair of the critical pdcp_ready path had hung two gates
 # straight on the port, which sign-off's electrical check refuses
 set_opt_config -keep_port_buffers 1
+
+# a spread pass after the leaf sizing, with slower flavours of the clock buffers to hold back early
+# groups and small buffers for macro twins, whose single pin a large buffer drives late
+set clock_spread_steps 200
+set clock_spread_levels 3
+set clock_spread_masters {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_spread_small_masters {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
