@@ -1616,11 +1616,18 @@ on purpose and repair leaves the tree as built. With the release's limit of
 30 ps the builder spent skew on timing, and the spread over the clock pins
 ended at 39.9 ps. The ECO stage sizes leaves as in the releases, and may
 also size the buffer at the top of a whole branch that lies outside its
-window. Every port keeps the buffer that placement gives it, since the
-repair of the ``pdcp_ready`` path had otherwise wired the port straight to
-two gates, which the sign-off command's electrical check refuses. The grade's
-tree came out at 290.4 ps of insertion and 30.9 ps of spread, 0.9 ps over the
-aim, which stays open (run fast-2). Repair may use SLVT cells within the 25%
+window. It then runs a spread pass: step by step, the buffer of the group
+that holds the earliest or the latest ``clk_core`` pin, and up to three
+buffers above it, are tried in the clock buffers of both flavours (LVT holds
+a group back by about 5 ps) and, for groups of one or two pins, in smaller
+sizes, never wider than the buffer replaced, so that it keeps its place; a
+change stays where the whole spread narrows, or where it stays as wide and
+the group leaves the end. Every port keeps the buffer that placement gives
+it, since the repair of the ``pdcp_ready`` path had otherwise wired the
+port straight to two gates, which the sign-off command's electrical check
+refuses. Without the spread pass the grade's tree came out at 290.4 ps of
+insertion and 30.9 ps of spread (run fast-2); with it, at 291.7 ps and
+20.1 ps (run fast-3). Repair may use SLVT cells within the 25%
 share. Setup repair goes on past the worst endpoint, so that endpoints within
 reach close too.
 

@@ -6,8 +6,10 @@ at placement and after the clock tree, with ``clk_core`` at 813.8 ps, scan,
 clock gates, OCV and uncertainty in. Slacks below are the flow's own at SS
 (estimated wires before routing, extracted after), hold at FF. The steps were
 run in build folders of their own with the synthesised netlist and flow of
-their row; fast-1 is ``make fast-final`` at commit 20a1943 and fast-2 ``make
-fast-gds`` at commit ae6fd85, eight threads (pinned in ``fast/fast.mk``).
+their row; fast-1 is ``make fast-final`` at commit 20a1943, fast-2 ``make
+fast-gds`` at commit ae6fd85 and fast-3 the ECO and final stages of commit
+b81937e on fast-2's routed database, eight threads (pinned in
+``fast/fast.mk``).
 
 ========== ================================================ ========== ============= =============== =========
 Step       Change                                           Placed     After the     Routed, final   Hold
@@ -26,6 +28,7 @@ t7         as t6, region above the FIFOs                    +26.1      +1.6     
 pins       as t6, with release 1.1's pins                   +20.7      +1.0          +4.1            +3.5
 fast-1     as pins, the tree without skew on purpose        +20.7      +1.3          +7.9            +4.3
 fast-2     as fast-1, every port keeps a buffer of its own  +29.0      +5.7          +16.3           +6.9
+fast-3     as fast-2, the ECO stage's clock spread pass     +29.0      +5.7          +16.0           +6.9
 ========== ================================================ ========== ============= =============== =========
 
 Causes and fixes, in order:
@@ -76,11 +79,27 @@ Causes and fixes, in order:
   check allows. The latest pins are macro clock pins behind the twins of
   their leaf buffers (304.7 ps), the earliest a leaf of 19 registers (273.8
   ps). Leaf sizing in six sizes and two passes made it 33.7 ps, because a
-  resized leaf moves its siblings, and is not used. The miss stands in
-  ``signoff/pending`` as ``fast_final_checks``.
+  resized leaf moves its siblings, and is not used.
+- fast-3 adds a spread pass to the ECO stage, after the leaf sizing. Each
+  step takes the group of the earliest or the latest pin and tries its
+  buffer, then up to three buffers above it, in the clock buffers of both
+  flavours (the slower one holds an early group back by about 5 ps) and, for
+  groups of one or two pins, in smaller sizes; a change stays where the
+  whole spread narrows, or where it stays as wide and the group leaves the
+  end. A first version allowed wider masters: a root buffer of a gated
+  branch then moved 13 um in legalisation, and the rerouted wires put its
+  eight registers 30 ps later (final spread 28.8 ps against 19.7 ps at the
+  step). Masters are now no wider than the buffer they replace, which keeps
+  its place (largest move 7 um). The pass made 200 changes, every one at the
+  early end, and took the spread from 30.6 to 19.7 ps at the step and to
+  20.1 ps in the final stage. The macro clock pins at 304.7 ps stay the
+  latest: in an earlier version of the pass no listed size of the latest
+  macro's twin or of the buffer above it made that pin earlier.
+  The largest clock pin slew at SS is unchanged (60.4 ps, a free map
+  register), and the final DEF's MD5 is 40fdf8df.
 
 Lines of ``build/fast/flow/reports/final_summary.txt`` and
-``clock_summary.txt`` of fast-1, and of fast-2 after it::
+``clock_summary.txt`` of fast-1, fast-2 and fast-3::
 
     setup_slack_ps 7.94
     hold_slack_ps 4.29
@@ -93,6 +112,12 @@ Lines of ``build/fast/flow/reports/final_summary.txt`` and
     clock_clk_core_pins 23082
     clock_clk_core_insertion_ps 290.4
     clock_clk_core_skew_ps 30.9
+
+    setup_slack_ps 15.97
+    hold_slack_ps 6.85
+    clock_clk_core_pins 23082
+    clock_clk_core_insertion_ps 291.7
+    clock_clk_core_skew_ps 20.1
 
 The sign-off command's slack, clocks and electrical checks passed on t6
 (setup +16.7 ps at SS in ``func``, hold +3.9 ps at FF), and its slack check
