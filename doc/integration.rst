@@ -852,7 +852,7 @@ integrator sees the following change.
 Item                                        Release 1.1             Grade
 =========================================== ======================= =======================
 ``clk_core``                                1105.92 MHz (904.2 ps)  1228.8 MHz (813.8 ps)
-``clk_core`` mean arrival and spread over   296.4 ps, 26.2 ps       290.4 ps, 30.9 ps
+``clk_core`` mean arrival and spread over   296.4 ps, 26.2 ps       291.7 ps, 20.1 ps
 all clock pins, SS, final stage
 Port budgets outside the block              as in "Port budgets"    the same, in ps
 Bounds on the resets and ``scan_in``        800 ps                  750 ps
@@ -860,7 +860,7 @@ Minimum length of ``rst_core_n``            12 cycles, 10.9 ns      12 cycles, 9
 Write latency that the record queues cover  about 190 cycles,       about 190 cycles,
                                             170 ns                  155 ns
 Registers                                   23,380                  23,383
-SLVT share of the cells                     8.58%                   13.73%
+SLVT share of the cells                     8.58%                   13.54%
 =========================================== ======================= =======================
 
 The grade adds three registers to release 1.1: two copies of the core reset
@@ -888,15 +888,15 @@ from the mean register clock arrival as every port budget is.
 Corner   Latest arrival   Setup slack    Earliest arrival Hold slack     Largest SE
          at an SE pin     at 10 ns       at an SE pin                    hold
 ======== ================ ============== ================ ============== ===========
-SS       5,461.2 ps       +4,717.0 ps    320.8 ps         -40.1 ps       18.9 ps
-FF       4,150.2 ps       +5,943.2 ps    203.5 ps         -29.1 ps       10.5 ps
+SS       5,462.2 ps       +4,719.2 ps    322.2 ps         -38.7 ps       18.9 ps
+FF       4,150.3 ps       +5,944.0 ps    204.1 ps         -28.4 ps       10.5 ps
 ======== ================ ============== ================ ============== ===========
 
-The tester must therefore change ``scan_en`` no sooner than 40.1 ps after
+The tester must therefore change ``scan_en`` no sooner than 38.7 ps after
 the registers' mean ``scan_clk`` arrival and no later than 7.22 ns after it
 (2.5 ns and the 4.72 ns of slack at SS). The earliest path runs from the
 port to an SE pin on the port's own net, ahead of the tree. The figures are
-those of the layout of run fast-2. Release 1.0's figures (run
+those of the layout of run fast-3. Release 1.0's figures (run
 scan-enable-1) give the latest arrival at SS only.
 
 Known limitations
