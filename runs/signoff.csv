@@ -35,3 +35,21 @@ rlc_ul_eco,setup_slack_ns,0.021935
 rlc_ul_eco,synth_cells,74881
 rlc_ul_eco,timed_endpoints,102852
 rlc_ul_eco,wire_length_um,1.03068e+06
+rlc_ul_fast,bench_drain_beats,1920
+rlc_ul_fast,bench_drain_cycles,2015
+rlc_ul_fast,bench_window_cycles,6404
+rlc_ul_fast,bench_window_pdus,960
+rlc_ul_fast,cell_area_um2,17615.7
+rlc_ul_fast,core_area_um2,60822
+rlc_ul_fast,cycles_per_pdu,6.67083
+rlc_ul_fast,die_area_um2,61898.7
+rlc_ul_fast,excepted_endpoints,84
+rlc_ul_fast,exceptions,12
+rlc_ul_fast,hold_slack_ns,0.00656
+rlc_ul_fast,max_delays_ns,1.35
+rlc_ul_fast,period_ns,0.8138
+rlc_ul_fast,power_mw,173.489
+rlc_ul_fast,setup_slack_ns,0.024146
+rlc_ul_fast,synth_cells,72182
+rlc_ul_fast,timed_endpoints,102912
+rlc_ul_fast,wire_length_um,966603
