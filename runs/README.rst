@@ -329,6 +329,35 @@ route-r2 is described in the record of route-r3.
      - 43,838
      - ae6fd85; as fast-1 with a buffer kept on every port; clk_core spread
        30.9 ps, 0.9 ps over the aim
+   * - fast-3
+     - final, GDS, grade at 813.8 ps
+     - +16.0
+     - 0
+     - +6.9 (FF)
+     - 307
+     - 0
+     - 43,837
+     - b81937e; fast-2's routed layout with the ECO stage's clock spread
+       pass; clk_core spread 20.1 ps
+   * - ci-14
+     - full CI, 42 of 42 steps, 33.8 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - b81937e; release DEFs equal, the grade's layout as fast-3
+   * - signoff-2-0-2
+     - make signoff-fast, SIGNOFF PASS on fast-3
+     - +24.1
+     - 0
+     - +6.6 (FF)
+     - 307
+     - 0
+     - 43,837
+     - b81937e; every project step and all 29 applicable sign-off checks
+       pass
 
 Records
 -------
@@ -365,3 +394,5 @@ Records
    ci-12
    ci-13
    signoff-2-0-1
+   ci-14
+   signoff-2-0-2
