@@ -871,11 +871,18 @@ later. The views of the grade are written by ``make fast-views`` into
 ``build/fast/views`` and read back by ``make fast-view-checks``, as for the
 releases; its Liberty carries the 813.8 ps clock.
 
-The sign-off power check on the grade's layout of run fast-1 (run
-signoff-2-0-1), with the workload at the grade's clocks, gave 174.1 mW at TT
+The sign-off power check on the grade's layout of run fast-3 (run
+signoff-2-0-2), with the workload at the grade's clocks, gave 173.5 mW at TT
 against release 1.1's 158.3 mW: macros 122.8 mW (at 3.34 mW a macro for the
-grid), clock network 26.9 mW, sequential cells 16.2 mW, combinational cells
-8.2 mW, leakage 2.8 mW. Static IR drop was 2.24% on VDD and 2.02% on VSS.
+grid), clock network 26.6 mW, sequential cells 16.2 mW, combinational cells
+7.9 mW, leakage 2.8 mW. Static IR drop was 2.24% on VDD and 2.02% on VSS.
+The clock figures in the table above are the flow's final-stage figures of
+fast-3. The sign-off command's port skew items, port registers against
+their clock's mean arrival, read at most 10.5 ps (``clk_core``) and 2.5 ps
+(``clk_l2``) at SS, and its clock pin slew at TT at most 58.2 ps. The ``clk_l2`` tree stands about 18
+ps ahead of the ``clk_core`` tree (273.8 against 291.7 ps), so in ``shift``,
+where ``scan_clk`` drives both, its arrivals spread over 33.7 ps by the
+flow's extraction; hold in ``shift`` is +6.6 ps at FF.
 
 ``scan_en`` is held constant in both modes, so its tree is timed only by
 ``make fast-scan-enable-window``, at SS and FF in sessions of their own, in
