@@ -869,7 +869,7 @@ register that gate the valid and ready outputs, and a register on
 ports behave as in release 1.1, with the tick taken one ``clk_core`` cycle
 later. The views of the grade are written by ``make fast-views`` into
 ``build/fast/views`` and read back by ``make fast-view-checks``, as for the
-releases; its Liberty carries the 813.8 ps clock.
+releases, from the grade's constraints with the 813.8 ps clock.
 
 The sign-off power check on the grade's layout of run fast-3 (run
 signoff-2-0-2), with the workload at the grade's clocks, gave 173.5 mW at TT
