@@ -358,6 +358,15 @@ route-r2 is described in the record of route-r3.
      - 43,837
      - b81937e; every project step and all 29 applicable sign-off checks
        pass
+   * - release-2.0
+     - sign-off with --release on release 2.0
+     - +24.1
+     - 0
+     - +6.6 (FF)
+     - 307
+     - 0
+     - 43,837
+     - b81937e; SIGNOFF PASS, 30 checks, record 20 of 20
 
 Records
 -------
@@ -396,3 +405,4 @@ Records
    signoff-2-0-1
    ci-14
    signoff-2-0-2
+   release-2.0

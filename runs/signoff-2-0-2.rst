@@ -85,7 +85,12 @@ The mutant check left four survivors: 3, 31 and 103, as in releases 1.0 and
 stuck at 0, the copy of the core reset that gates ``pdcp_valid``. Without
 the gate, ``pdcp_valid`` differs only in the first cycle of a core reset
 while a page is offered, before the reset clears ``out_valid``; the locked
-bench does not judge the port in that cycle.
+bench does not judge the port in that cycle. The grade's reset copies
+bench (``make fast-unit-benches``) compares each copy with the core reset;
+built by hand with the mutant's change in the grade's reset control, it
+failed with 10,148 errors over its 400 resets (first at cycle 8: core reset
+1, delivery copy 0), so the survivor is caught by the grade's own tests,
+though not by the locked bench that the sign-off command mutates against.
 
 The 18 figures that ``--record`` wrote are copied into ``runs/signoff.csv``
 (rows ``rlc_ul_fast``).
