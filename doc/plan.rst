@@ -1653,7 +1653,10 @@ The copies load the output of the core reset synchroniser on the same edge as
 ports behave as in release 1.1. A unit bench of the reset control
 (``fast/tb/reset_copies_tb.sv``, in ``make fast-unit-benches``) checks this in
 every cycle over 400 resets of either pin or both at the grade's clocks, and
-fails when a copy loads one cycle late. The synchroniser's output rises as the pin
+fails when a copy loads one cycle late. ``make fast-unit-bench-faults`` plants
+each copy stuck at 0 and at 1 in a copy of the reset control and requires the
+bench to fail on each (delivery copy stuck at 0: 10,148 errors; stuck at 1:
+8,496). The synchroniser's output rises as the pin
 falls, asynchronously, so in silicon the three registers may resolve that edge
 one cycle apart: for one cycle a port may still offer its last beat while the
 core is in reset, or go quiet a cycle before the core. From the second edge

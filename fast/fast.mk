@@ -61,6 +61,29 @@ fast-unit-benches: $(FAST_SRC)/.patched fast/unit_tb.patch fast/tb/reset_copies_
 	$(FAST_UNIT)/reset/Vreset_copies_tb > $(FAST_UNIT)/reset.log 2>&1; status=$$?; grep -E '^reset_copies_tb|^FAIL' $(FAST_UNIT)/reset.log | tail -3; \
 	  test $$status -eq 0 && grep -qx PASS $(FAST_UNIT)/reset.log
 
+# the reset copies bench on planted faults of the grade's reset control: each copy stuck at 0 (mutant 12 of
+# sign-off's mutation run is the delivery copy's) and at 1; each must fail the bench
+FAST_RESET_FAULTS := delivery_port_reset_q:0 delivery_port_reset_q:1 master_port_reset_q:0 master_port_reset_q:1
+FAST_RESET_BENCH := fast/tb/reset_copies_tb.sv
+
+.PHONY: fast-unit-bench-faults
+
+fast-unit-bench-faults: $(FAST_SRC)/.patched $(FAST_RESET_BENCH)
+	rm -rf $(FAST_UNIT)/faults
+	mkdir -p $(FAST_UNIT)/faults
+	for fault in $(FAST_RESET_FAULTS); do \
+	  reg=$${fault%:*}; value=$${fault#*:}; dir=$(FAST_UNIT)/faults/$$reg-$$value; mkdir -p $$dir; \
+	  sed "s/^\( *$$reg <= \)core_reset_sync;/\11'b$$value;/" $(FAST_RTL)/reset_control.sv > $$dir/reset_control.sv; \
+	  if cmp -s $(FAST_RTL)/reset_control.sv $$dir/reset_control.sv; then echo "$$fault: not planted"; exit 1; fi; \
+	  verilator $(UNIT_FLAGS) --top-module reset_copies_tb --Mdir $$dir/obj $(CELL_MODELS) $(FAST_RTL)/rlc_sync.sv \
+	    $(FAST_RTL)/rlc_reset_sync.sv $$dir/reset_control.sv $(FAST_RESET_BENCH) > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/obj/Vreset_copies_tb > $$dir/run.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -qx PASS $$dir/run.log; then echo "$$fault: not caught"; exit 1; fi; \
+	  grep -q '^FAIL' $$dir/run.log || { echo "$$fault: no failure reported"; tail -5 $$dir/run.log; exit 1; }; \
+	  echo "$$fault: caught, $$(grep -E '^reset_copies_tb' $$dir/run.log | tail -1)"; \
+	done
+
 # the grade's final netlist: scan shift and four-state runs with the grade's benches and clocks, and its
 # equivalence with the grade's rtl
 FAST_SIM_VARS = SIM_NETLIST=$(FAST_FLOW)/final.v SIM_BUILD=$(FAST_BUILD)/netlist_sim SIM_GATE_TB=$(FAST_SRC)/tb/gate \
