@@ -156,7 +156,8 @@ section on verification, and layout runs as in *Runs*.
      - floorplan check in CI, including the table clock pins at the north
        end of their channels (run); route-r3, every macro clock pin within
        43 um of a leaf buffer, the tables' within 27 um (run); clock slew at
-       every macro pin on the final layout (planned)
+       every macro clock pin of the final layout, at most 18.5 ps at TT on
+       releases 1.0, 1.1 and 2.0 (run macro-slew-1)
    * - 12
      - The rotated context and directory macros have north-south M4 rails,
        parallel to the M5 straps, so four macros had no supply connection.

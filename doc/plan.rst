@@ -1432,7 +1432,10 @@ each clock's mean arrival and the spread of arrivals over all its clock pins,
 macros included, in functional mode at the slow corner without the timing
 derates, and ``make final-checks`` holds ``clk_core`` to both aims. Clock slew
 is limited to 60 ps at the clock pins, which the sign-off command's clock
-check measures on the final layout. The tree builder aims at about 33 ps at
+check measures on the final layout at TT. ``make final-checks`` also reads the
+slew at the 22 clock pins of the 17 macros at TT and holds each to 60 ps
+(at most 18.5 ps on the final layouts of releases 1.0, 1.1 and 2.0, run
+macro-slew-1). The tree builder aims at about 33 ps at
 the registers. The constraints set no limit on clock-path slew of their own,
 so no project script measures the other pins of the trees.
 

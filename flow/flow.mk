@@ -108,11 +108,21 @@ checks: $(FLOW_BUILD)/2_1_floorplan.def $(FLOW_BUILD)/2_2_pdn.def $(FLOW_BUILD)/
 # repair and the clock trees add cells after the outline is fixed, so utilisation has only a bound here
 CLOCK_LIMITS := --limit clk_core 300 30
 
-final-checks: $(FLOW_BUILD)/final.def
+# slew at the macros' clock pins, typical corner (the 22 clock pins of the 17 macros)
+MACRO_CLOCK_SLEW := --max 60 --pins 22
+
+$(FLOW_BUILD)/reports/macro_clock_slew.txt: $(FLOW_BUILD)/final.odb $(SDC_FILE) flow/macro_clock_slew.tcl
+	rm -f $@
+	$(RUN_PNR) flow/macro_clock_slew.tcl > $(FLOW_BUILD)/logs/6_macro_clock_slew.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/6_macro_clock_slew.log; exit 1; }
+	test -s $@
+
+final-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/macro_clock_slew.txt
 	python3 scripts/check_utilisation.py --def $(FLOW_BUILD)/final.def --lef $(CHECK_LEFS) --max 75
 	python3 scripts/check_slvt.py --def $(FLOW_BUILD)/final.def --max 25
 	python3 scripts/check_grid_share.py --def $(FLOW_BUILD)/final.def --lef $(CHECK_LEFS) --layers M6 M7 --max 30
 	python3 scripts/check_clock_tree.py --summary $(FLOW_BUILD)/reports/clock_summary.txt $(CLOCK_LIMITS)
+	python3 scripts/check_macro_clock_slew.py --report $(FLOW_BUILD)/reports/macro_clock_slew.txt $(MACRO_CLOCK_SLEW)
 
 final-check-tests:
 	mkdir -p $(BAD_INPUTS)
@@ -122,7 +132,14 @@ final-check-tests:
 	! python3 scripts/check_clock_tree.py --summary $(BAD_INPUTS)/clock_skew.txt $(CLOCK_LIMITS)
 	! python3 scripts/check_clock_tree.py --summary $(BAD_INPUTS)/clock_insertion.txt $(CLOCK_LIMITS)
 	! python3 scripts/check_clock_tree.py --summary $(BAD_INPUTS)/clock_missing.txt $(CLOCK_LIMITS)
-	@echo "final-check-tests: the clock tree check failed on each bad input"
+	python3 scripts/bad_macro_slew.py --pins 22 --output $(BAD_INPUTS)
+	python3 scripts/check_macro_clock_slew.py --report $(BAD_INPUTS)/macro_slew_good.txt $(MACRO_CLOCK_SLEW)
+	! python3 scripts/check_macro_clock_slew.py --report $(BAD_INPUTS)/macro_slew_high.txt $(MACRO_CLOCK_SLEW)
+	! python3 scripts/check_macro_clock_slew.py --report $(BAD_INPUTS)/macro_slew_missing.txt $(MACRO_CLOCK_SLEW)
+	! python3 scripts/check_macro_clock_slew.py --report $(BAD_INPUTS)/macro_slew_unset.txt $(MACRO_CLOCK_SLEW)
+	! python3 scripts/check_macro_clock_slew.py --report $(BAD_INPUTS)/macro_slew_garbled.txt $(MACRO_CLOCK_SLEW)
+	! python3 scripts/check_macro_clock_slew.py --report $(BAD_INPUTS)/macro_slew_absent.txt $(MACRO_CLOCK_SLEW)
+	@echo "final-check-tests: the clock tree and macro clock slew checks failed on each bad input"
 
 check-tests: $(FLOW_BUILD)/2_1_floorplan.def $(FLOW_BUILD)/2_2_pdn.def $(FLOW_BUILD)/3_place.def
 	python3 scripts/bad_inputs.py --floorplan $(FLOW_BUILD)/2_1_floorplan.def --pdn $(FLOW_BUILD)/2_2_pdn.def \

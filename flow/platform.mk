@@ -30,6 +30,15 @@ FAST_LIBS := $(foreach vt,LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 FAST_LIB_FILES := $(FAST_LIBS) $(MACRO_LIBS)
 
+# typical corner, where the clock slew limit is judged
+TYPICAL_LIBS := $(foreach vt,LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+TYPICAL_LIB_FILES := $(TYPICAL_LIBS) $(MACRO_LIBS)
+
 # layout views of the cells; the macros have none
 SC_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -44,5 +53,5 @@ GRADE_SETTINGS ?=
 GRADE_FLOORPLAN ?=
 GRADE_FLOORPLAN_DATA ?=
 
-export FLOW_HOME PLATFORM_DIR FLOW_BUILD TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES FAST_LIB_FILES NETLIST SDC_FILE SHIFT_SDC_FILE TOP
+export FLOW_HOME PLATFORM_DIR FLOW_BUILD TECH_LEF SC_LEFS MACRO_LEFS LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES NETLIST SDC_FILE SHIFT_SDC_FILE TOP
 export GRADE_SETTINGS GRADE_FLOORPLAN

@@ -367,6 +367,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - 43,837
      - b81937e; SIGNOFF PASS, 30 checks, record 20 of 20
+   * - macro-slew-1
+     - clock slew at the 22 macro clock pins, TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final layouts of releases 1.0, 1.1 and 2.0; at most 18.5 ps
 
 Records
 -------
@@ -406,3 +415,4 @@ Records
    ci-14
    signoff-2-0-2
    release-2.0
+   macro-slew-1
