@@ -166,9 +166,11 @@ section on verification, and layout runs as in *Runs*.
        row I every macro stands upright, so the tables' rails run east-west
        like those of the banks and FIFOs and the M5 straps join them. The
        stacked vias were dropped.
-     - route-r3, the grid joins M4 to M5 on all 17 macros (run); sign-off
-       grid and macro checks and the unconnected supply check in CI
-       (planned)
+     - route-r3, the grid joins M4 to M5 on all 17 macros (run); sign-off's
+       grid check, which finds every supply pin on a supply net in one
+       piece, and its macro check (run: signoff-1-2, 7 of 7 and 15 of 15
+       items, and signoff-2-0-2, both pass); in CI neither runs, since the
+       macro check alone took 83 minutes in signoff-1-2
    * - 13
      - Each bank column's mouth carried 684 signals against about 535 usable
        tracks.
@@ -223,7 +225,8 @@ section on verification, and layout runs as in *Runs*.
        completes only if the transmitting side resegments it into segments
        of at most 127 LIs.
      - ``+test=review`` with 127 and 128 LIs and the 153-SDU PDU (run);
-       engine unit bench (planned)
+       engine unit bench of ``make unit-benches``, a PDU of 128 LIs dropped
+       with reason 1 and no page written (run)
    * - S3
      - Delivery could read a filed PDU's descriptors before they were written.
        SN 7 and SN 6 of 74 pages each were filed, and SN 5 went straight out,
@@ -264,7 +267,8 @@ section on verification, and layout runs as in *Runs*.
        lengths are derived from this handshake.
      - ``+test=reset_core``, ``+test=reset_l2`` and ``+test=reset_both`` at
        the minimum lengths and in each cycle of a crossing (run); the
-       sign-off clock-domain crossing check (planned)
+       sign-off clock-domain crossing check on the final layouts (run:
+       signoff-1-2, 10 of 10 items, and signoff-2-0-2, both pass)
    * - S6
      - Bytes 40 to 59 of an AM SN were held in page Q, and a segment with
        bytes 0 to 99 arrived in page P. Trimming it against the held range
