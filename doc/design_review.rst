@@ -72,7 +72,9 @@ section on verification, and layout runs as in *Runs*.
        bank address in the same cycle, the macro's input register is the
        pipeline register, and the read multiplexers sit in the bank channels.
      - ``+test=workload``, at most 8 cycles per PDU (run); drain rate in
-       ``+test=capacity`` (run); placed timing of the link path (planned)
+       ``+test=capacity`` (run); timing of the link path on the final
+       layouts, +65.8 ps on release 1.0 and +40.3 ps on the grade at SS
+       (run link-path-1); placed timing of it was not read
    * - 4
      - With one descriptor per page, the pool held 512 workload PDUs (3.7 us)
        against an 8 ms HARQ round trip, so it ran out in normal operation.

@@ -8,13 +8,13 @@ FAST_FLOW_VARS = FLOW_BUILD=$(FAST_FLOW) NETLIST=$(FAST_SYNTH_NETLIST) SDC_FILE=
   FLOW_THREADS=$(FAST_FLOW_THREADS)
 
 .PHONY: fast-floorplan fast-place fast-cts fast-route fast-eco fast-final fast-gds fast-checks fast-final-checks \
-  fast-flow-results
+  fast-flow-results fast-link-path
 
 fast-floorplan fast-place fast-cts fast-route fast-eco fast-final fast-gds: $(FAST_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(FAST_FLOW_VARS) $(patsubst fast-%,%,$@)
 
 # the release's checks on the grade's layout
-fast-checks fast-final-checks fast-flow-results: $(FAST_SYNTH_NETLIST)
+fast-checks fast-final-checks fast-flow-results fast-link-path: $(FAST_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(FAST_FLOW_VARS) $(patsubst fast-%,%,$@)
 
 # the worst endpoints of a stage, grouped by unit and path class with a slack histogram

@@ -2,7 +2,7 @@ include flow/platform.mk
 
 RUN_PNR = mkdir -p $(FLOW_BUILD)/logs && $(PNR) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: tech floorplan pdn place cts route eco final gds checks final-checks final-check-tests check-tests layer-check-tests image layout-image
+.PHONY: tech floorplan pdn place cts route eco final gds checks final-checks link-path final-check-tests check-tests layer-check-tests image layout-image
 
 tech: $(TECH_LEF)
 
@@ -116,6 +116,14 @@ $(FLOW_BUILD)/reports/macro_clock_slew.txt: $(FLOW_BUILD)/final.odb $(SDC_FILE) 
 	$(RUN_PNR) flow/macro_clock_slew.tcl > $(FLOW_BUILD)/logs/6_macro_clock_slew.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/6_macro_clock_slew.log; exit 1; }
 	test -s $@
+
+# the descriptor chain's link path, bank read data to bank address, on the final layout at SS
+link-path: $(FLOW_BUILD)/reports/link_path.txt
+
+$(FLOW_BUILD)/reports/link_path.txt: $(FLOW_BUILD)/final.odb $(SDC_FILE) flow/link_path.tcl
+	rm -f $@
+	$(RUN_PNR) flow/link_path.tcl > $(FLOW_BUILD)/logs/6_link_path.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_link_path.log; exit 1; }
+	cat $@
 
 final-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/macro_clock_slew.txt
 	python3 scripts/check_utilisation.py --def $(FLOW_BUILD)/final.def --lef $(CHECK_LEFS) --max 75

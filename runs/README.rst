@@ -376,6 +376,15 @@ route-r2 is described in the record of route-r3.
      - n/a
      - n/a
      - final layouts of releases 1.0, 1.1 and 2.0; at most 18.5 ps
+   * - link-path-1
+     - descriptor link path, bank read data to bank address
+     - +40.3 (link path)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final layouts of releases 1.0 (+65.8), 1.1 (+65.6) and 2.0
 
 Records
 -------
@@ -416,3 +425,4 @@ Records
    signoff-2-0-2
    release-2.0
    macro-slew-1
+   link-path-1
