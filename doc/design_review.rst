@@ -571,9 +571,13 @@ section on verification, and layout runs as in *Runs*.
      - Restated: the grade behaves as release 1.1 does when ``ms_tick``
        comes one cycle later, so such a timer expires one tick sooner, within
        the t-1 to t ms of t-Reordering. The interface rules hold.
-     - a two-manager simulation of the case made by the review (run); no
-       case of the project's benches places a record at that cycle
-       (planned)
+     - a two-manager simulation of the case made by the review (run);
+       ``make fast-timer-edge``, the tick swept from four cycles before to
+       four after the R3 cycle of a record that starts t-Reordering (UM
+       5-bit, UM 10-bit and AM at 1 and 2 ms) on release 1.1's and the
+       grade's reorder manager: at every offset the grade expires as
+       release 1.1 does one cycle later, and at the case's offset one tick
+       sooner (run)
    * - V2
      - The reset copies and ``core_reset_q`` sample the asynchronously
        rising output of the reset synchroniser independently, so in silicon

@@ -1677,7 +1677,14 @@ cleared in reset, so a tick during a core reset is lost, as before, and a tick
 in the first cycle after reset is counted one cycle later. A tick while a
 timer check is pending is counted, as *Gallinule-RLC interface* requires. The unit bench of the reorder manager (``make fast-unit-benches``)
 checks t-Reordering and the AM timers through the changed scan, and fails
-when the register never takes the tick.
+when the register never takes the tick. ``make fast-timer-edge`` runs one
+bench of the reorder manager on release 1.1's RTL and on the grade's, with
+``ms_tick`` sampled from four cycles before to four after the R3 cycle of a
+record that starts t-Reordering (UM 5-bit, UM 10-bit and AM, 1 and 2 ms). At
+every offset the grade's timer expires at the tick where release 1.1's does
+with the tick one cycle later, and with the tick sampled one edge before the
+record's R3 cycle it expires one tick sooner. Every expiry lies at the t-th
+tick after the count that the start took.
 
 Loops
 ~~~~~

@@ -118,3 +118,5 @@ fast-scan-enable-window: flow/settings.tcl fast/flow/scan_enable_window.tcl $(FA
 	    || { tail -20 $(FAST_FLOW)/logs/scan_enable_window_$$corner.log; exit 1; }; \
 	  cat $(FAST_FLOW)/reports/scan_enable_window_$$corner.txt; \
 	done
+
+include fast/timer_edge.mk

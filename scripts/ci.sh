@@ -69,6 +69,7 @@ fast_test_lane() {
   step fast_bench signoff run signoff/rlc_ul_fast.toml --only lock,design,bench --out build/signoff/ci_fast_bench
   step fast_unit_benches make fast-unit-benches
   step fast_unit_bench_faults make fast-unit-bench-faults
+  step fast_timer_edge make fast-timer-edge
   step fast_equivalence_synthesis make fast-equivalence-synthesis
 }
 

@@ -20,6 +20,7 @@ step fast_final_checks make fast-final-checks
 step fast_flow_results make fast-flow-results
 step fast_unit_benches make fast-unit-benches
 step fast_unit_bench_faults make fast-unit-bench-faults
+step fast_timer_edge make fast-timer-edge
 step fast_gate_runs make fast-gate-runs
 step fast_equivalence make fast-equivalence
 step fast_views make fast-view-checks
