@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
 include fast/fast.mk
+include checks/checks.mk
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -239,8 +239,14 @@ section on verification, and layout runs as in *Runs*.
        response has returned, and its chain is complete in the pool before
        then.
      - ``+test=review`` with SN 7 and SN 6 of 74 pages and then SN 5 (run);
-       an assertion that delivery reads no descriptor that has not been
-       written since its allocation (planned)
+       ``make bench-descriptor-check``, a checker bound into the pool that
+       flags any descriptor read by delivery before a write since its
+       allocation, over the workload, review and capacity runs on release
+       1.0's RTL and the grade's: 0 of 14,965 and 15,153 reads (run); the
+       checker fires on a planted lost write (run). The fault of the case
+       itself, planted back in the engine, is caught by the testbench's own
+       response order check and not by this checker, since the engine
+       writes each descriptor long before delivery reaches it
    * - S4
      - The lower-edge reserve of 64 descriptors is smaller than a large
        lower-edge PDU. An AM bearer that lost a 153-SDU SN, with the pool down

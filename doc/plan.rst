@@ -2062,6 +2062,15 @@ released with reason 5, that the lookup gives the offset and the lower edge
 after each step, and that the manager never asks for the reserve. They also
 check re-establishment and release with an SDU delivered in part.
 
+``make bench-descriptor-check`` runs the testbench's workload, review and
+capacity runs with a checker bound into the descriptor pool
+(``checks/descriptor_written.sv``). It keeps one bit per descriptor, cleared
+when the descriptor is allocated and set when a write to it is accepted, and
+fails the run when delivery reads a descriptor whose bit is clear, or when a
+run checks fewer than 1,000 reads. ``make bench-descriptor-check-test``
+drops every write to descriptor 0 in a copy of the top level and requires the
+checker to fail each run.
+
 The runs also work in the simulator with four-state values. The routed netlist
 is run in the simulator twice more (see *Gate-level simulations*): a scan
 shift through every chain, and a four-state run in which no control output

@@ -119,4 +119,13 @@ fast-scan-enable-window: flow/settings.tcl fast/flow/scan_enable_window.tcl $(FA
 	  cat $(FAST_FLOW)/reports/scan_enable_window_$$corner.txt; \
 	done
 
+# the descriptor check on the grade's rtl and bench at the grade's clocks
+FAST_BENCH_FILES = $(subst build/fast/,$(FAST_BUILD)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("fast/design.json"))["bench"]["files"]))'))
+
+.PHONY: fast-bench-descriptor-check
+
+fast-bench-descriptor-check: $(FAST_SRC)/.patched
+	$(MAKE) --no-print-directory bench-descriptor-check RTL_FILES="$(FAST_RTL_FILES)" BENCH_FILES="$(FAST_BENCH_FILES)" \
+	  DESCRIPTOR_DESIGN=fast/design.json DESCRIPTOR_EXTRA=+period_ns=0.8138 DESCRIPTOR_DIR=$(FAST_BUILD)/checks/descriptor
+
 include fast/timer_edge.mk

@@ -49,6 +49,8 @@ simulation_lane() {
 }
 release_test_lane() {
   step eco_followers_on_release make eco-followers-on-release
+  step bench_descriptor_check make bench-descriptor-check
+  step bench_descriptor_check_test make bench-descriptor-check-test
 }
 early_lane() {
   step early signoff run signoff/rlc_ul.toml --early build/flow/3_place.def --out build/signoff/ci_early
@@ -70,6 +72,7 @@ fast_test_lane() {
   step fast_unit_benches make fast-unit-benches
   step fast_unit_bench_faults make fast-unit-bench-faults
   step fast_timer_edge make fast-timer-edge
+  step fast_bench_descriptor_check make fast-bench-descriptor-check
   step fast_equivalence_synthesis make fast-equivalence-synthesis
 }
 

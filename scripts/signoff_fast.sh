@@ -21,6 +21,7 @@ step fast_flow_results make fast-flow-results
 step fast_unit_benches make fast-unit-benches
 step fast_unit_bench_faults make fast-unit-bench-faults
 step fast_timer_edge make fast-timer-edge
+step fast_bench_descriptor_check make fast-bench-descriptor-check
 step fast_gate_runs make fast-gate-runs
 step fast_equivalence make fast-equivalence
 step fast_views make fast-view-checks
