@@ -879,7 +879,9 @@ grid), clock network 26.6 mW, sequential cells 16.2 mW, combinational cells
 The clock figures in the table above are the flow's final-stage figures of
 fast-3. The sign-off command's port skew items, port registers against
 their clock's mean arrival, read at most 10.5 ps (``clk_core``) and 2.5 ps
-(``clk_l2``) at SS, and its clock pin slew at TT at most 58.2 ps. The ``clk_l2`` tree stands about 18
+(``clk_l2``) at SS, and its clock pin slew at TT at most 58.2 ps. The 22
+clock pins of the macros read at most 18.5 ps at TT in the project's own
+check (run macro-slew-1). The ``clk_l2`` tree stands about 18
 ps ahead of the ``clk_core`` tree (273.8 against 291.7 ps), so in ``shift``,
 where ``scan_clk`` drives both, its arrivals spread over 33.7 ps by the
 flow's extraction; hold in ``shift`` is +6.6 ps at FF.
