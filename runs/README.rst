@@ -385,6 +385,15 @@ route-r2 is described in the record of route-r3.
      - n/a
      - n/a
      - final layouts of releases 1.0 (+65.8), 1.1 (+65.6) and 2.0
+   * - ci-16
+     - full CI, 47 of 47 steps, 24.9 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 1f71a8f; release DEFs equal, the grade's layout as fast-3
 
 Records
 -------
@@ -426,3 +435,4 @@ Records
    release-2.0
    macro-slew-1
    link-path-1
+   ci-16
