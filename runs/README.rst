@@ -394,6 +394,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 1f71a8f; release DEFs equal, the grade's layout as fast-3
+   * - ci-17
+     - full CI, 47 of 47 steps, 21.5 min
+     - +14.7
+     - 0
+     - +7.1 (FF)
+     - not kept
+     - 0
+     - not measured
+     - cba948c; as ci-16
 
 Records
 -------
@@ -436,3 +445,4 @@ Records
    macro-slew-1
    link-path-1
    ci-16
+   ci-17
