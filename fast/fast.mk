@@ -96,7 +96,7 @@ fast-gate-runs: $(FAST_SRC)/.patched
 
 fast-equivalence: $(FAST_SRC)/.patched $(FAST_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equivalence RTL_FILES="$(FAST_RTL_FILES)" EQ_NETLIST=$(FAST_FLOW)/final.v EQ_SCAN=1 \
-	  EQ_HINTS=$(FAST_SYNTH_DIR)/hints EQ_DIR=$(shell mkdir -p $(FAST_BUILD) && readlink -f $(FAST_BUILD))/eqcheck_final
+	  EQ_HINTS=$(FAST_SYNTH_DIR)/hints EQ_DIR=$(shell mkdir -p $(FAST_BUILD) && readlink -f $(FAST_BUILD))/equivalence_final
 
 # views of the grade, and its pins against those of release 1.1, whose views make eco-views builds
 fast-views fast-view-checks: $(FAST_SYNTH_NETLIST)

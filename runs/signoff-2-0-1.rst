@@ -82,7 +82,7 @@ The rtl check failed with 2,182 registers unmatched, the count with which
 the same check failed on release 1.0 while the machine was loaded (run
 signoff-2) and passed six times of six alone. Here CI ran beside it. The
 equiv check (final netlist against the grade's synthesis) passed, and
-eqcheck proved the final netlist equal to the grade's RTL
+the equivalence checker proved the final netlist equal to the grade's RTL
 (``fast_equivalence``), so the rtl result is not taken as a fault of the
 design; the check is to be run again with nothing else on the machine. No
 fault of the sign-off command is claimed.
