@@ -13,6 +13,7 @@ include tools/netlist_sim.mk
 include tools/fast.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/ir_estimate.mk
 include eco/eco.mk
 include fast/fast.mk
 include checks/checks.mk
