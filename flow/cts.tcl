@@ -149,6 +149,36 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 
+# delay at the clk_l2 root
+# in shift scan_clk drives both trees, so the lighter clk_l2 tree is held back at its root by buffers
+# until its mean arrival is within the small step of clk_core's
+if {$clock_root_balance} {
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  create_clock -name clk_l2 -period $l2_period [get_ports clk_l2]
+  set_propagated_clock [all_clocks]
+  set root_pin [[$block findInst u_l2_clock_mux.u_mux] findITerm Y]
+  for {set step 0} {$step < 8} {incr step} {
+    estimate_parasitics -placement
+    set figures [clock_arrival_figures]
+    set gap [expr {[lindex [dict get $figures clk_core] 1] - [lindex [dict get $figures clk_l2] 1]}]
+    puts [format "clock root balance: clk_l2 %.1f ps ahead of clk_core after %d buffers" $gap $step]
+    if {$gap < $clock_balance_small} {
+      break
+    }
+    set master [lindex $clock_balance_masters [expr {$gap > $clock_balance_large ? 0 : 1}]]
+    insert_buffer -buffer_cell $master -net [[$root_pin getNet] getName] -buffer_name clock_l2_delay \
+      -net_name clock_l2_delay_net
+    foreach iterm [[$root_pin getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT"} {
+        [[signal_pin $inst OUTPUT] getNet] setSigType CLOCK
+      }
+    }
+  }
+  delete_clock -all
+  detailed_placement
+}
+
 # port budgets follow the tree
 read_modes
 grade_settings

@@ -23,7 +23,8 @@ $(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/settings.tcl flo
 	$(RUN_PNR) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_2_pdn.log
 	test -f $@
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(GRADE_SETTINGS)
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_2_pdn.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(GRADE_SETTINGS) \
+  $(GRADE_SPARES) $(GRADE_SPARE_PLAN)
 	rm -f $@
 	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
 	test -f $@

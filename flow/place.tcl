@@ -10,6 +10,7 @@ global_placement -timing_driven -density 0.62
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
+grade_spares
 source flow/scan_stitch.tcl
 
 # a buffer at every port that switches, scan ports included once the chains stand

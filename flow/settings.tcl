@@ -45,9 +45,23 @@ proc grade_floorplan {} {
   }
 }
 
+# a grade's spare stage, read after global placement and before the chains are stitched
+proc grade_spares {} {
+  if {[info exists ::env(GRADE_SPARES)] && $::env(GRADE_SPARES) ne ""} {
+    uplevel #0 [list source $::env(GRADE_SPARES)]
+  }
+}
+
 # skew limit of the clock tree builder, in ps; within it the builder may skew registers on purpose
 set clock_skew 30
 set clock_tree_options {}
+
+# buffers at the clk_l2 root, none for the releases: the first master while clk_l2 leads clk_core by more
+# than the large step, the second down to the small step, in ps
+set clock_root_balance 0
+set clock_balance_masters {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
+set clock_balance_large 12.0
+set clock_balance_small 5.0
 
 # the eco stage sizes clock leaves from extracted arrivals, and with this set whole branches too
 set clock_subtree_sizing 0
