@@ -16,6 +16,7 @@ include flow/views.mk
 include flow/ir_estimate.mk
 include eco/eco.mk
 include fast/fast.mk
+include spare/spare.mk
 include checks/checks.mk
 
 bench:

@@ -1735,6 +1735,187 @@ The ingress carries a workload PDU in three ``clk_l2`` cycles, which are 6
 grade's workload run measured 6.67 cycles per PDU (6,404 cycles for 960
 PDUs), under the limit of 8, so the ingress sets the rate.
 
+Spare cells
+-----------
+
+Release 2.1 is the 1228.8 MHz grade laid out again with spare cells in its
+base layers, so that a later fix of a few gates can be made in the routing
+layers alone. Its function, RTL, synthesized netlist and constraints are
+those of the grade. The spare cells, their tie cells and a delay at the
+``clk_l2`` root (see "Clock balance in shift") are all that it adds ahead of
+the flow's own repair.
+
+Mix
+~~~
+
+The mix follows the fixes that the block has needed or lists. A missed
+condition, such as a qualifier on an enable or a select, takes one to three
+gates (most rows of *Gallinule-RLC design review*, and the reason change of
+row R5). A value that must be held one cycle longer or taken one cycle later
+takes a flop a bit and often a select (the grade's register on ``ms_tick``
+and its two copies of the core reset, row V1). A changed compare takes XOR or
+XNOR gates and a NAND or NOR tree. One cluster therefore holds a fix of one
+flop and three gates with room to spare, and neighbouring clusters together
+hold a fix of a few bits. Release 1.1's follower table (882 cells and 195
+flops) and the other changes of structure in the review are far beyond the
+spares and still need new base layers (*Gallinule-RLC integration*, "Known
+limitations").
+
+================ ======= ================================================
+Cell (LVT)       Count   Use
+================ ======= ================================================
+SDFHx1           4       a flop a bit of a held or delayed value
+INVx1, INVx2     2, 1    polarity, the value of a register from its QN
+BUFx4            1       a repeater on a long wire
+NAND2x1, NOR2x1  2, 2    qualifiers
+AND2x2, OR2x2    1, 1    qualifiers without an inversion
+NAND3x1          1       three-term conditions, compare trees
+AOI21x1, OAI21x1 1, 1    a condition on a set or a clear
+AO22x1           2       two-way selects, or an AO21 with one input twice
+XOR2x1, XNOR2x1  1, 1    compares and toggles
+TIELOx1          4       ties, at most 12 inputs each
+================ ======= ================================================
+
+A cluster holds 21 spare cells and 4 tie cells, and the 48 clusters hold
+1,008 spare cells (192 flops) and 192 tie cells, 163.8 um2 in all. That is
+1.08% of the standard-cell area at placement and 0.94% at the final stage,
+after repair and the clock tree, at the lower end of the 1 to 3% that
+is common, because the flops that take most of it are sized for fixes of a
+few bits. The cells are LVT, so that SLVT stays for repair. Every spare flop
+is a scan flop, as every other register is.
+
+Clusters
+~~~~~~~~
+
+Each unit that holds logic gets clusters in proportion to its registers:
+ten for each engine, six for the reorder manager with the follower table,
+four for the descriptor pool, three for the write master, two for delivery,
+two for the read side of the ingress with the dispatcher, and one for the
+write side of the ingress, 48 in all. The spare stage
+runs after global placement. It spreads a unit's clusters over the unit's
+registers by k-medians in Manhattan distance, starting from the register
+nearest the median of their places and then each time from the register
+farthest from every anchor so far, and takes the register nearest each
+group's median as the anchor. A cluster is laid in four rows of about 3.5 um
+around its anchor. Detailed placement legalises it together with the cells
+around it, and its cells then stay fixed. A cluster whose anchor lies in the
+pool's region joins the region, which keeps other cells out. A cluster is
+named after its unit and a letter (``engine0a`` to ``engine0j``), and its
+cells after the cluster, kind and number (``spare_engine0a_nand2x1_1``).
+
+Reach
+~~~~~
+
+The registers of a unit spread far beyond its middle, because every engine
+and the reorder manager keep registers beside the macros and ports that they
+serve. A fix takes the nearest free spare of the kind it needs, in whichever
+cluster. The distances below are Manhattan distances from each register to
+the nearest cluster's centre on the final layout of release 2.1
+(``scripts/spare_reach.py``, run spare-1 in *Runs*).
+
+=============================== ========= ======== ========== ========== ==========
+Unit                            Registers Clusters Farthest   Farthest   95% of the
+                                                   from its   from any   registers
+                                                   own (um)   (um)       within (um)
+=============================== ========= ======== ========== ========== ==========
+Engine 0                        4,869     10       75.5       42.3       25.3
+Engine 1                        4,869     10       60.7       36.7       28.6
+Engine 2                        4,869     10       79.3       35.7       24.8
+Reorder manager, follower table 3,202     6        89.7       64.7       31.4
+Descriptor pool                 2,475     4        69.6       61.1       44.5
+Write master                    1,017     3        100.6      34.4       27.8
+Delivery                        999       2        109.3      62.7       41.3
+Ingress read side, dispatcher   755       2        100.1      34.1       28.5
+Ingress write side              306       1        79.9       38.8       34.4
+=============================== ========= ======== ========== ========== ==========
+
+A spare gate on a path costs its own delay and the wire to and from the
+cluster. At the slow corner a NAND2x1 driving one input takes about 20 ps,
+and 100 um of unbuffered wire on M2 and M3 (32 ohm and 0.17 fF per um, the
+flow's wire estimate) adds about 28 ps of wire delay and 17 fF of load to
+its driver, about 60 ps in all. A gate 40 um from its source and its
+register therefore costs about 50 ps, and one 100 um away about 140 ps, more
+than most paths of the grade have to spare. A fix on a path with less slack
+must be made at the register end, with a spare flop that takes the value a
+cycle later, or waits for new base layers. The trial change (see
+"Metal-only changes") measures the cost on the layout.
+
+Connection
+~~~~~~~~~~
+
+Every input of a spare gate is tied low through a tie cell of its own
+cluster, and its outputs are open. A spare flop has its D input tied in the
+same way, its clock on the tree of the register that anchors its cluster
+(``clk_l2`` in the write side's cluster, ``clk_core`` elsewhere), its scan
+enable on the ``scan_en`` tree and its scan input and output in a chain. The flops are
+created before the clock tree is built, so the tree builder places them on
+its leaves as ordinary sinks and balances them. They add 192 clock pins to
+about 23,400 (0.8%) and a like share of the sequential clock power, and a
+flop taken into use later is timed like any register beside it, with no
+clock wire to add in metal. The kit's scan flop has no reset pin. A fix that
+needs a reset gates D with the unit's reset, as the RTL's synchronous resets
+do.
+
+Gates and ties carry the dont-touch attribute and fixed places, so repair,
+the clock tree, the routed ECO stage and the fill never size, move or remove
+them. The flops are fixed in place but carry no dont-touch, which the tree
+builder refuses. Repair cannot size them, because scan flops are not among
+its cells. A check on the final layout compares every spare cell's master
+and place with those of the spare stage, and checks the ties, the open
+outputs and the flops' clock, scan enable and chain.
+
+Scan
+~~~~
+
+The spare flops join the scan chains. They are created before the chains
+are stitched by location, so each chain takes the flops along its strip: the
+``clk_l2`` chain holds 319 flops (315 in the grade) and each ``clk_core``
+chain 1,550 (1,537 or 1,538). A spare flop that a fix takes keeps
+its scan input, scan enable and place in its chain, and only its D input is
+rewired, so the chain order stays as it is and the flop stays scanned. The
+scan shift simulation of the final netlist flushes every chain, the spare
+flops included.
+
+Utilisation
+~~~~~~~~~~~
+
+The floorplan check measures the scan netlist at 65.98% of the frozen
+outline's core, within half a point of the 66% that fixed it. The spare cells
+add 163.8 um2, 0.27 points, which puts the netlist with its spares at
+66.25%. After placement and its repair, the same script reads 67.51% with the
+spares against 67.29% for the grade, and 71.45% at the final stage against
+71.64%, since repair added fewer cells to this layout.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change of function on the spares is written as the cells that it takes, by
+kind and unit, the sources of their inputs (the QN output or the D input net
+of an existing register, a port, a tie, or another cell of the change), and
+the registers whose D input it replaces. Register names are kept by
+synthesis, so a change is written at register boundaries. The metal-only
+stage picks, for each cell, the free spare of its kind in the unit's
+clusters nearest to the registers that it connects, breaks and joins the
+nets on a copy of the routed database, removes the wires of every net that it
+touches and routes them again, and writes the DEF, GDS and netlist. It fails
+if a cell was added, removed, moved or resized, and it refuses a change that
+needs a kind of which the unit has no free spare. The sign-off command's
+frozen check, which keeps the base layers (the same cells in the same
+places, fill included), judges the result.
+
+Clock balance in shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift``, ``scan_clk`` drives both trees. The ``clk_l2`` tree clocks
+about 330 registers and 5 macros against 23,200 registers on ``clk_core``, so
+the builder gives it fewer levels, and its arrival depends on how the build
+comes out. In the grade it stood about 18 ps ahead of ``clk_core``, and the
+arrivals in ``shift`` spread over 33.7 ps. In release 2.1 the flow measures
+both trees' mean arrivals once the trees are built and puts buffers at the
+``clk_l2`` root, BUFx4f in LVT while the gap exceeds 12 ps and then in SLVT,
+until the gap is under 5 ps. In ``func`` the two clocks are asynchronous, so
+the delay moves only the ``clk_l2`` port budgets, which follow the tree.
+
 Test
 ----
 
@@ -1756,10 +1937,10 @@ buffer tree. ``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``.
 The scan ports have 2.5 ns of input and output delay on ``scan_clk``. A scan
 shift simulation flushes a pattern through every chain of the final netlist.
 
-No spare cells are placed. Release 1.0 has none, and neither has its functional
-ECO (release 1.1), which adds its cells to the routed database. A later change
-of function therefore needs new base layers and a full mask set, not a
-metal-only change.
+Releases 1.0, 1.1 and 2.0 hold no spare cells, so a change of function in
+them needs new base layers and a full mask set. Release 2.1 carries spare
+cells for metal-only changes (see "Spare cells"), and its spare flops are
+scan flops in the chains.
 
 Gate-level simulations
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,102 @@
+# release 2.1: the 1228.8 MHz grade's netlist laid out again with spare cells, in its own build folder
+# synthesis, constraints, settings and floorplan additions are the grade's; the spare stage is added
+SPARE_BUILD ?= $(BUILD)/spare
+SPARE_FLOW := $(SPARE_BUILD)/flow
+SPARE_FLOW_THREADS := 8
+SPARE_FLOW_VARS = FLOW_BUILD=$(SPARE_FLOW) NETLIST=$(FAST_SYNTH_NETLIST) SDC_FILE=$(FAST_SDC) \
+  SHIFT_SDC_FILE=$(FAST_SHIFT_SDC) GRADE_SETTINGS=spare/settings.tcl GRADE_FLOORPLAN=fast/flow/floorplan.tcl \
+  GRADE_FLOORPLAN_DATA=fast/flow/release_pins.txt GRADE_SPARES=spare/spares.tcl GRADE_SPARE_PLAN=spare/plan.tcl \
+  FLOW_THREADS=$(SPARE_FLOW_THREADS)
+
+.PHONY: spare-floorplan spare-place spare-cts spare-route spare-eco spare-final spare-gds spare-checks \
+  spare-final-checks spare-flow-results spare-link-path
+
+spare-floorplan spare-place spare-cts spare-route spare-eco spare-final spare-gds: $(FAST_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) $(patsubst spare-%,%,$@)
+
+spare-checks spare-final-checks spare-flow-results spare-link-path: $(FAST_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) $(patsubst spare-%,%,$@)
+
+# the spare cells on the final layout against the plan and the spare stage's places, and the
+# arrivals of scan_clk in shift, which drives both trees
+SPARE_LEFS = $(SPARE_FLOW)/tech/asap7_tech_m7.lef $(SC_LEFS) $(MACRO_LEFS)
+SPARE_CHECK = python3 scripts/check_spares.py --lef $(SPARE_LEFS) --plan spare/plan.tcl \
+  --stage-report $(SPARE_FLOW)/reports/spares.txt
+SHIFT_CLOCK_LIMITS := --limit scan_clk 350 30
+
+.PHONY: spare-spare-checks spare-spare-check-tests
+
+spare-spare-checks: flow/clock_figures_shift.tcl
+	test -f $(SPARE_FLOW)/final.def
+	$(SPARE_CHECK) --def $(SPARE_FLOW)/final.def
+	rm -f $(SPARE_FLOW)/reports/clock_shift_summary.txt
+	$(SPARE_FLOW_VARS) $(PNR) -exit -no_init -threads $(SPARE_FLOW_THREADS) flow/clock_figures_shift.tcl \
+	  > $(SPARE_FLOW)/logs/6_clock_figures_shift.log 2>&1 || { tail -20 $(SPARE_FLOW)/logs/6_clock_figures_shift.log; exit 1; }
+	python3 scripts/check_clock_tree.py --summary $(SPARE_FLOW)/reports/clock_shift_summary.txt $(SHIFT_CLOCK_LIMITS)
+
+spare-spare-check-tests: scripts/bad_spares.py
+	test -f $(SPARE_FLOW)/final.def
+	rm -rf $(SPARE_BUILD)/bad_spares
+	python3 scripts/bad_spares.py --def $(SPARE_FLOW)/final.def --output $(SPARE_BUILD)/bad_spares
+	$(SPARE_CHECK) --def $(SPARE_BUILD)/bad_spares/good.def > $(SPARE_BUILD)/bad_spares/good.log
+	for bad in moved resized removed output_used input_untied tie_shared flop_unclocked; do \
+	  if $(SPARE_CHECK) --def $(SPARE_BUILD)/bad_spares/$$bad.def > $(SPARE_BUILD)/bad_spares/$$bad.log 2>&1; then \
+	    echo "spare check passed on $$bad"; exit 1; fi; \
+	  grep -m1 '^FAIL' $(SPARE_BUILD)/bad_spares/$$bad.log | sed "s/^/$$bad: /"; \
+	done
+	printf 'clock_scan_clk_pins 23600\nclock_scan_clk_insertion_ps 300.0\nclock_scan_clk_skew_ps 33.7\n' \
+	  > $(SPARE_BUILD)/bad_spares/clock_shift.txt
+	! python3 scripts/check_clock_tree.py --summary $(SPARE_BUILD)/bad_spares/clock_shift.txt $(SHIFT_CLOCK_LIMITS)
+	@echo "spare-spare-check-tests: the spare check and the shift clock check failed on each bad input"
+
+# metal-only change: a change of function on the spares, applied to a copy of the routed database of
+# release 2.1 and routed again, with no cell added, removed or moved
+SPARE_CHANGE ?= spare/trial/change.json
+SPARE_CHANGE_BUILD ?= $(SPARE_BUILD)/trial
+SPARE_CHANGE_FLOW = $(SPARE_CHANGE_BUILD)/flow
+SPARE_CHANGE_MAP = python3 scripts/spare_change.py --def $(SPARE_FLOW)/final.def --lef $(SPARE_LEFS) \
+  --stage-report $(SPARE_FLOW)/reports/spares.txt
+
+.PHONY: spare-change spare-change-gds spare-change-tests
+
+spare-change: $(SPARE_CHANGE) scripts/spare_change.py spare/metal_change.tcl flow/final_timing.tcl
+	test -f $(SPARE_FLOW)/final.odb
+	rm -rf $(SPARE_CHANGE_FLOW)
+	mkdir -p $(SPARE_CHANGE_FLOW)/logs $(SPARE_CHANGE_FLOW)/reports
+	cp -r $(SPARE_FLOW)/tech $(SPARE_CHANGE_FLOW)/
+	$(SPARE_CHANGE_MAP) --change $(SPARE_CHANGE) --tcl $(SPARE_CHANGE_FLOW)/change.tcl \
+	  --summary $(SPARE_CHANGE_FLOW)/reports/change.json | tee $(SPARE_CHANGE_FLOW)/reports/change.txt
+	$(SPARE_FLOW_VARS) FLOW_BUILD=$(SPARE_CHANGE_FLOW) SPARE_CHANGE_START=$(SPARE_FLOW)/final.odb \
+	  SPARE_CHANGE_TCL=$(SPARE_CHANGE_FLOW)/change.tcl $(PNR) -exit -no_init -threads $(SPARE_FLOW_THREADS) \
+	  spare/metal_change.tcl > $(SPARE_CHANGE_FLOW)/logs/metal_change.log 2>&1 \
+	  || { tail -20 $(SPARE_CHANGE_FLOW)/logs/metal_change.log; exit 1; }
+	$(SPARE_FLOW_VARS) FLOW_BUILD=$(SPARE_CHANGE_FLOW) $(PNR) -exit -no_init -threads $(SPARE_FLOW_THREADS) \
+	  flow/final_timing.tcl > $(SPARE_CHANGE_FLOW)/logs/final_timing.log 2>&1 \
+	  || { tail -20 $(SPARE_CHANGE_FLOW)/logs/final_timing.log; exit 1; }
+	cat $(SPARE_CHANGE_FLOW)/reports/final_summary.txt
+
+spare-change-gds: scripts/merge_gds.py scripts/check_layers.py
+	test -f $(SPARE_CHANGE_FLOW)/final.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(SPARE_CHANGE_FLOW)/final.def --lef $(SPARE_LEFS) \
+	  --gds $(SC_GDS) --layer-map $(LAYER_MAP) --allow-empty $(GDS_ALLOW_EMPTY) --output $(SPARE_CHANGE_FLOW)/final.gds.new
+	$(PYTHON_EXE) scripts/check_layers.py --gds $(SPARE_CHANGE_FLOW)/final.gds.new --layer-map $(LAYER_MAP) --top-layer M7
+	mv $(SPARE_CHANGE_FLOW)/final.gds.new $(SPARE_CHANGE_FLOW)/final.gds
+
+# the mapping refuses a change that needs a kind of cell that the cluster has no free spare of
+spare-change-tests: spare/tests/no_spare.json scripts/spare_change.py
+	test -f $(SPARE_FLOW)/final.def
+	mkdir -p $(SPARE_BUILD)/change_tests
+	if $(SPARE_CHANGE_MAP) --change spare/tests/no_spare.json --tcl $(SPARE_BUILD)/change_tests/change.tcl \
+	  --summary $(SPARE_BUILD)/change_tests/change.json > $(SPARE_BUILD)/change_tests/no_spare.log 2>&1; then \
+	  echo "the change that needs a missing spare was mapped"; exit 1; fi
+	grep 'no free spare of that kind' $(SPARE_BUILD)/change_tests/no_spare.log
+	@echo "spare-change-tests: the stage refused the change that no spare provides"
+
+# the trial change in the rtl: the grade's sources with the trial patch and their synthesis, made by the
+# grade's own rules in a folder of their own; tools/spare.mk proves the changed layout's netlist equal to it
+SPARE_TRIAL_VARS = FAST_BUILD=$(SPARE_BUILD)/trial FAST_RTL_PATCH="fast/rtl.patch spare/trial/rtl.patch"
+
+.PHONY: spare-trial-synth spare-trial-equivalence-synthesis
+
+spare-trial-synth spare-trial-equivalence-synthesis:
+	$(MAKE) --no-print-directory $(SPARE_TRIAL_VARS) $(patsubst spare-trial-%,fast-%,$@)
