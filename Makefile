@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/netlist_sim.mk
 include tools/fast.mk
+include tools/spare.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/ir_estimate.mk
