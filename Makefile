@@ -3,7 +3,7 @@ TOP := rlc_ul
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place route final signoff signoff-1.0 signoff-fast bench early checks model ci clean
+.PHONY: all synth floorplan place route final signoff signoff-1.0 signoff-fast signoff-spare bench early checks model ci clean
 
 all: place
 
@@ -53,6 +53,11 @@ signoff-1.0:
 # checks and the sign-off command in full
 signoff-fast:
 	bash scripts/signoff_fast.sh
+
+# release 2.1, the grade with spare cells: releases 1.0, 1.1 and 2.0 byte for byte, 2.1 to gds with its checks and
+# the grade's tests, the metal-only change's trial, and the sign-off command in full
+signoff-spare:
+	bash scripts/signoff_spare.sh
 
 # unit benches of the engine, the pool with delivery, and the reorder manager
 UNIT_FLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0

@@ -1,6 +1,6 @@
 #!/bin/bash
 # every ci step from a clean clone: release 1.0 through routing, then the eco of release 1.1 and its checks,
-# with the 1228.8 MHz grade through routing beside them.
+# with the 1228.8 MHz grade and release 2.1 through routing beside them.
 # the layout steps of release 1.0 run on THREADS threads; beside them run lanes of steps that read only
 # source files or the placed DEF and write only their own folders
 set -u
@@ -66,6 +66,22 @@ fast_layout_lane() {
   step fast_final make fast-final
   step fast_final_checks make fast-final-checks
   step fast_flow_results make fast-flow-results
+  step release_2_0_layout sh -c "grep ' build/fast/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
+  spare_layout
+}
+# release 2.1, the grade's netlist with spare cells, after the grade on the same threads
+spare_layout() {
+  step spare_placement make spare-place
+  step spare_floorplan_checks make spare-checks
+  step spare_early signoff run signoff/rlc_ul_spare.toml --early build/spare/flow/3_place.def --out build/signoff/ci_spare_early
+  step spare_routing make spare-route
+  step spare_final make spare-final
+  step spare_final_checks make spare-final-checks
+  step spare_flow_results make spare-flow-results
+  step spare_spare_checks make spare-spare-checks
+  step spare_spare_check_tests make spare-spare-check-tests
+  step spare_change make spare-change
+  step spare_change_tests make spare-change-tests
 }
 fast_test_lane() {
   step fast_bench signoff run signoff/rlc_ul_fast.toml --only lock,design,bench --out build/signoff/ci_fast_bench

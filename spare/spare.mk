@@ -17,6 +17,33 @@ spare-floorplan spare-place spare-cts spare-route spare-eco spare-final spare-gd
 spare-checks spare-final-checks spare-flow-results spare-link-path: $(FAST_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) $(patsubst spare-%,%,$@)
 
+# the grade's tests on release 2.1's final netlist: scan shift and four-state runs with the grade's benches
+# and clocks, and its equivalence with the grade's rtl
+SPARE_SIM_VARS = SIM_NETLIST=$(SPARE_FLOW)/final.v SIM_BUILD=$(SPARE_BUILD)/netlist_sim SIM_GATE_TB=$(FAST_SRC)/tb/gate \
+  SIM_PLUSARGS="+period_ns=0.8138 +l2_period_ns=1.8084"
+
+.PHONY: spare-gate-runs spare-equivalence spare-views spare-view-checks spare-lef-pins spare-ir-estimate
+
+spare-gate-runs: $(FAST_SRC)/.patched
+	$(MAKE) --no-print-directory $(SPARE_SIM_VARS) scan-shift four-state
+
+spare-equivalence: $(FAST_SRC)/.patched $(FAST_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence RTL_FILES="$(FAST_RTL_FILES)" EQ_NETLIST=$(SPARE_FLOW)/final.v EQ_SCAN=1 \
+	  EQ_HINTS=$(FAST_SYNTH_DIR)/hints EQ_DIR=$(shell mkdir -p $(SPARE_BUILD) && readlink -f $(SPARE_BUILD))/equivalence_final
+
+# views of release 2.1, and its pins against those of release 1.1
+spare-views spare-view-checks: $(FAST_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) VIEWS_DIR=$(SPARE_BUILD)/views $(patsubst spare-%,%,$@)
+
+spare-lef-pins: spare-views
+	python3 scripts/compare_lef_pins.py --reference $(ECO_BUILD)/views/$(TOP).lef --lef $(SPARE_BUILD)/views/$(TOP).lef \
+	  --top $(TOP)
+
+# static drop with each macro at its own power, from the power group of the full sign-off run
+spare-ir-estimate:
+	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) IR_ESTIMATE_POWER=$(BUILD)/signoff/spare_full \
+	  IR_ESTIMATE_CONFIG=signoff/rlc_ul_spare.toml ir-estimate
+
 # the spare cells on the final layout against the plan and the spare stage's places, and the
 # arrivals of scan_clk in shift, which drives both trees
 SPARE_LEFS = $(SPARE_FLOW)/tech/asap7_tech_m7.lef $(SC_LEFS) $(MACRO_LEFS)
