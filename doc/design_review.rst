@@ -28,6 +28,10 @@ requirements, the changed sections of the specification and the ECO plan
 of the limits and plan of the 1228.8 MHz grade (the specification's section
 of that name), and V1 onwards from the review of the grade's changed
 sections, made from the requirements, those sections and the grade's RTL.
+P1 and P2 are faults of the spare-cell plan of release 2.1 found by its
+layouts and trial change, and Q1 onwards come from the review of that plan,
+made from the requirements, the specification's sections on spare cells and
+the floorplan, and the layout.
 Each test is marked "run" when it has been run, whatever its result, and
 "planned" when it has not. Bench runs are named as in the specification's
 section on verification, and layout runs as in *Runs*.
@@ -617,3 +621,75 @@ section on verification, and layout runs as in *Runs*.
      - minor
      - Corrected.
      - ``make fast-paths`` after the tree (run fast-1)
+   * - P1
+     - With one cluster for each unit, centred on the median of its
+       registers, the reorder manager's R3 registers stood 75 to 93 um from
+       the nearest spares, and the first form of the trial change missed
+       setup by 121 ps.
+     - serious
+     - 48 clusters spread by k-medians over each unit's registers: 95% of
+       every unit's registers lie within 45 um of a cluster (see "Reach").
+     - trial change (run spare-trial-1)
+   * - P2
+     - Spare flops of the ingress cluster alternated between the clocks. Two
+       ``clk_l2`` flops in a cluster among ``clk_core`` logic took a leaf of
+       their own and widened the ``clk_l2`` spread from 4.8 to 14.4 ps.
+     - moderate
+     - A cluster's flops take the clock of the register that anchors it, and
+       the ingress write side has a cluster of its own.
+     - ``make spare-spare-checks`` (every spare flop on a register leaf),
+       final clock figures (run spare-1)
+   * - Q1
+     - A change that takes a ``clk_l2`` value one cycle later
+       (``u_ingress_front.write_pointer[3]``) was mapped onto a spare flop
+       7.7 um away on the ``clk_core`` tree. Nothing refused the crossing,
+       and the 600 ps bound between the clocks let it pass timing. 187 of the
+       306 ``clk_l2`` registers lie nearer a ``clk_core`` spare flop.
+     - serious
+     - The stage takes a spare flop only from the clock of the registers
+       that its cells connect, and refuses a change whose cells connect
+       registers of both clocks.
+     - ``make spare-change-tests``: the same change takes a ``clk_l2`` flop,
+       and a gate between the clocks is refused
+   * - Q2
+     - A spare flop that takes the value of the register beside it
+       (``g_engine[0].u_engine.descriptor_write_data[89]``, behind a clock
+       gate) missed hold by 13.7 ps at FF in both modes, and the stage did
+       not fail on it. 73 of the 192 spare flops would miss hold so against
+       their earliest-clocked neighbour within 10 um.
+     - moderate
+     - The stage times the changed layout and fails on negative setup or
+       hold. Such a change puts spare gates in front of D, since no delay
+       cell can be added in metal. Stated in "Metal-only changes".
+     - ``make spare-change-tests``: the change fails on hold (-13.3 ps)
+   * - Q3
+     - 18,198 of the 23,377 registers are behind clock gates, whose enables
+       are logic. A spare flop that must hold with such a register needs the
+       gate's enable as its select, which the change could not name.
+     - moderate
+     - A source ``enable:REGISTER`` takes the enable net of the clock gate in
+       front of the register.
+     - ``make spare-change-tests``: a held value of
+       ``record_entries[0][40]`` takes its gate's enable
+   * - Q4
+     - "Reach" gave about 50 ps for a gate 40 um away and 140 ps at 100 um.
+       Measured, a select cost 62 ps at 42 um and 169 ps at 74 um, and the
+       trial's repeater with 78 um of wire and a NAND2 took 106 ps.
+     - minor
+     - "Reach" gives the measured figures.
+     - trial change (run spare-trial-1)
+   * - Q5
+     - The kit has no antenna rules and no diode cell, and the stage did not
+       report its new wires. The trial's repeater net runs 78 um, most of it
+       on M7, into a gate input.
+     - minor
+     - The stage reports the length and layers of every rerouted net, and
+       the specification states that antennas on new wires are not judged.
+     - ``reports/change_wires.txt`` of the stage (run spare-trial-1)
+   * - Q6
+     - The reach table named a run that had no record, "Test" gave release
+       1.0's shift length (3,114 cycles) where release 2.1 needs 3,164, and
+       the trial's description named an earlier form of the change.
+     - minor
+     - Corrected.
+     - none needed

@@ -1833,12 +1833,15 @@ A spare gate on a path costs its own delay and the wire to and from the
 cluster. At the slow corner a NAND2x1 driving one input takes about 20 ps,
 and 100 um of unbuffered wire on M2 and M3 (32 ohm and 0.17 fF per um, the
 flow's wire estimate) adds about 28 ps of wire delay and 17 fF of load to
-its driver, about 60 ps in all. A gate 40 um from its source and its
-register therefore costs about 50 ps, and one 100 um away about 140 ps, more
-than most paths of the grade have to spare. A fix on a path with less slack
-must be made at the register end, with a spare flop that takes the value a
-cycle later, or waits for new base layers. The trial change (see
-"Metal-only changes") measures the cost on the layout.
+its driver. Measured on the layout, a select 42 um from its register cost
+62 ps and one 74 um away 169 ps (timed on estimated wires), and a BUFx4 with
+78 um of routed wire and a NAND2 behind it took 106 ps in the trial change
+(run spare-trial-1). Such a detour fits the far registers of the units,
+which mostly have several hundred ps of slack (an engine register 42 um
+from the nearest cluster had +553 ps), but not the reorder manager's R3
+decision, whose paths have about 150 ps. A fix there takes a spare flop that
+registers the new term beside its sources, as the trial does, or waits for
+new base layers.
 
 Connection
 ~~~~~~~~~~
@@ -1851,7 +1854,7 @@ enable on the ``scan_en`` tree and its scan input and output in a chain. The flo
 created before the clock tree is built, so the tree builder places them on
 its leaves as ordinary sinks and balances them. They add 192 clock pins to
 about 23,400 (0.8%) and a like share of the sequential clock power, and a
-flop taken into use later is timed like any register beside it, with no
+flop taken into use later is clocked like the registers beside it, with no
 clock wire to add in metal. The kit's scan flop has no reset pin. A fix that
 needs a reset gates D with the unit's reset, as the RTL's synchronous resets
 do.
@@ -1890,18 +1893,34 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A change of function on the spares is written as the cells that it takes, by
-kind and unit, the sources of their inputs (the QN output or the D input net
-of an existing register, a port, a tie, or another cell of the change), and
-the registers whose D input it replaces. Register names are kept by
-synthesis, so a change is written at register boundaries. The metal-only
-stage picks, for each cell, the free spare of its kind in the unit's
-clusters nearest to the registers that it connects, breaks and joins the
-nets on a copy of the routed database, removes the wires of every net that it
-touches and routes them again, and writes the DEF, GDS and netlist. It fails
-if a cell was added, removed, moved or resized, and it refuses a change that
-needs a kind of which the unit has no free spare. The sign-off command's
-frozen check, which keeps the base layers (the same cells in the same
-places, fill included), judges the result.
+kind and unit, the sources of their inputs, and the registers whose D input
+or whose output loads it replaces. A source is the QN output or the D input
+net of an existing register, the enable of the clock gate in front of a
+register, a port, a tie, or another cell of the change. Register names are
+kept by synthesis, so a change is written at register boundaries, and a spare
+flop names the register of the changed RTL that it holds. The metal-only
+stage picks, for each cell, the free spare of its kind nearest the median of
+the places that it connects, breaks and joins the nets on a copy of the
+routed database, removes the wires of every net that it touches and routes
+them again, and writes the DEF, GDS and netlist. It then times the changed
+layout in both modes at both corners on extracted wires and reports the
+wire length and layers of every rerouted net.
+
+The stage refuses a change that needs a kind of which the unit has no free
+spare, and one whose cells connect registers of both clocks. A spare flop is
+taken only from the tree of the registers that its cells connect, so a
+``clk_l2`` value takes a flop of the write side's cluster however near a
+``clk_core`` flop lies. The stage fails if a cell was added, removed, moved
+or resized, if a net is left unrouted or the router leaves a violation, and
+if setup or hold slack is negative. A metal-only change gets no delay cells,
+and the spare flops sit on free-running leaves while most registers are
+behind clock gates with earlier clocks, so a spare flop that takes a value
+straight from a register beside it can miss hold (-13.3 ps at FF in the
+stage's own test). Such a change puts spare gates in front of the flop's D.
+The kit has no antenna rules and no diode cell, so antennas on the new wires
+are not judged. The sign-off command's frozen check, which keeps the base
+layers (the same cells in the same places, fill included), judges the
+result.
 
 Clock balance in shift
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1962,7 +1981,8 @@ are held low and every other input is 0. ``scan_clk`` runs at 100 MHz. Each
 ``scan_in`` bit carries 32 zeros, a single one (the marker), 31 zeros and then
 a 32-bit LFSR sequence seeded for its chain, so that no two chains carry the
 same stream. The run lasts 64 cycles plus twice the longest chain, which is
-3,114 cycles on the current netlist.
+3,114 cycles on release 1.0's netlist, 3,140 on the grade's and 3,164 on
+release 2.1's.
 
 ``scan_out`` is sampled before every rising edge of ``scan_clk``. For a chain
 of length L in ``scan_chains.txt``, every sample from cycle L on must equal the

@@ -88,6 +88,44 @@ def main():
         c = design.components[component]
         return design.um(c.x), design.um(c.y)
 
+    # a register's clock: its clock net traced back through clock buffers and gates to a clock mux
+    roots = {"u_core_clock_mux.u_mux": "clk_core", "u_l2_clock_mux.u_mux": "clk_l2"}
+
+    def driver_of(net):
+        for component, pin in design.nets.get(net, []):
+            if component != "PIN" and component in design.components and \
+                    macros[design.components[component].master].directions.get(pin) == "OUTPUT":
+                return component
+        return None
+
+    def clock_of(component):
+        net = pins_of[component].get("CLK")
+        for _ in range(40):
+            driver = driver_of(net)
+            if driver is None:
+                break
+            if driver in roots:
+                return roots[driver]
+            inputs = pins_of[driver]
+            net = inputs.get("CLK", inputs.get("A"))
+        fail(f"no clock traced for {component}")
+
+    # the enable of the clock gate in front of a register
+    def enable_of(register):
+        component = def_name(register)
+        if component not in design.components:
+            fail(f"no register {register}")
+        gate = driver_of(pins_of[component].get("CLK"))
+        while gate is not None and design.components[gate].master.startswith("BUF") and gate not in roots:
+            gate = driver_of(pins_of[gate].get("A"))
+        if gate is None or not design.components[gate].master.startswith("ICG"):
+            fail(f"{register} is behind no clock gate")
+        net = pins_of[gate].get("ENA")
+        if net is None:
+            fail(f"the clock gate {gate} of {register} has no enable net")
+        print(f"{register}: enable net {net} of clock gate {gate} ({design.components[gate].master})")
+        return net
+
     # the places each cell connects: the registers of its QN sources, the drivers of its D sources, the
     # registers it feeds and the loads it takes over; the cells of the change join them round by round
     def driver_place(net, besides):
@@ -106,6 +144,8 @@ def main():
             elif source.startswith("D:"):
                 component, net = register_pin_net(source[2:], "D")
                 fixed[cell_id].append(driver_place(net, component) or place(component))
+            elif source.startswith("enable:"):
+                fixed[cell_id].append(place(register_pin_net(source[7:], "QN")[0]))
             elif source in change["cells"]:
                 links[cell_id].append(source)
                 links[source].append(cell_id)
@@ -122,6 +162,46 @@ def main():
             fixed[cell_id] = [place(register_pin_net(cell["near"], "QN")[0])]
             links[cell_id] = []
 
+    # the clock of each group of connected cells, from the registers that the group reads and feeds;
+    # a spare flop is taken only from that clock's tree
+    graph = defaultdict(set)
+    touches = defaultdict(set)
+    for cell_id, cell in change["cells"].items():
+        graph[cell_id]
+        for source in cell["pins"].values():
+            if source in change["cells"]:
+                graph[cell_id].add(source)
+                graph[source].add(cell_id)
+            elif source.startswith(("QN:", "D:", "enable:")):
+                touches[cell_id].add(def_name(source.split(":", 1)[1]))
+    for register, pins in change["registers"].items():
+        for source in pins.values():
+            if source in change["cells"]:
+                touches[source].add(def_name(register))
+    for register, source in change.get("outputs", {}).items():
+        if source in change["cells"]:
+            touches[source].add(def_name(register))
+    need = {}
+    group_of = {}
+    for start in graph:
+        if start in need:
+            continue
+        group, queue = set(), [start]
+        while queue:
+            cell_id = queue.pop()
+            if cell_id not in group:
+                group.add(cell_id)
+                queue += list(graph[cell_id])
+        registers = set().union(*(touches[c] for c in group))
+        clocks = {clock_of(r) for r in registers if r in design.components}
+        if len(clocks) > 1:
+            fail(f"cells {sorted(group)} connect registers of {sorted(clocks)}; a change must not cross clocks")
+        if not clocks and any(change["cells"][c]["kind"] == "SDFHx1" for c in group):
+            fail(f"the spare flop of {sorted(group)} connects no register whose clock it could take")
+        for cell_id in group:
+            need[cell_id] = next(iter(clocks)) if clocks else None
+            group_of[cell_id] = group
+
     def median(values):
         values = sorted(values)
         return values[len(values) // 2] if len(values) % 2 else (values[len(values) // 2 - 1] + values[len(values) // 2]) / 2
@@ -131,11 +211,15 @@ def main():
         picked = {}
         for cell_id, cell in change["cells"].items():
             kind = cell["kind"]
-            candidates = [n for n in free.get(kind, []) if n not in picked.values()]
+            candidates = [n for n in free.get(kind, []) if n not in picked.values() and
+                          (kind != "SDFHx1" or clock_of(n) == need[cell_id])]
             if not candidates:
-                fail(f"cell {cell_id} needs a {kind}, and unit {unit} has no free spare of that kind "
+                fail(f"cell {cell_id} needs a {kind}{' on ' + need[cell_id] if kind == 'SDFHx1' else ''}, and unit {unit} "
+                 f"has no free spare of that kind "
                      f"(free: {sorted((k, len(v)) for k, v in free.items())})")
             points = fixed[cell_id] + [place(chosen[c]) for c in links[cell_id] if c in chosen]
+            if not points:
+                points = [point for c in group_of[cell_id] for point in fixed[c]]
             if points:
                 target = (median([p[0] for p in points]), median([p[1] for p in points]))
                 candidates.sort(key=lambda n: (abs(place(n)[0] - target[0]) + abs(place(n)[1] - target[1]), n))
@@ -156,6 +240,8 @@ def main():
             return register_pin_net(source[3:], "QN")[1]
         if source.startswith("D:"):
             return register_pin_net(source[2:], "D")[1]
+        if source.startswith("enable:"):
+            return enable_of(source[7:])
         if source.startswith("port:"):
             if source[5:] not in port_nets:
                 fail(f"no port {source[5:]}")
@@ -231,15 +317,17 @@ def main():
         handle.write("}\n")
 
     summary = {"reason": change["reason"], "unit": unit,
-               "cells": {i: {"spare": s, "kind": change["cells"][i]["kind"], "x_um": place(s)[0], "y_um": place(s)[1],
-                             "reach_um": max([abs(place(s)[0] - e[0]) + abs(place(s)[1] - e[1]) for e in ends[i]] or [0.0])}
+               "cells": {i: {"spare": s, "kind": change["cells"][i]["kind"], "clock": need[i], "x_um": place(s)[0], "y_um": place(s)[1],
+                             "reach_um": max([abs(place(s)[0] - e[0]) + abs(place(s)[1] - e[1]) for e in ends[i]] or [None])}
                          for i, s in chosen.items()},
                "nets_touched": sorted(touched), "connections": len(operations),
                "registers_taken": {chosen[i]: c["register"] for i, c in change["cells"].items() if "register" in c}}
     json.dump(summary, open(args.summary, "w"), indent=1)
     for cell_id, entry in summary["cells"].items():
-        print(f"{cell_id}: {entry['spare']} ({entry['kind']}) at ({entry['x_um']:.1f}, {entry['y_um']:.1f}) um, "
-              f"{entry['reach_um']:.1f} um from its farthest fixed connection")
+        kind = entry["kind"] + (", " + entry["clock"] if entry["kind"] == "SDFHx1" else "")
+        reach = (f"{entry['reach_um']:.1f} um from its farthest fixed connection" if entry["reach_um"] is not None
+                 else "placed by the cells it connects")
+        print(f"{cell_id}: {entry['spare']} ({kind}) at ({entry['x_um']:.1f}, {entry['y_um']:.1f}) um, {reach}")
     print(f"{len(operations)} connections, {len(touched)} nets to route again")
 
 

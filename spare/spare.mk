@@ -100,7 +100,10 @@ spare-change: $(SPARE_CHANGE) scripts/spare_change.py spare/metal_change.tcl flo
 	$(SPARE_FLOW_VARS) FLOW_BUILD=$(SPARE_CHANGE_FLOW) $(PNR) -exit -no_init -threads $(SPARE_FLOW_THREADS) \
 	  flow/final_timing.tcl > $(SPARE_CHANGE_FLOW)/logs/final_timing.log 2>&1 \
 	  || { tail -20 $(SPARE_CHANGE_FLOW)/logs/final_timing.log; exit 1; }
-	cat $(SPARE_CHANGE_FLOW)/reports/final_summary.txt
+	python3 scripts/spare_change_wires.py --def $(SPARE_CHANGE_FLOW)/final.def --summary $(SPARE_CHANGE_FLOW)/reports/change.json \
+	  | tee $(SPARE_CHANGE_FLOW)/reports/change_wires.txt
+	python3 scripts/check_flow_results.py --summary $(SPARE_CHANGE_FLOW)/reports/final_summary.txt \
+	  --drc $(SPARE_CHANGE_FLOW)/reports/metal_change_drc.rpt --pending signoff/pending
 
 spare-change-gds: scripts/merge_gds.py scripts/check_layers.py
 	test -f $(SPARE_CHANGE_FLOW)/final.def
@@ -109,15 +112,35 @@ spare-change-gds: scripts/merge_gds.py scripts/check_layers.py
 	$(PYTHON_EXE) scripts/check_layers.py --gds $(SPARE_CHANGE_FLOW)/final.gds.new --layer-map $(LAYER_MAP) --top-layer M7
 	mv $(SPARE_CHANGE_FLOW)/final.gds.new $(SPARE_CHANGE_FLOW)/final.gds
 
-# the mapping refuses a change that needs a kind of cell that the cluster has no free spare of
-spare-change-tests: spare/tests/no_spare.json scripts/spare_change.py
+# the stage refuses a change that needs a kind of cell that no spare provides and a change across the clocks,
+# takes a spare flop of the registers' own clock however near another lies, traces a gated register's enable,
+# and fails a change that misses hold
+SPARE_TEST = $(SPARE_BUILD)/change_tests
+
+spare-change-tests: scripts/spare_change.py spare/tests/no_spare.json spare/tests/mixed_clock.json \
+  spare/tests/clock_change.json spare/tests/enable_change.json spare/tests/hold_change.json
 	test -f $(SPARE_FLOW)/final.def
-	mkdir -p $(SPARE_BUILD)/change_tests
-	if $(SPARE_CHANGE_MAP) --change spare/tests/no_spare.json --tcl $(SPARE_BUILD)/change_tests/change.tcl \
-	  --summary $(SPARE_BUILD)/change_tests/change.json > $(SPARE_BUILD)/change_tests/no_spare.log 2>&1; then \
-	  echo "the change that needs a missing spare was mapped"; exit 1; fi
-	grep 'no free spare of that kind' $(SPARE_BUILD)/change_tests/no_spare.log
-	@echo "spare-change-tests: the stage refused the change that no spare provides"
+	rm -rf $(SPARE_TEST)
+	mkdir -p $(SPARE_TEST)
+	for change in no_spare mixed_clock; do \
+	  if $(SPARE_CHANGE_MAP) --change spare/tests/$$change.json --tcl $(SPARE_TEST)/$$change.tcl \
+	    --summary $(SPARE_TEST)/$$change.json > $(SPARE_TEST)/$$change.log 2>&1; then \
+	    echo "$$change: mapped, and should have been refused"; exit 1; fi; \
+	  tail -1 $(SPARE_TEST)/$$change.log; \
+	done
+	grep -q 'no free spare of that kind' $(SPARE_TEST)/no_spare.log
+	grep -q 'must not cross clocks' $(SPARE_TEST)/mixed_clock.log
+	$(SPARE_CHANGE_MAP) --change spare/tests/clock_change.json --tcl $(SPARE_TEST)/clock_change.tcl \
+	  --summary $(SPARE_TEST)/clock_change.json | tee $(SPARE_TEST)/clock_change.log
+	grep -q '^later: spare_[a-z0-9_]* (SDFHx1, clk_l2)' $(SPARE_TEST)/clock_change.log
+	$(SPARE_CHANGE_MAP) --change spare/tests/enable_change.json --tcl $(SPARE_TEST)/enable_change.tcl \
+	  --summary $(SPARE_TEST)/enable_change.json | tee $(SPARE_TEST)/enable_change.log
+	grep -q 'enable net .* of clock gate .* (ICG' $(SPARE_TEST)/enable_change.log
+	if $(MAKE) --no-print-directory spare-change SPARE_CHANGE=spare/tests/hold_change.json \
+	  SPARE_CHANGE_BUILD=$(SPARE_TEST)/hold > $(SPARE_TEST)/hold_change.log 2>&1; then \
+	  echo "hold_change: passed, and should have failed on hold"; exit 1; fi
+	grep -E 'hold.*FAIL|FAIL.*hold' $(SPARE_TEST)/hold_change.log
+	@echo "spare-change-tests: the stage refused or failed each bad change and took the clk_l2 flop"
 
 # the trial change in the rtl: the grade's sources with the trial patch and their synthesis, made by the
 # grade's own rules in a folder of their own; tools/spare.mk proves the changed layout's netlist equal to it
