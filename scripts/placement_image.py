@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--width", type=int, default=800, help="pixels")
     parser.add_argument("--output", required=True)
     parser.add_argument("--mark-new-since", help="a DEF of the start of an ECO: cells that it lacks are marked")
+    parser.add_argument("--mark-prefix", help="cells whose names begin so are marked, such as the spare cells")
     args = parser.parse_args()
 
     _, masters = read_lef(args.lef)
@@ -214,11 +215,13 @@ def main():
 
     # cells that the eco added, each drawn at least a bin wide so that it shows
     marked = 0
-    if args.mark_new_since:
-        start = Def(args.mark_new_since)
+    if args.mark_new_since or args.mark_prefix:
+        start = Def(args.mark_new_since) if args.mark_new_since else None
         for name, component in design.components.items():
-            if name in start.components or component.master not in cell_masters \
+            if start is not None and name in start.components or component.master not in cell_masters \
                     or PHYSICAL_CELLS.match(component.master):
+                continue
+            if args.mark_prefix and not name.startswith(args.mark_prefix):
                 continue
             width, height = placed_size(masters[component.master], component.orient, units)
             x = component.x + width // 2
@@ -226,13 +229,13 @@ def main():
             shapes("eco").insert(db.Box(x - step // 2, y - step // 2, x + step // 2, y + step // 2))
             marked += 1
         if marked == 0:
-            sys.exit("placement_image: no cell is new since " + args.mark_new_since)
+            sys.exit("placement_image: no cell to mark")
 
     # legend
     entries = [(f"unit{index}", name) for index, (name, _, _) in enumerate(UNITS)]
     entries += [(f"unit{OTHER}", OTHER_NAME), ("strap", "M7 supply straps"), ("pin", "I/O pins")]
     if marked:
-        entries.append(("eco", "cells added by the ECO"))
+        entries.append(("eco", "spare cells" if args.mark_prefix else "cells added by the ECO"))
     per_row = 4
     column_width = (right - left) // per_row
     row_height = round(1.9 * TEXT_UM * units)
@@ -286,7 +289,7 @@ def main():
         print(f"{name:<28} {counts[unit]:>7} cells")
     print(f"{'flat logic of no unit':<28} {unknown:>7} cells, drawn grey")
     if marked:
-        print(f"{'added by the eco':<28} {marked:>7} cells, marked")
+        print(f"{'spare cells' if args.mark_prefix else 'added by the eco':<28} {marked:>7} cells, marked")
     print(f"placement_image: {sum(counts.values())} cells, {args.width} x {height} px, {args.output}")
 
 

@@ -150,3 +150,11 @@ SPARE_TRIAL_VARS = FAST_BUILD=$(SPARE_BUILD)/trial FAST_RTL_PATCH="fast/rtl.patc
 
 spare-trial-synth spare-trial-equivalence-synthesis:
 	$(MAKE) --no-print-directory $(SPARE_TRIAL_VARS) $(patsubst spare-trial-%,fast-%,$@)
+
+# placement view of release 2.1 with its spare cells marked, copied to doc/layout_spare.png by hand
+.PHONY: spare-placement-image
+
+spare-placement-image: scripts/placement_image.py scripts/layout.py
+	test -f $(SPARE_FLOW)/final.def
+	$(PYTHON_EXE) scripts/placement_image.py --def $(SPARE_FLOW)/final.def --lef $(SPARE_LEFS) --width 800 \
+	  --mark-prefix spare_ --output $(SPARE_FLOW)/placement.png
