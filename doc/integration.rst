@@ -873,9 +873,33 @@ releases, from the grade's constraints with the 813.8 ps clock.
 
 The sign-off power check on the grade's layout of run fast-3 (run
 signoff-2-0-2), with the workload at the grade's clocks, gave 173.5 mW at TT
-against release 1.1's 158.3 mW: macros 122.8 mW (at 3.34 mW a macro for the
-grid), clock network 26.6 mW, sequential cells 16.2 mW, combinational cells
-7.9 mW, leakage 2.8 mW. Static IR drop was 2.24% on VDD and 2.02% on VSS.
+against release 1.1's 158.3 mW: macros 122.8 mW, clock network 26.6 mW,
+sequential cells 16.2 mW, combinational cells 7.9 mW, leakage 2.8 mW. Each
+macro carries its Liberty power at the workload (3.4 to 4.9 mW) plus the
+3.34 mW that the limits add to each macro, 6.8 to 8.3 mW in all. Sign-off's
+static IR drop, at that power, was 2.24% on VDD and 2.02% on VSS.
+
+The project's own static IR analysis (``make fast-ir-estimate``) feeds the
+grid over the M7 pins as sign-off does, takes the standard cells' activity
+from sign-off's power run and sets each macro's power by hand. It is an
+estimate, not a pass or fail item, and it has not been matched to sign-off's
+analysis.
+
+=================================== ============= =============
+Macro power in the analysis         VDD           VSS
+=================================== ============= =============
+3.34 mW each (56.8 mW)              1.31%         1.25%
+Own figures of the power run        3.24%         2.96%
+(6.8 to 8.3 mW, 122.8 mW)
+=================================== ============= =============
+
+With the macros at their own figures the estimate exceeds the 3% limit on
+VDD, at ``g_fifo[4]`` (the worst point on VSS is at ``g_fifo[3]``). The
+estimate reads about one point above sign-off's figure for the same power,
+and the cause of the difference was not found. It is a risk for the SoC
+grid: the integrator should plan the grid above the block for the higher
+figure, or bring the macros' real power, which these fake macros do not
+model, into the block's own analysis.
 The clock figures in the table above are the flow's final-stage figures of
 fast-3. The sign-off command's port skew items, port registers against
 their clock's mean arrival, read at most 10.5 ps (``clk_core``) and 2.5 ps
@@ -907,6 +931,59 @@ the registers' mean ``scan_clk`` arrival and no later than 7.22 ns after it
 port to an SE pin on the port's own net, ahead of the tree. The figures are
 those of the layout of run fast-3. Release 1.0's figures (run
 scan-enable-1) give the latest arrival at SS only.
+
+Release 2.1
+-----------
+
+Release 2.1 (``signoff/rlc_ul_spare.toml``, ``make signoff-spare``, build
+folder ``build/spare``) is the grade's synthesized netlist laid out again
+with spare cells, so that a later fix of a few gates can be made in metal
+alone. Its function, ports, outline, pins, pin order, M7 supply straps and
+keep-outs are the grade's, and ``make spare-lef-pins`` compares every signal
+and supply pin shape of its LEF with release 1.1's. The integrator sees the
+following change against the grade (run spare-1, flow figures at the final
+stage).
+
+=========================================== ======================= =======================
+Item                                        Release 2.0             Release 2.1
+=========================================== ======================= =======================
+``clk_core`` mean arrival and spread, SS    291.7 ps, 20.1 ps       282.2 ps, 26.6 ps
+``clk_l2`` mean arrival and spread, SS      273.8 ps, 4.8 ps        279.7 ps, 3.6 ps
+``scan_clk`` spread in ``shift``, SS        33.7 ps                 26.6 ps
+Registers, of them spare flops              23,383, none            23,575, 192
+Scan chains                                 315 and 1,537 or 1,538  319 and 1,550
+SLVT share of the cells                     13.54%                  12.43%
+=========================================== ======================= =======================
+
+The ``clk_l2`` tree carries one extra buffer at its root, which holds its
+mean arrival within 3 ps of ``clk_core``'s, so that the two trees that
+``scan_clk`` drives in ``shift`` arrive together. The port budgets follow
+the tree as in every release.
+
+The spare cells are LVT, fixed in place, and named ``spare_`` with their
+cluster, kind and number (``spare_reorderf_nand2x1_1``). Each cluster holds
+four scan flops, two INVx1, an INVx2, a BUFx4, two NAND2x1, two NOR2x1, an
+AND2x2, an OR2x2, a NAND3x1, an AOI21x1, an OAI21x1, two AO22x1, an XOR2x1 and
+an XNOR2x1, with four tie cells that hold every input low. Gate outputs are
+open. The flops sit on clock leaves of their cluster's clock and in the scan
+chains, with D tied. The clusters lie among the registers of the unit that
+they serve (picture ``doc/layout_spare.png``): ten for each engine, six for
+the reorder manager and follower table, four for the descriptor pool, three
+for the write master, two for delivery, two for the ingress read side and the
+dispatcher, and one for the ingress write side, whose flops are on
+``clk_l2``.
+
+A metal-only change is written as a change file (``spare/trial/change.json``
+is the trial's) and made by ``make spare-change SPARE_CHANGE=FILE`` on a copy
+of the routed database in ``build/spare/trial``. The stage takes the nearest
+free spares of each kind, rewires and reroutes only the nets that it
+touches, times the result and writes the DEF, GDS and netlist. The changed
+RTL is synthesized by ``make spare-trial-synth`` and proved against the
+changed netlist by ``make spare-change-equivalence``, and sign-off judges
+the change with ``signoff/rlc_ul_spare_trial.toml``, whose frozen check keeps
+the base layers, pins and outline of release 2.1. The trial change (run
+spare-trial-1) took one spare flop and four gates for design review row R5
+in AM, with 11 nets rerouted and setup and hold as before.
 
 Known limitations
 -----------------
@@ -940,8 +1017,15 @@ The block also has limits of function that the SoC must allow for.
   counted (*Gallinule-RLC specification*, section "Limits of a PDU").
 * The clock muxes are not glitch-free, and only ``func`` and ``shift`` are
   timed (see "Test").
-* The block has no spare cells. Neither release 1.0 nor its functional ECO
-  (release 1.1, which adds cells to the routed database) contains any, so a
-  later change of function needs new base layers and all masks, not a
-  metal-only change.
+* Releases 1.0, 1.1 and 2.0 have no spare cells, so a change of function in
+  them needs new base layers and all masks. Release 2.1 has 1,008 spare
+  cells in 48 clusters (see "Release 2.1"), and a fix within their mix and
+  reach is made in the routing layers alone. A fix needs new base layers if
+  it takes more cells than the clusters around its registers hold, a kind
+  that the mix lacks (an adder, a wide select, a memory), flops in numbers
+  (release 1.1's follower table took 195 flops and 882 cells), more than the
+  four ``clk_l2`` spare flops of the ingress write side, or more time than
+  its path has for the detour to the spares (the reorder manager's R3
+  decision has about 150 ps, and a full R5 change there missed by 45 to 128
+  ps, run spare-trial-1).
 * The macro figures are estimates (see "Estimates from the macro models").

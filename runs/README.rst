@@ -403,6 +403,26 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - cba948c; as ci-16
+   * - spare-1
+     - final, GDS, release 2.1 at 813.8 ps
+     - +13.0
+     - 0
+     - +3.7 (FF)
+     - 250
+     - 0
+     - 43,454
+     - 38b1479; the grade's netlist with 1,008 spare cells in 48 clusters;
+       scan_clk spread in shift 26.6 ps
+   * - spare-trial-1
+     - metal-only change on a copy of spare-1
+     - +13.0
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - 0
+     - 43,454
+     - 38b1479; row R5 for AM on one spare flop and four gates, 11 nets
+       rerouted, no cell changed
 
 Records
 -------
@@ -446,3 +466,5 @@ Records
    link-path-1
    ci-16
    ci-17
+   spare-1
+   spare-trial-1
