@@ -403,6 +403,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - cba948c; as ci-16
+   * - ci-18
+     - full CI, 59 of 59 steps, 35.8 min
+     - +13.0
+     - 0
+     - +3.7 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 38b1479; release DEFs equal, the grade's as fast-3, 2.1's as spare-1
    * - spare-1
      - final, GDS, release 2.1 at 813.8 ps
      - +13.0
@@ -468,3 +477,4 @@ Records
    ci-17
    spare-1
    spare-trial-1
+   ci-18
