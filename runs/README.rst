@@ -411,7 +411,8 @@ route-r2 is described in the record of route-r3.
      - not kept
      - 0
      - not measured
-     - 38b1479; release DEFs equal, the grade's as fast-3, 2.1's as spare-1
+     - 38b1479; slack of release 2.1's layout; release DEFs equal, the
+       grade's as fast-3, 2.1's as spare-1
    * - spare-1
      - final, GDS, release 2.1 at 813.8 ps
      - +13.0
