@@ -423,6 +423,16 @@ route-r2 is described in the record of route-r3.
      - 43,454
      - 38b1479; the grade's netlist with 1,008 spare cells in 48 clusters;
        scan_clk spread in shift 26.6 ps
+   * - signoff-2-1-1
+     - make signoff-spare, SIGNOFF PASS on spare-1
+     - +23.8
+     - 0
+     - +4.0 (FF)
+     - 250
+     - 0
+     - 43,454
+     - 1e0fbbe; 33 project steps pass, 29 sign-off checks pass; the
+       trial's sign-off step stopped, run on the working folder
    * - spare-trial-1
      - metal-only change on a copy of spare-1
      - +13.0
@@ -479,3 +489,4 @@ Records
    spare-1
    spare-trial-1
    ci-18
+   signoff-2-1-1

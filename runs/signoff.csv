@@ -53,3 +53,21 @@ rlc_ul_fast,setup_slack_ns,0.024146
 rlc_ul_fast,synth_cells,72182
 rlc_ul_fast,timed_endpoints,102912
 rlc_ul_fast,wire_length_um,966603
+rlc_ul_spare,bench_drain_beats,1920
+rlc_ul_spare,bench_drain_cycles,2015
+rlc_ul_spare,bench_window_cycles,6404
+rlc_ul_spare,bench_window_pdus,960
+rlc_ul_spare,cell_area_um2,17500.3
+rlc_ul_spare,core_area_um2,60822
+rlc_ul_spare,cycles_per_pdu,6.67083
+rlc_ul_spare,die_area_um2,61898.7
+rlc_ul_spare,excepted_endpoints,84
+rlc_ul_spare,exceptions,12
+rlc_ul_spare,hold_slack_ns,0.004045
+rlc_ul_spare,max_delays_ns,1.35
+rlc_ul_spare,period_ns,0.8138
+rlc_ul_spare,power_mw,174.136
+rlc_ul_spare,setup_slack_ns,0.0238
+rlc_ul_spare,synth_cells,72182
+rlc_ul_spare,timed_endpoints,103296
+rlc_ul_spare,wire_length_um,967797
