@@ -71,10 +71,21 @@ flop's ``register`` in the change). Without the name the checker found no
 pairing and gave no answer (exit 2), both for this netlist and for the
 unchanged netlist against the patched RTL.
 
-The sign-off command's frozen check with keep ``base_layers``, ``pins`` and
-``outline``, its slack at SS and FF and its rtl check of the changed netlist
-against the patched RTL are steps of ``make signoff-spare``
-(``signoff/rlc_ul_spare_trial.toml``) and were not run in this record.
+The sign-off command judged the changed layout with
+``signoff/rlc_ul_spare_trial.toml`` (``--only
+frozen,routing,antenna,parasitics,slack,rtl``, two jobs, on the working
+folder's trial of commit 38b1479, whose final DEF equals that of the clean
+clone of run signoff-2-1-1, MD5 26d8327a). It ended ``SIGNOFF PARTIAL``
+with every group that it ran passing: frozen 3 of 3 (base layers, pins and
+outline unchanged against release 2.1's final DEF), rtl 6 of 6 (the changed
+netlist against the patched RTL), parasitics 3 of 3, slack 45 of 45 (every
+mode at SS, TT and FF) and routing 6 of 6, with antenna not applicable.
+Its figures: 0 cells added, removed, resized or moved, 11 nets rerouted,
+setup slack +19.1 ps at SS (+23.8 ps on release 2.1 unchanged, run
+signoff-2-1-1) and hold +4.0 ps at FF, in ``func`` and ``shift``, wire
+968,004 um (+207 um). The
+other groups (DRC, LVS, power, the benches on the patched RTL and the rest)
+were not run on the trial, which is no release.
 
 The stage's own tests (``make spare-change-tests``) refuse a change that
 needs a MAJx2, which no cluster holds, and a gate between the two clocks,
