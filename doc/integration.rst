@@ -960,6 +960,19 @@ mean arrival within 3 ps of ``clk_core``'s, so that the two trees that
 ``scan_clk`` drives in ``shift`` arrive together. The port budgets follow
 the tree as in every release.
 
+The sign-off run of release 2.1 (run signoff-2-1-1) gave setup slack +23.8
+ps at SS and hold +4.0 ps at FF in both modes, 174.1 mW at the workload
+(macros 122.8 mW, clock network 27.2 mW, sequential cells 16.4 mW,
+combinational cells 7.7 mW, leakage 2.8 mW) and a static IR drop of 2.24% on
+VDD and 2.02% on VSS, as in release 2.0. The project's own estimate with
+each macro at its own power reads 3.24% and 2.96%, the same risk for the SoC
+grid as in release 2.0 (see "1228.8 MHz grade"). The command's port skew
+items read at most 9.7 ps, its clock pin slew at TT at most 44.8 ps, and its
+clock skew figure 30.9 ps. That figure is not a pass or fail item, and the
+flow's extraction gives 26.6 ps of ``scan_clk`` spread over all register
+clock pins in ``shift``. The command's way of forming the figure was not
+found, so the cause of the 4.3 ps between the two is not known.
+
 The spare cells are LVT, fixed in place, and named ``spare_`` with their
 cluster, kind and number (``spare_reorderf_nand2x1_1``). Each cluster holds
 four scan flops, two INVx1, an INVx2, a BUFx4, two NAND2x1, two NOR2x1, an
