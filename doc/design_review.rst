@@ -563,11 +563,12 @@ section on verification, and layout runs as in *Runs*.
      - sign-off's sdc and constrained checks (run signoff-2-0-1: 24 of 24,
        19 of 19)
    * - G7
-     - The minimum reset length of 12 core cycles is 9.77 ns at 813.8 ps
-       against the derived 8.05 ns, so the margin falls from 3 to 2.1 core
-       cycles.
+     - The minimum reset length of 12 core cycles is 9.77 ns at 813.8 ps,
+       so the margin against the derived bound shrinks.
      - minor
-     - The grade's section restates each reset's bound and margin.
+     - The grade's section restates each reset's bound and margin, with the
+       750 ps bound on the pins and the 600 ps bound on the crossings: 9.40
+       ns, a margin of 0.37 ns.
      - ``reset_core``, ``reset_l2`` and ``reset_both`` at the grade's clocks
        (run fast-1)
    * - V1

@@ -412,7 +412,7 @@ specification*, section "Resets".
      - Alone
      - First transfers after it ends
    * - ``rst_core_n``
-     - 12 clk_core cycles (10.9 ns), against a derived bound of 8.14 ns
+     - 12 clk_core cycles (10.9 ns), against a derived bound of 9.54 ns
      - Resets every ``clk_core`` register, the page pointer queue and the
        pool's free map among them, clears the context and directory macros
        in 2,048 cycles, and causes the ingress reset. No bearer is set up
@@ -856,7 +856,8 @@ Item                                        Release 1.1             Grade
 all clock pins, SS, final stage
 Port budgets outside the block              as in "Port budgets"    the same, in ps
 Bounds on the resets and ``scan_in``        800 ps                  750 ps
-Minimum length of ``rst_core_n``            12 cycles, 10.9 ns      12 cycles, 9.77 ns
+Minimum length of ``rst_core_n``            12 cycles, 10.9 ns,     12 cycles, 9.77 ns,
+                                            bound 9.54 ns           bound 9.40 ns
 Write latency that the record queues cover  about 190 cycles,       about 190 cycles,
                                             170 ns                  155 ns
 Registers                                   23,380                  23,383

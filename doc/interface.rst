@@ -173,14 +173,15 @@ holds, releases the rest, aborts an open SDU and then restarts the bearer's
 window from SN 0 with the same mode and timer. Query returns the window state.
 Counters returns the four drop counters and clears them; its bearer is ignored.
 Release, re-establish and query of a bearer that is not set up change nothing
-and return status 1. An unknown opcode, or a set up with mode 3, changes
-nothing and returns status 2. Every packet gets exactly one response beat, in
-the order in which the packets arrived, except a packet lost in the ingress
-FIFO by a reset (see "Resets").
+and return status 1, with mode, lower, highest and ms at 0. An unknown opcode,
+or a set up with mode 3, changes nothing and returns status 2. Every packet
+gets exactly one response beat, in the order in which the packets arrived,
+except a packet lost in the ingress FIFO by a reset (see "Resets").
 
 A configuration packet takes effect after every PDU that arrived before it has
 been processed and every beat that they cause has left on the PDCP port, and
-before any PDU that arrives after it.
+before any PDU that arrives after it. It also waits until a round of timer
+checks in progress has ended.
 
 Page writes
 -----------
@@ -233,7 +234,7 @@ Release beat (type 2)
 =========== ====== ============================================================
 Bits        Field  Meaning
 =========== ====== ============================================================
-123:113     bearer bearer that held the page, or 0 when it had none yet
+123:113     bearer bearer of the PDU that the page was taken for
 103:100     reason 1 dropped PDU, 2 duplicate, 3 outside window, 4 bearer
                    released or re-established, 5 lost piece of an SDU whose
                    start was skipped, 6 AXI error, 7 ingress reset
@@ -272,8 +273,10 @@ Bits        Field      Meaning
 63:0        counters   counters opcode: four 16-bit counters, see below
 =========== ========== ========================================================
 
-A counters response carries ``counters`` and leaves bits 93:64 at 0; the other
-responses leave bits 59:0 at 0. From bit 63 down: PDUs dropped, duplicate PDUs, PDUs outside the window, segments
+Mode, lower, highest and ms are 0 in every response other than query and
+counters. A counters response carries ``counters`` and leaves bits 93:64 at 0,
+and every other response leaves bits 59:0 at 0. From bit 63 down, the counters
+are PDUs dropped, duplicate PDUs, PDUs outside the window and segments
 dropped. Each saturates at 65,535.
 
 Status beat (type 5)

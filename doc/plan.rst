@@ -673,9 +673,11 @@ PDU is merged into them in this order:
    dropped instead. Its pages are released (reason 1), the segments-dropped
    counter is incremented, and the held ranges stay as they were.
 
-A PDU with RF 0 for an SN with held segments covers every held range, so the
-segments are removed and the whole PDU is kept. A segment with SO 0 and LSF 1
-for an SN with nothing held is handled exactly as a PDU with RF 0.
+A PDU with RF 0 for an SN with held segments is trimmed and merged by the same
+steps, and held ranges that it covers are removed. With [0, 50) and [200, 240)
+held and E 240, for example, it is trimmed to [50, 200) and joined with both
+ranges. A segment with SO 0 and LSF 1 for an SN with nothing held is handled
+exactly as a PDU with RF 0.
 
 A segment is dropped, with its pages released (reason 1) and the
 segments-dropped counter incremented, when its last byte lies beyond an E
@@ -697,10 +699,10 @@ set up and re-establishment, and whenever the lower edge moves to a new SN.
 UM bearers have no segments, and their ``delivered`` stays 0.
 
 At the lower-edge SN, [0, delivered) counts as one more held range when a PDU
-is trimmed, so a PDU that starts below the offset is cut there, and one that
-lies wholly below it is a duplicate. A segment whose LSF gives an E below the
-offset is dropped as giving an E below a held byte. The range is not one of
-the four, which are all above the offset.
+is trimmed, so a PDU that starts below the offset is cut there. A PDU that
+lies wholly below the offset is a duplicate whatever E it gives, and is not
+dropped for an E below a held byte. The range is not one of the four, which
+are all above the offset.
 
 After trimming, the new bytes are joined with the held ranges that touch them.
 When the joined range starts at ``delivered``, it is handed to delivery at
@@ -735,8 +737,8 @@ t_reordering``. The expiry is then handled as above. A timer therefore expires
 at the check after the t-th tick that follows its start, which is between t -
 1 and t milliseconds after it started, and t-Reordering 0 expires at the first
 check. The 2,048 checks use free issue slots of the reorder pipeline and end
-within about 10 us of the tick. A tick that arrives before the checks have
-ended is counted, and a further full round of checks follows.
+within about 10 us of the tick. Every tick that arrives before the checks have
+ended is counted, and one further full round of checks follows.
 
 Fast path and filing
 ~~~~~~~~~~~~~~~~~~~~
@@ -808,7 +810,8 @@ side. In UM it walks from VR(UR) up to VR(UH), delivering held SNs and
 skipping missing ones, as on expiry. In AM it walks from VR(R) up to VR(H),
 delivering complete SNs and releasing the pages of incomplete ones (reason 4).
 A lower-edge SN delivered in part counts as incomplete, so its held ranges are
-released and an SDU that its delivered bytes left open is aborted with that
+released. An SDU left open where the walk meets a missing SN, or missing bytes
+of an SN (a lower-edge SN delivered in part among them), is aborted with that
 SN. Pieces whose SDU cannot be completed are released by the rules above, an
 SDU still open at the end is aborted, and the window restarts at 0 with the
 same mode and t-Reordering. Set up, release and re-establish all leave
@@ -873,7 +876,11 @@ beat. The table gives every cause.
 "None taken" means that the PDU is dropped before its first page is written,
 so no release beat is sent. Each counter is 16 bits wide, saturates at
 65,535, and is cleared when the counters opcode reads it. Each dropped or
-discarded PDU increments one counter once.
+discarded PDU increments one counter once. A PDU dropped for a fault counted
+as PDUs dropped (an AXI error response on one of its pages, for example) is not
+subject to the receive rules, even when it is also a duplicate or outside the
+window. It is counted once, as dropped, and sends no status beat, even with P
+set.
 
 Configuration packets and responses
 -----------------------------------
@@ -1152,17 +1159,19 @@ edges after the pin rises and the state machine has left run by then.
 ``rst_core_n`` must hold the core side in ingress reset until the l2 side's
 ``rst`` arrives back in ``clk_core``. A gap would let the core side run with
 its cleared read pointer against the old write pointer and read stale beats.
-The core request passes two flops into ``clk_l2``, and the state machine
-leaves run at most 4 Tl after the pin falls. Its ``rst`` is seen in
-``clk_core`` at most 3 Tc later. The synchronised core request ends at least
-2 Tc after the pin rises. The pin must therefore be low for at least 4 Tl +
-3 Tc - 2 Tc = 4 Tl + Tc = 8.14 ns (9 Tc). This also covers the two
-``clk_core`` edges that take the core ports low.
+The core request asserts as the pin falls, on a path that the constraints bound
+rather than clock, and reaches the two flops into ``clk_l2`` at most 0.8 ns
+later. The state machine leaves run at most 4 Tl after that. Its ``rst``
+crosses back within the 0.6 ns bound on the crossings and is seen in
+``clk_core`` at most 3 Tc later. The release is clocked, and the synchronised
+core request ends at least 2 Tc after the pin rises. The pin must therefore be low for at least
+4 Tl + 3 Tc - 2 Tc + 0.8 ns + 0.6 ns = 4 Tl + Tc + 1.4 ns = 9.54 ns (10.5 Tc).
+This also covers the two ``clk_core`` edges that take the core ports low.
 
 ============= ==================== =================== ==========================
 Reset         Derived bound        Specified minimum   Margin
 ============= ==================== =================== ==========================
-rst_core_n    8.14 ns (9 Tc)       12 clk_core cycles  3 Tc
+rst_core_n    9.54 ns (10.5 Tc)    12 clk_core cycles  1.31 ns (1.45 Tc)
                                    (10.9 ns)
 rst_l2_n      3.62 ns (2 Tl)       6 clk_l2 cycles     4 Tl
                                    (10.9 ns)
@@ -1717,10 +1726,11 @@ the grade's layout includes.
 Resets
 ~~~~~~
 
-With Tc = 0.8138 ns the bound of ``rst_core_n`` is 4 Tl + Tc = 8.05 ns, 9.9
-clk_core cycles. The specified minimum stays 12 ``clk_core`` cycles, 9.77 ns
-at the grade's clock, a margin of 1.72 ns (2.1 cycles). ``rst_l2_n`` is
-unchanged at 2 Tl = 3.62 ns against 6 ``clk_l2`` cycles (10.9 ns).
+With Tc = 0.8138 ns and the grade's 0.75 ns bound on the pins, the bound of
+``rst_core_n`` is 4 Tl + Tc + 1.35 ns = 9.40 ns, 11.5 clk_core cycles. The
+specified minimum stays 12 ``clk_core`` cycles, 9.77 ns at the grade's clock,
+a margin of 0.37 ns (0.45 cycles). ``rst_l2_n`` is unchanged at 2 Tl =
+3.62 ns against 6 ``clk_l2`` cycles (10.9 ns).
 
 The grade's constraints bound every asynchronous input by 750 ps, the resets
 and ``scan_in`` (800 ps in the releases), and keep 600 ps on the crossings
