@@ -3,7 +3,7 @@ TOP := rlc_ul
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place route final signoff signoff-1.0 signoff-fast signoff-spare bench early checks model ci clean
+.PHONY: all synth floorplan place route final signoff signoff-1.0 signoff-fast signoff-spare signoff-rules bench early checks model ci clean
 
 all: place
 
@@ -18,6 +18,7 @@ include flow/ir_estimate.mk
 include eco/eco.mk
 include fast/fast.mk
 include spare/spare.mk
+include rules/rules.mk
 include checks/checks.mk
 
 bench:
@@ -58,6 +59,10 @@ signoff-fast:
 # the grade's tests, the metal-only change's trial, and the sign-off command in full
 signoff-spare:
 	bash scripts/signoff_spare.sh
+
+# release 2.2 from a clean checkout
+signoff-rules:
+	bash scripts/signoff_rules.sh
 
 # unit benches of the engine, the pool with delivery, and the reorder manager
 UNIT_FLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0

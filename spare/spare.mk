@@ -22,7 +22,8 @@ spare-checks spare-final-checks spare-flow-results spare-link-path: $(FAST_SYNTH
 SPARE_SIM_VARS = SIM_NETLIST=$(SPARE_FLOW)/final.v SIM_BUILD=$(SPARE_BUILD)/netlist_sim SIM_GATE_TB=$(FAST_SRC)/tb/gate \
   SIM_PLUSARGS="+period_ns=0.8138 +l2_period_ns=1.8084"
 
-.PHONY: spare-gate-runs spare-equivalence spare-views spare-view-checks spare-lef-pins spare-ir-estimate
+.PHONY: spare-gate-runs spare-equivalence spare-views spare-view-checks spare-view-check-tests spare-lef-pins \
+  spare-ir-estimate
 
 spare-gate-runs: $(FAST_SRC)/.patched
 	$(MAKE) --no-print-directory $(SPARE_SIM_VARS) scan-shift four-state
@@ -32,7 +33,7 @@ spare-equivalence: $(FAST_SRC)/.patched $(FAST_SYNTH_NETLIST)
 	  EQ_HINTS=$(FAST_SYNTH_DIR)/hints EQ_DIR=$(shell mkdir -p $(SPARE_BUILD) && readlink -f $(SPARE_BUILD))/equivalence_final
 
 # views of release 2.1, and its pins against those of release 1.1
-spare-views spare-view-checks: $(FAST_SYNTH_NETLIST)
+spare-views spare-view-checks spare-view-check-tests: $(FAST_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) VIEWS_DIR=$(SPARE_BUILD)/views $(patsubst spare-%,%,$@)
 
 spare-lef-pins: spare-views
@@ -40,9 +41,12 @@ spare-lef-pins: spare-views
 	  --top $(TOP)
 
 # static drop with each macro at its own power, from the power group of the full sign-off run
+SPARE_IR_POWER ?= $(BUILD)/signoff/spare_full
+SPARE_IR_CONFIG ?= signoff/rlc_ul_spare.toml
+
 spare-ir-estimate:
-	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) IR_ESTIMATE_POWER=$(BUILD)/signoff/spare_full \
-	  IR_ESTIMATE_CONFIG=signoff/rlc_ul_spare.toml ir-estimate
+	$(MAKE) --no-print-directory $(SPARE_FLOW_VARS) IR_ESTIMATE_POWER=$(SPARE_IR_POWER) \
+	  IR_ESTIMATE_CONFIG=$(SPARE_IR_CONFIG) ir-estimate
 
 # the spare cells on the final layout against the plan and the spare stage's places, and the
 # arrivals of scan_clk in shift, which drives both trees
