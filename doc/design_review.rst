@@ -31,7 +31,10 @@ sections, made from the requirements, those sections and the grade's RTL.
 P1 and P2 are faults of the spare-cell plan of release 2.1 found by its
 layouts and trial change, and Q1 onwards come from the review of that plan,
 made from the requirements, the specification's sections on spare cells and
-the floorplan, and the layout.
+the floorplan, and the layout. W1 to W8 are faults of release 2.1's receive
+rules, timer round and configuration found at its ports and mended in
+release 2.2. Each W row's case is a review case of the bench that fails on
+release 2.1's RTL (``make rules-cases-on-release``).
 Each test is marked "run" when it has been run, whatever its result, and
 "planned" when it has not. Bench runs are named as in the specification's
 section on verification, and layout runs as in *Runs*.
@@ -694,3 +697,64 @@ section on verification, and layout runs as in *Runs*.
      - minor
      - Corrected.
      - none needed
+   * - W1
+     - An AM PDU with P that starts a walk (SN 0 after held SNs 1 and 2) sent its
+       status beat with VR(R) 1 and VR(MS) 1, before the walk's page beats,
+       and VR(MS) 3 where 4 was due after an expiry.
+     - serious
+     - The poll is carried by the walk and the status beat is built by its last
+       step, with the state after the walk.
+     - ``+cases=poll_after_walk``
+   * - W2
+     - An AM PDU with P that found both ways of its directory set taken was
+       dropped and still sent a status beat.
+     - moderate
+     - The poll is cleared in both full-set drops.
+     - ``+cases=poll_full_set_drop``
+   * - W3
+     - An AM segment with SO + L over 9,600 was filed (SO 9,500 with 101
+       bytes), or taken as a duplicate with SO 32,767, since only the PDU's
+       own length was checked and the end wrapped in 15 bits.
+     - serious
+     - The engine drops such a segment from its header, before its first page
+       when it can, else while its pages are written (reason 1).
+     - ``+cases=segment_end_limit``
+   * - W4
+     - Set up with mode byte 3 was accepted and cleared an AM bearer, and
+       mode bytes above 3 set up a mode from their two low bits.
+     - moderate
+     - Every mode byte above 2 is carried as 3, which set up refuses with
+       status 2 and no change.
+     - ``+cases=setup_mode_check``
+   * - W5
+     - Under a steady load of segments or in-sequence UM PDUs the round of
+       timer checks got no issue slot: an expiry due at the tick came 154 us
+       later, or not in 400,000 cycles.
+     - serious
+     - A timer record goes ahead of other records once the round falls behind
+       two slots in five, also while the segment path is busy.
+     - ``+cases=timer_round_under_load``
+   * - W6
+     - Bytes held from offset 0 of an AM SN waited when the lower edge moved
+       onto the SN by a walk or the fast path, until another PDU of the SN
+       arrived.
+     - moderate
+     - The walk step that reaches such an SN streams its range from offset 0
+       before the walk goes on.
+     - ``+cases=lower_edge_held_range``
+   * - W7
+     - AM re-establishment released an SDU held whole in a segment of an
+       incomplete SN.
+     - moderate
+     - The re-establishment walk streams each held range of an incomplete SN
+       and releases only the pieces of SDUs that cannot be completed.
+     - ``+cases=reestablish_whole_sdus``
+   * - W8
+     - A UM bearer whose directory sets were taken by two other bearers lost
+       every PDU off its edge without moving its window, lapped its SN space
+       and delivered data 32 SNs old after new, joining SDUs of two laps.
+     - serious
+     - A UM PDU refused a directory entry or descriptors still moves the window
+       as a lost SN.
+     - ``+cases=um_refused_window``; ``+test=followers``,
+       case window_push

@@ -174,7 +174,7 @@ window from SN 0 with the same mode and timer. Query returns the window state.
 Counters returns the four drop counters and clears them; its bearer is ignored.
 Release, re-establish and query of a bearer that is not set up change nothing
 and return status 1, with mode, lower, highest and ms at 0. An unknown opcode,
-or a set up with mode 3, changes nothing and returns status 2. Every packet
+or a set up with a mode byte above 2, changes nothing and returns status 2. Every packet
 gets exactly one response beat, in the order in which the packets arrived,
 except a packet lost in the ingress FIFO by a reset (see "Resets").
 

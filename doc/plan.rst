@@ -262,15 +262,21 @@ R0 chooses among these records, highest priority first:
 2. the end of a segment slow path
 3. a configuration operation, once the dispatcher's barrier has been met and
    no walk is queued
-4. a record that has to be issued again
-5. a walk step, unless the previous record was a step
-6. a mode lookup
-7. the PDU record of the engine at the head of the order FIFO
-8. a walk step
-9. timer records
+4. a timer record, when the round of checks has fallen behind its share
+5. a record that has to be issued again
+6. a walk step, unless the previous record was a step
+7. a mode lookup
+8. the PDU record of the engine at the head of the order FIFO
+9. a walk step
+10. timer records
 
 Steps thus take every other slot while lookups and records wait, and every
-slot otherwise.
+slot otherwise. The round's share is two slots in five: a debt count grows by
+two in each issue slot and falls by five with each timer record, and from a
+debt of three the timer record goes first. While the segment slow path is
+busy, a timer record that is behind its share may take a slot that the end
+record does not, once the pipeline has drained, with a walk left free for the
+end record and never for the slow path's own bearer.
 
 A record whose handling moves the lower edge over further SNs, or moves VR(MS),
 starts a walk. Up to four walks are queued in registers of the reorder
@@ -596,6 +602,12 @@ A UM PDU with SN x is handled as follows.
 6. If t-Reordering is not running (also when step 5 stopped it) and VR(UH) >
    VR(UR), it is started and VR(UX) becomes VR(UH).
 
+A UM PDU that is dropped for want of a directory entry or descriptors, or
+because it took descriptors from the reserve and is not at the lower edge,
+still takes steps 3 to 6 with its SN counted as lost. It is not filed, and
+its SN is skipped when the lower edge passes it, so that the window keeps
+moving with the SNs received and never laps the SN space.
+
 When t-Reordering expires, VR(UR) moves to the first SN at or after VR(UX)
 that is not held. SNs passed over are delivered if held and skipped if not,
 in SN order. Then, if VR(UH) > VR(UR), t-Reordering is started again with
@@ -711,8 +723,10 @@ directory entry, range descriptor or heads descriptor, and the held ranges
 that it takes along leave the SN's entry, which is freed with its two
 descriptors when no range is left. When the joined range reaches a known E,
 the SN is complete, ``delivered`` returns to 0 and the lower edge moves as for
-any complete SN. A PDU of the lower-edge SN that leaves a gap above the offset
-is filed like any other segment, and its range and heads descriptors come from
+any complete SN. When the lower edge moves onto an SN, by the fast path or a
+walk, and that SN holds a range from offset 0, the range is handed to delivery
+in the same way before the walk ends. A PDU of the lower-edge SN that leaves a
+gap above the offset is filed like any other segment, and its range and heads descriptors come from
 above the pool's reserve.
 
 An SDU can thus reach PDCP in parts streamed from several segments. The
@@ -736,8 +750,10 @@ A timer has expired when it is running and ``(count - start) mod 256 >=
 t_reordering``. The expiry is then handled as above. A timer therefore expires
 at the check after the t-th tick that follows its start, which is between t -
 1 and t milliseconds after it started, and t-Reordering 0 expires at the first
-check. The 2,048 checks use free issue slots of the reorder pipeline and end
-within about 10 us of the tick. Every tick that arrives before the checks have
+check. The 2,048 checks use free issue slots of the reorder pipeline. When
+other records fill the slots, a timer record goes ahead of them once the round
+has fallen behind a share of two slots in five, so the round ends within about
+10,500 cycles (8.5 us) of the tick under any load. Every tick that arrives before the checks have
 ended is counted, and one further full round of checks follows.
 
 Fast path and filing
@@ -753,7 +769,8 @@ If the lower edge then reaches further held SNs, they are delivered by a walk
 
 A PDU that took descriptors from the reserve (see "Record formats") is dropped
 before the receive rules are applied unless its SN is the lower edge, so it is
-never filed. A marked duplicate is therefore counted as dropped (reason 1). The test is registered at R2 from the forwarded context
+never filed. A marked duplicate is therefore counted as dropped (reason 1). A
+UM PDU dropped this way still moves the window (see "UM reception"). The test is registered at R2 from the forwarded context
 (lower edge, mode and walking flag) and the segment path's busy flag, and the
 record is dropped at R3. Records issue every second cycle and only a finish
 record issues while the segment path is busy, so the busy flag at R2 is the
@@ -807,14 +824,16 @@ Set up and release clear the bearer's held SNs, releasing their pages (reason
 4) and aborting an open SDU. Set up then starts the window as for a new
 bearer. Re-establish follows the "Re-establishment procedure" of the receiving
 side. In UM it walks from VR(UR) up to VR(UH), delivering held SNs and
-skipping missing ones, as on expiry. In AM it walks from VR(R) up to VR(H),
-delivering complete SNs and releasing the pages of incomplete ones (reason 4).
-A lower-edge SN delivered in part counts as incomplete, so its held ranges are
-released. An SDU left open where the walk meets a missing SN, or missing bytes
-of an SN (a lower-edge SN delivered in part among them), is aborted with that
-SN. Pieces whose SDU cannot be completed are released by the rules above, an
-SDU still open at the end is aborted, and the window restarts at 0 with the
-same mode and t-Reordering. Set up, release and re-establish all leave
+skipping missing ones, as on expiry. In AM it walks from VR(R) up to VR(H)
+and delivers, in SN order, every SDU that can be reassembled from the held
+bytes. A complete SN is delivered whole. The held ranges of an incomplete SN
+are streamed in byte order as the parts of a lower-edge SN are, so the SDUs
+that they hold whole reach PDCP. A range that follows on from the bytes
+already sent continues the open SDU. An SDU left open where the walk meets a
+missing SN, or missing bytes of an SN (a gap before a range, or held bytes that
+end short of E), is aborted with that SN. Pieces whose SDU cannot be completed
+are released by the rules above, an SDU still open at the end is aborted, and
+the window restarts at 0 with the same mode and t-Reordering. Set up, release and re-establish all leave
 ``delivered`` at 0.
 
 Drops, releases and counters
@@ -838,7 +857,7 @@ beat. The table gives every cause.
      - PDUs dropped
    * - LIs that leave no byte for the last piece, PDU over 9,600 bytes, AM
        segment with SO + L over 9,600
-     - 1
+     - 1, none taken when found before the first page
      - PDUs dropped
    * - No free descriptor, no free directory entry
      - 1
@@ -880,7 +899,8 @@ discarded PDU increments one counter once. A PDU dropped for a fault counted
 as PDUs dropped (an AXI error response on one of its pages, for example) is not
 subject to the receive rules, even when it is also a duplicate or outside the
 window. It is counted once, as dropped, and sends no status beat, even with P
-set.
+set. Only a UM PDU dropped for want of a directory entry or descriptors moves
+the window, as "UM reception" describes.
 
 Configuration packets and responses
 -----------------------------------
@@ -2252,6 +2272,49 @@ are described in *Directed cases*. The lower-edge case of the second review
 is covered by ``+test=capacity`` and the case ``lower_edge_segments``, which
 files SN 1 to 115 with 1,840 pages and sends SN 0 as two segments of 78 and
 76 pages.
+
+From release 2.2 ``LIST`` also holds the cases below, which are written in
+the testbench itself rather than in ``tests/cases``. Each fails on the RTL of
+release 2.1 (``make rules-cases-on-release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Input and check
+   * - ``poll_after_walk``
+     - SNs 1 and 2, then SN 0 with P: the status beat follows the three SNs'
+       page beats with VR(R), VR(H) and VR(MS) at 3. With t-Reordering 0,
+       after an expiry, SN 3 then SN 2 with P: VR(MS) 4 in the status beat
+       and in a query.
+   * - ``poll_full_set_drop``
+     - SN 5 with P of an AM bearer whose directory set is taken by two other
+       bearers: one page released with reason 1, counted as dropped, no
+       status beat, window unchanged.
+   * - ``segment_end_limit``
+     - segments ending at 9,601 (SO 9,500), at 32,768 (SO 32,767, with P)
+       and at 9,601 from SO 8,000 (1,601 bytes): dropped and counted, no
+       other release reason, no status beat, nothing filed, every page
+       written released. A segment ending at exactly 9,600 is taken.
+   * - ``setup_mode_check``
+     - set up with mode bytes 3, 4 and 255, on a bearer not set up and on an
+       AM bearer holding data: status 2, and the query shows no change.
+   * - ``timer_round_under_load``
+     - an AM bearer's expiry due at a tick, while twelve AM bearers send
+       overlapping segments, and then while twelve UM bearers send PDUs at
+       the port's full rate: the status beat within 12,288 cycles of the
+       tick.
+   * - ``lower_edge_held_range``
+     - SN 1's segment [0, 70) with a whole 60-byte SDU, then SN 0: both SDUs
+       and the 10-byte part sent when SN 0 is delivered, ``delivered`` 70.
+   * - ``reestablish_whole_sdus``
+     - the same segment without SN 0, then re-establishment: the 60-byte SDU
+       delivered, its 10-byte successor released or sent and aborted.
+   * - ``um_refused_window``
+     - a UM 5-bit bearer whose 32 directory sets are taken by two AM bearers
+       receives a full lap of SNs: the refused PDUs move its window, no SDU
+       older than one delivered, no SDU joined from two laps.
 
 The reference model keeps the delivered offset of each AM bearer's lower-edge
 SN and streams as "Lower-edge streaming" gives. Its unit tests cover a partial

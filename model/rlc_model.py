@@ -338,16 +338,27 @@ class RlcModel:
         if orphan:
             self._discard(bearer_id, sn, "orphan")
 
+    def _salvage(self, bearer_id, bearer, sn, buffer, start):
+        cursor = start
+        for low, high in buffer.ranges:
+            if low != cursor:
+                self._abort_open(bearer_id, bearer, sn)
+            self._stream(bearer_id, bearer, sn, buffer, low, high)
+            cursor = high
+        if cursor != buffer.lsf_end:
+            self._abort_open(bearer_id, bearer, sn)
+
     def _pass_sn(self, bearer_id, bearer, sn):
         buffer = bearer.held.pop(sn, None)
         start = bearer.delivered
         bearer.delivered = 0
-        if buffer is not None and buffer.complete():
+        if buffer is None:
+            self._abort_open(bearer_id, bearer, sn)
+        elif buffer.complete():
             self._stream(bearer_id, bearer, sn, buffer, start)
-            return
-        if buffer is not None:
-            self._discard(bearer_id, sn, "incomplete")
-        self._abort_open(bearer_id, bearer, sn)
+        else:
+            # only re-establishment walks over an incomplete sn; whole sdus in its ranges still go out
+            self._salvage(bearer_id, bearer, sn, buffer, start)
 
     def _walk(self, bearer_id, bearer, target):
         while bearer.lower != target:
@@ -355,9 +366,23 @@ class RlcModel:
             bearer.lower = (bearer.lower + 1) % bearer.modulus
 
     def _advance(self, bearer_id, bearer):
+        start = bearer.lower
         while bearer.lower in bearer.held and bearer.held[bearer.lower].complete():
             self._pass_sn(bearer_id, bearer, bearer.lower)
             bearer.lower = (bearer.lower + 1) % bearer.modulus
+        if bearer.mode == MODE_AM and bearer.lower != start:
+            self._stream_edge(bearer_id, bearer)
+
+    def _stream_edge(self, bearer_id, bearer):
+        sn = bearer.lower
+        buffer = bearer.held.get(sn)
+        if buffer is None or not buffer.ranges or buffer.ranges[0][0] != 0:
+            return
+        low, high = buffer.ranges.pop(0)
+        self._stream(bearer_id, bearer, sn, buffer, low, high)
+        bearer.delivered = high
+        if not buffer.ranges:
+            del bearer.held[sn]
 
     def _status_beat(self, bearer_id, bearer, reason):
         beat = (BEAT_STATUS << 124) | (bearer_id << 113) | (reason << 100)

@@ -286,7 +286,8 @@ def test_segment_rule_at_the_lower_edge():
     assert rlc.place_segment(three, 180, 190, delivered=100)[:2] == ("placed", three + [(180, 190)])
     assert rlc.place_segment(three + [(180, 190)], 200, 210, delivered=100)[0] == "fifth"
     assert rlc.place_segment(three + [(180, 190)], 90, 110, delivered=100)[4] == (100, 110)
-    # a range held from byte 0 before the sn became the lower edge streams once a segment joins it
+    # the model streams a range held from byte 0 when the edge moves onto its sn, so these states
+    # are not reached through packets
     assert rlc.place_segment([(0, 50)], 50, 80, delivered=0) == ("placed", [], (50, 80), [], (0, 80))
     assert rlc.place_segment([(0, 50)], 60, 80, delivered=0) == ("placed", [(0, 50), (60, 80)], (60, 80), [], None)
 
@@ -425,19 +426,59 @@ def test_lower_edge_moves_on_completion():
     send_segment(model, 35, 2, [b"two"], 0, 3)
     assert model.held_ranges(35, 1) == [(0, 50)]
     send_segment(model, 35, 0, zero, 150, 200)
-    assert sdus(model) == zero
     assert model.window(35) == (1, 3, 1)
-    assert model.delivered(35) == 0
 
-    # sn 1 keeps its held bytes as the new lower edge until a segment joins them
-    assert model.held_ranges(35, 1) == [(0, 50)]
+    # sn 1 streams its held bytes as soon as it becomes the lower edge
+    assert sdus(model) == zero + one[:1]
+    assert model.delivered(35) == 50
+    assert model.held_ranges(35, 1) == []
     send_segment(model, 35, 1, one, 50, 90)
     assert sdus(model) == zero + one[:1]
     assert model.delivered(35) == 90
-    assert model.held_ranges(35, 1) == []
     send_segment(model, 35, 1, one, 90, 120)
     assert sdus(model) == zero + one + [b"two"]
     assert model.window(35) == (3, 3, 3)
+
+
+def test_lower_edge_move_streams_held_segment():
+    zero = [bytes([40]) * 80]
+    one = [bytes([41]) * 60, bytes([42]) * 100]
+    model = rlc.RlcModel()
+    setup(model, 40, rlc.MODE_AM, t_reordering=50)
+    assert rlc.cut_pieces(one, 0, 0, 70) == (1, [one[0], one[1][:10]])
+    send_segment(model, 40, 1, one, 0, 70)
+    assert model.events == []
+    send(model, 40, rlc.MODE_AM, 0, 0, zero)
+    assert model.events == [Sdu(40, zero[0]), Sdu(40, one[0])]
+    assert model.bearers[40].open_sdu == one[1][:10]
+    assert model.delivered(40) == 70
+    assert model.held_ranges(40, 1) == []
+    assert model.window(40) == (1, 2, 1)
+    send_segment(model, 40, 1, one, 70, 160)
+    assert sdus(model) == zero + one
+    assert model.window(40) == (2, 2, 2)
+    assert model.delivered(40) == 0
+
+
+def test_lower_edge_move_stops_at_a_gap():
+    zero = [bytes([43]) * 80]
+    one = [bytes([44]) * 60, bytes([45]) * 100]
+    model = rlc.RlcModel()
+    setup(model, 41, rlc.MODE_AM, t_reordering=50)
+    send_segment(model, 41, 1, one, 0, 70)
+    send_segment(model, 41, 1, one, 100, 160)
+    send(model, 41, rlc.MODE_AM, 2, 0, [b"two"])
+    send(model, 41, rlc.MODE_AM, 0, 0, zero)
+    assert sdus(model) == zero + one[:1]
+    assert model.delivered(41) == 70
+    assert model.held_ranges(41, 1) == [(100, 160)]
+    assert model.window(41) == (1, 3, 1)
+
+    # the segment that closes the gap completes sn 1 and lets sn 2 out
+    send_segment(model, 41, 1, one, 60, 100)
+    assert sdus(model) == zero + one + [b"two"]
+    assert model.window(41) == (3, 3, 3)
+    assert model.counters == [0, 0, 0, 0]
 
 
 def test_reestablish_with_a_partly_delivered_sn():
@@ -450,9 +491,9 @@ def test_reestablish_with_a_partly_delivered_sn():
     model.events.clear()
     response = configure(model, 36, rlc.OP_REESTABLISH)
 
-    # the open sdu ends at the incomplete sn, so the tail that follows is an orphan
+    # the open sdu is aborted at the gap, so the bytes held after it and the tail in sn 1 are orphans
     assert model.events == [Abort(36, 0), Sdu(36, b"next"), response]
-    assert (36, 0, "incomplete") in model.discards
+    assert (36, 0, "orphan") in model.discards
     assert (36, 1, "orphan") in model.discards
     assert model.window(36) == (0, 0, 0)
     assert model.delivered(36) == 0
@@ -603,6 +644,38 @@ def test_reestablish_delivers_held_and_restarts(mode):
     for sn in range(3):
         send(model, 13, mode, sn, 0, [b"new"])
     assert sdus(model)[1:] == [b"new"] * 3 + [b"new three"]
+
+
+def test_reestablish_delivers_sdus_held_in_segments():
+    one = [bytes([46]) * 60, bytes([47]) * 100]
+    model = rlc.RlcModel()
+    setup(model, 42, rlc.MODE_AM, t_reordering=50)
+    send_segment(model, 42, 1, one, 0, 70)
+    response = configure(model, 42, rlc.OP_REESTABLISH)
+    assert model.events == [Sdu(42, one[0]), Abort(42, 1), response]
+    assert model.discards == []
+    assert model.window(42) == (0, 0, 0)
+    assert model.delivered(42) == 0
+
+
+def test_reestablish_aborts_at_gaps_inside_an_sn():
+    # sn 1 ends inside an sdu that goes on in sn 2, and [60, 70) is missing
+    one = [bytes([48]) * 40, bytes([49]) * 50, bytes([50]) * 30, bytes([51]) * 80]
+    model = rlc.RlcModel()
+    setup(model, 43, rlc.MODE_AM)
+    for start, end in ((0, 60), (70, 200)):
+        fi, pieces = rlc.cut_pieces(one, 1, start, end)
+        send(model, 43, rlc.MODE_AM, 1, fi, pieces, segment=True, so=start, lsf=end == 200)
+    send(model, 43, rlc.MODE_AM, 3, 1, [b"three", b"open "])
+    fi, pieces = rlc.cut_pieces([b"ended", b"four"], 2, 0, 5)
+    send(model, 43, rlc.MODE_AM, 4, fi, pieces, segment=True, so=0, lsf=False)
+    assert model.events == []
+    response = configure(model, 43, rlc.OP_REESTABLISH)
+    assert model.events == [
+        Sdu(43, one[0]), Abort(43, 1), Sdu(43, one[2]), Abort(43, 2),
+        Sdu(43, b"three"), Sdu(43, b"open ended"), response]
+    assert model.discards == [(43, 1, "orphan")]
+    assert model.window(43) == (0, 0, 0)
 
 
 def test_release_and_mode_change():
