@@ -354,7 +354,8 @@ Delivery takes jobs from the reorder manager in order. A stream job names a
 chain and carries the bearer, the SN and two flags computed at R3 from the
 bearer's open-SDU bit and the chain's framing bits. One asks for an abort beat
 ahead of the pages, and the other for the release of the pages ahead of the
-first page that starts an SDU. A release job
+first page that starts an SDU, with reason 5, or with the job's own reason
+when it has one (reason 4 in re-establishment). A release job
 names a chain and a reason. A beat job carries a finished beat (configuration
 response, status or abort). Delivery reads one descriptor per cycle, sends one
 beat per cycle while PDCP is ready, and frees each descriptor through its free
@@ -831,9 +832,10 @@ are streamed in byte order as the parts of a lower-edge SN are, so the SDUs
 that they hold whole reach PDCP. A range that follows on from the bytes
 already sent continues the open SDU. An SDU left open where the walk meets a
 missing SN, or missing bytes of an SN (a gap before a range, or held bytes that
-end short of E), is aborted with that SN. Pieces whose SDU cannot be completed
-are released by the rules above, an SDU still open at the end is aborted, and
-the window restarts at 0 with the same mode and t-Reordering. Set up, release and re-establish all leave
+end short of E), is aborted with that SN. Pieces of an incomplete SN whose SDU
+cannot be completed are released with reason 4, those of a complete SN by the
+rules above. An SDU still open at the end is aborted, and the window restarts
+at 0 with the same mode and t-Reordering. Set up, release and re-establish all leave
 ``delivered`` at 0.
 
 Drops, releases and counters
@@ -888,7 +890,8 @@ beat. The table gives every cause.
    * - Piece of an SDU whose start was lost
      - 5
      - none
-   * - Held SN cleared by set up, release or re-establish
+   * - Held SN cleared by set up or release, piece of an incomplete SN that
+       re-establishment cannot complete
      - 4
      - none
 

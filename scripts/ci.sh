@@ -1,6 +1,6 @@
 #!/bin/bash
-# every ci step from a clean clone: release 1.0 through routing, then the eco of release 1.1 and its checks,
-# with the 1228.8 MHz grade and release 2.1 through routing beside them.
+# every ci step from a clean clone: release 1.0 through routing with the project's checks, and beside it
+# release 2.2 and release 2.1 through routing with their checks and the grade's tests.
 # the layout steps of release 1.0 run on THREADS threads; beside them run lanes of steps that read only
 # source files or the placed DEF and write only their own folders
 set -u
@@ -45,7 +45,6 @@ join_lanes() {
 simulation_lane() {
   step model_tests python3 -m pytest -q -p no:cacheprovider model
   step eco_bench signoff run signoff/rlc_ul_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
-  step eco_synthesis make eco-synth
 }
 release_test_lane() {
   step eco_followers_on_release make eco-followers-on-release
@@ -55,21 +54,28 @@ release_test_lane() {
 early_lane() {
   step early signoff run signoff/rlc_ul.toml --early build/flow/3_place.def --out build/signoff/ci_early
 }
-# the 1228.8 MHz grade through routing, on threads of its own
-fast_layout_lane() {
+# release 2.2, then release 2.1, on threads of their own
+layout_lane() {
+  step rules_synthesis make rules-synth
+  step rules_equivalence_synthesis make rules-equivalence-synthesis
+  step rules_placement make rules-place
+  step rules_floorplan_checks make rules-checks
+  step rules_early signoff run signoff/rlc_ul_rules.toml --early build/rules/flow/3_place.def --out build/signoff/ci_rules_early
+  step rules_clock_tree make rules-cts
+  step rules_routing make rules-route
+  step rules_final make rules-final
+  step rules_final_checks make rules-final-checks
+  step rules_flow_results make rules-flow-results
+  step rules_spare_checks make rules-spare-checks
+  step rules_spare_check_tests make rules-spare-check-tests
+  step release_2_2_layout sh -c "grep ' build/rules/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
+  step rules_gds make rules-gds
+  step rules_views make rules-view-checks
+  step rules_view_check_tests make rules-view-check-tests
   step fast_synthesis make fast-synth
-  step fast_placement make fast-place
-  step fast_floorplan_checks make fast-checks
-  step fast_early signoff run signoff/rlc_ul_fast.toml --early build/fast/flow/3_place.def --out build/signoff/ci_fast_early
-  step fast_clock_tree make fast-cts
-  step fast_routing make fast-route
-  step fast_final make fast-final
-  step fast_final_checks make fast-final-checks
-  step fast_flow_results make fast-flow-results
-  step release_2_0_layout sh -c "grep ' build/fast/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
   spare_layout
 }
-# release 2.1, the grade's netlist with spare cells, after the grade on the same threads
+# release 2.1, the grade's netlist with spare cells
 spare_layout() {
   step spare_placement make spare-place
   step spare_floorplan_checks make spare-checks
@@ -80,25 +86,26 @@ spare_layout() {
   step spare_flow_results make spare-flow-results
   step spare_spare_checks make spare-spare-checks
   step spare_spare_check_tests make spare-spare-check-tests
-  step spare_change make spare-change
-  step spare_change_tests make spare-change-tests
+  step release_2_1_layout sh -c "grep ' build/spare/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
 }
-fast_test_lane() {
-  step fast_bench signoff run signoff/rlc_ul_fast.toml --only lock,design,bench --out build/signoff/ci_fast_bench
-  step fast_unit_benches make fast-unit-benches
-  step fast_unit_bench_faults make fast-unit-bench-faults
-  step fast_timer_edge make fast-timer-edge
-  step fast_bench_descriptor_check make fast-bench-descriptor-check
-  step fast_equivalence_synthesis make fast-equivalence-synthesis
+# the tests of release 2.2's rtl, and the new review cases against release 2.1's
+rules_test_lane() {
+  step rules_bench signoff run signoff/rlc_ul_rules.toml --only lock,design,bench --out build/signoff/ci_rules_bench
+  step rules_unit_benches make rules-unit-benches
+  step rules_unit_bench_faults make rules-unit-bench-faults
+  step rules_timer_edge make rules-timer-edge
+  step rules_bench_descriptor_check make rules-bench-descriptor-check
+  step rules_cases_on_release make rules-cases-on-release
 }
 
 # the patched sources first, which the eco and grade lanes read
 step eco_sources make eco-src
 step fast_sources make fast-src
+step rules_sources make rules-src
 lane simulation_lane simulation_lane
 lane release_test_lane release_test_lane
-lane fast_layout_lane fast_layout_lane
-lane fast_test_lane fast_test_lane
+lane layout_lane layout_lane
+lane rules_test_lane rules_test_lane
 
 step synthesis make synth
 step placement make place
@@ -117,14 +124,6 @@ step flow_results_check make flow-results-tests
 step equivalence make equivalence EQ_NETLIST=build/flow/final.v EQ_SCAN=1
 join_lanes
 
-# release 1.1
-step eco_equivalence_synthesis make eco-equivalence-synthesis
-step eco_layout make eco-final
-step release_1_1_layout sh -c "grep ' build/eco/flow/final.def$' tests/cases/release_layouts.md5 | md5sum -c"
-step eco_checks make eco-checks
-step eco_equivalence make eco-equivalence
-step eco_views make eco-view-checks
-step eco_view_check_tests make FLOW_BUILD=build/eco/flow VIEWS_DIR=build/eco/views view-check-tests
 step layer_check make layer-check-tests
 step netlist_sim_tests make netlist-sim-tests
 
