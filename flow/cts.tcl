@@ -147,6 +147,78 @@ foreach entry $macro_clocks {
   puts [format "macro clock %s/%s behind %s, a twin of %s %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] $name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# spare flops on register leaves
+# the builder can give a spare flop a leaf of its own, whose timing no register shares, so such a flop
+# is moved to the nearest leaf of its clock that clocks registers, and a leaf buffer left without
+# loads is removed
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_register_clock $iterm] && ![string match spare_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_moves 0
+foreach root [list [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet] \
+                   [[[$block findInst u_l2_clock_mux.u_mux] findITerm Y] getNet]] {
+  set leaves [leaf_nets [$root getName]]
+  set shared {}
+  foreach leaf $leaves {
+    if {[clocks_registers $leaf]} {
+      lappend shared $leaf
+    }
+  }
+  foreach leaf $leaves {
+    if {[clocks_registers $leaf]} {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![is_register_clock $iterm] || ![string match spare_* [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] flop_x flop_y
+      set best {}
+      set best_distance 0
+      foreach candidate $shared {
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best eq {}} {
+        error "no register leaf of [$root getName] for [$inst getName]"
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr spare_moves
+      puts [format "spare flop %s from %s to %s, %.1f um away" [$inst getName] [$leaf getName] [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
+    }
+    set loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    set driver [$leaf getFirstOutput]
+    if {$loads == 0 && $driver ne "NULL" && [$driver getInst] ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+      puts "leaf buffer [[$driver getInst] getName] removed"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $leaf
+    }
+  }
+}
+puts "spare flops moved to register leaves: $spare_moves"
 detailed_placement
 
 # delay at the clk_l2 root
