@@ -704,13 +704,13 @@ section on verification, and layout runs as in *Runs*.
      - serious
      - The poll is carried by the walk and the status beat is built by its last
        step, with the state after the walk.
-     - ``+cases=poll_after_walk``
+     - ``+cases=poll_after_walk`` (run rules-1)
    * - W2
      - An AM PDU with P that found both ways of its directory set taken was
        dropped and still sent a status beat.
      - moderate
      - The poll is cleared in both full-set drops.
-     - ``+cases=poll_full_set_drop``
+     - ``+cases=poll_full_set_drop`` (run rules-1)
    * - W3
      - An AM segment with SO + L over 9,600 was filed (SO 9,500 with 101
        bytes), or taken as a duplicate with SO 32,767, since only the PDU's
@@ -718,14 +718,14 @@ section on verification, and layout runs as in *Runs*.
      - serious
      - The engine drops such a segment from its header, before its first page
        when it can, else while its pages are written (reason 1).
-     - ``+cases=segment_end_limit``
+     - ``+cases=segment_end_limit`` (run rules-1)
    * - W4
      - Set up with mode byte 3 was accepted and cleared an AM bearer, and
        mode bytes above 3 set up a mode from their two low bits.
      - moderate
      - Every mode byte above 2 is carried as 3, which set up refuses with
        status 2 and no change.
-     - ``+cases=setup_mode_check``
+     - ``+cases=setup_mode_check`` (run rules-1)
    * - W5
      - Under a steady load of segments or in-sequence UM PDUs the round of
        timer checks got no issue slot: an expiry due at the tick came 154 us
@@ -733,7 +733,7 @@ section on verification, and layout runs as in *Runs*.
      - serious
      - A timer record goes ahead of other records once the round falls behind
        two slots in five, also while the segment path is busy.
-     - ``+cases=timer_round_under_load``
+     - ``+cases=timer_round_under_load`` (run rules-1)
    * - W6
      - Bytes held from offset 0 of an AM SN waited when the lower edge moved
        onto the SN by a walk or the fast path, until another PDU of the SN
@@ -741,14 +741,14 @@ section on verification, and layout runs as in *Runs*.
      - moderate
      - The walk step that reaches such an SN streams its range from offset 0
        before the walk goes on.
-     - ``+cases=lower_edge_held_range``
+     - ``+cases=lower_edge_held_range`` (run rules-1)
    * - W7
      - AM re-establishment released an SDU held whole in a segment of an
        incomplete SN.
      - moderate
      - The re-establishment walk streams each held range of an incomplete SN
        and releases only the pieces of SDUs that cannot be completed.
-     - ``+cases=reestablish_whole_sdus``
+     - ``+cases=reestablish_whole_sdus`` (run rules-1)
    * - W8
      - A UM bearer whose directory sets were taken by two other bearers lost
        every PDU off its edge without moving its window, lapped its SN space
@@ -757,4 +757,4 @@ section on verification, and layout runs as in *Runs*.
      - A UM PDU refused a directory entry or descriptors still moves the window
        as a lost SN.
      - ``+cases=um_refused_window``; ``+test=followers``,
-       case window_push
+       case window_push (run rules-1)
