@@ -219,6 +219,107 @@ foreach root [list [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNe
   }
 }
 puts "spare flops moved to register leaves: $spare_moves"
+
+# leaf buffers of a region's registers into the region
+# a buffer joins no group, so the placer kept such leaves outside the region, at its edge, and their
+# wires crossed the region to the far registers (65.7 ps of slew there at the typical corner, over 60)
+if {$clock_leaves_in_regions} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set output [signal_pin $inst OUTPUT]
+    if {$output eq {} || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set group {}
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![is_register_clock $iterm]} {
+        continue
+      }
+      set sink_group [[$iterm getInst] getGroup]
+      if {$sink_group eq "NULL" || ($group ne {} && $sink_group ne $group)} {
+        set group {}
+        break
+      }
+      set group $sink_group
+      lassign [$iterm getAvgXY] -> x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {$group eq {} || $sinks == 0} {
+      continue
+    }
+    $group addInst $inst
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+    incr joined
+  }
+  puts "leaf buffers placed among their registers in a region: $joined"
+}
+
+# far sinks of a leaf on a twin of its buffer
+# a leaf that reached seven clock gates 44 to 57 um from its buffer gave them 59.5 ps of slew at the
+# typical corner, against a limit of 60, so a leaf with enough sinks that far hands them to a twin of
+# its buffer, placed among them and driven from the same net
+set twins 0
+if {$clock_twin_distance > 0} {
+  set limit [expr {round($clock_twin_distance * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set input [signal_pin $inst INPUT]
+    set output [signal_pin $inst OUTPUT]
+    if {$input eq {} || $output eq {} || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] -> driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[$output getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [string match BUF* [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] -> x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] < $clock_twin_sinks} {
+      continue
+    }
+    set master [$inst getMaster]
+    set twin [odb::dbInst_create $block $master clock_twin_buffer_$twins]
+    set net [odb::dbNet_create $block clock_twin_net_$twins]
+    $net setSigType CLOCK
+    [signal_pin $twin INPUT] connect [$input getNet]
+    [signal_pin $twin OUTPUT] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set count [llength $far]
+    $twin setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $twin
+    }
+    puts [format "leaf %s: %d sinks over %.0f um away on twin clock_twin_buffer_%d" [[$output getNet] getName] \
+      $count $clock_twin_distance $twins]
+    incr twins
+  }
+}
+puts "twin leaf buffers: $twins"
 detailed_placement
 
 # delay at the clk_l2 root

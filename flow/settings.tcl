@@ -63,6 +63,14 @@ set clock_balance_masters {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
 set clock_balance_large 12.0
 set clock_balance_small 5.0
 
+# leaf buffers whose registers all stand in one placement region join that region, none for the releases
+set clock_leaves_in_regions 0
+
+# a leaf with at least this many sinks further than this distance (um) from its buffer hands them to a
+# twin of the buffer placed among them; a distance of 0 for the releases, which keeps every leaf whole
+set clock_twin_distance 0
+set clock_twin_sinks 4
+
 # the eco stage sizes clock leaves from extracted arrivals, and with this set whole branches too
 set clock_subtree_sizing 0
 

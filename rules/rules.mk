@@ -1,7 +1,7 @@
 # release 2.2: the grade's rtl with the receive-rule, timer and configuration mends, synthesized and laid out
 # again with spare cells by the grade's and release 2.1's stages, in a build folder of its own
 RULES_BUILD := $(BUILD)/rules
-RULES_VARS = FAST_BUILD=$(RULES_BUILD) SPARE_BUILD=$(RULES_BUILD) \
+RULES_VARS = FAST_BUILD=$(RULES_BUILD) SPARE_BUILD=$(RULES_BUILD) SPARE_SETTINGS=rules/settings.tcl \
   FAST_RTL_PATCH="fast/rtl.patch rules/rtl.patch rules/tb.patch"
 
 .PHONY: rules-src rules-synth rules-equivalence-synthesis rules-floorplan rules-place rules-cts rules-route \
