@@ -15,7 +15,9 @@ release 1.0 (*Gallinule-RLC release 1.1 ECO*). Its ports, pins, pin order,
 outline, grid and every cell of release 1.0 are unchanged, and it adds 195
 scan flops and their logic. Each figure names the run that made it (see
 *Runs*). Figures of release 1.0 that the ECO does not change (outline, pins,
-grid, keep-outs) come from its runs, signoff-3 and release-1.0.
+grid, keep-outs) come from its runs, signoff-3 and release-1.0. The later
+releases keep these ports, pins, outline and grid, and the sections
+"1228.8 MHz grade", "Release 2.1" and "Release 2.2" give what each changes.
 
 Outline and orientation
 -----------------------
@@ -999,6 +1001,58 @@ the base layers, pins and outline of release 2.1. The trial change (run
 spare-trial-1) took one spare flop and four gates for design review row R5
 in AM, with 11 nets rerouted and setup and hold as before.
 
+Release 2.2
+-----------
+
+Release 2.2 (``signoff/rlc_ul_rules.toml``, ``make signoff-rules``, build
+folder ``build/rules``) mends eight faults of release 2.1's receive rules,
+timer round and configuration (*Gallinule-RLC design review*, rows W1 to
+W8) in the grade's RTL, and lays the result out again with the spare stage
+of release 2.1. Its ports, outline, pins, pin order, M7 supply straps,
+keep-outs, spare plan and views are release 2.1's, and ``make
+rules-lef-pins`` compares every signal and supply pin shape of its LEF with
+release 2.1's. Software and PDCP see these changes at the ports.
+
+* The status beat of an AM PDU with P that starts a walk follows the walk's
+  page beats and carries the state after it.
+* A PDU dropped for want of a directory entry sends no status beat, even
+  with P.
+* An AM segment with SO plus data field length over 9,600 is dropped and
+  counted as PDUs dropped.
+* Set up with a mode byte above 2 answers status 2 and changes nothing.
+* The round of timer checks ends within about 10,500 ``clk_core`` cycles of
+  the tick under any load.
+* The bytes held from offset 0 of an AM SN are sent as soon as the lower
+  edge reaches the SN, and AM re-establishment sends every SDU that the
+  held bytes hold whole.
+* A UM PDU refused a directory entry or descriptors moves the window as a
+  lost SN, so a UM bearer never delivers data older than data already
+  delivered.
+
+The layout differs from release 2.1's in its cells, wires and clock tree
+(run rules-2, flow figures at the final stage), and the sign-off run of
+release 2.2 (run signoff-2-2-2) gave the figures below.
+
+=========================================== ======================= =======================
+Item                                        Release 2.1             Release 2.2
+=========================================== ======================= =======================
+``clk_core`` mean arrival and spread, SS    282.2 ps, 26.6 ps       274.0 ps, 29.3 ps
+``clk_l2`` mean arrival and spread, SS      279.7 ps, 3.6 ps        279.9 ps, 7.7 ps
+Hold buffers in the final layout            14,572                  19,558
+Setup and hold slack (sign-off)             +23.8 ps, +4.0 ps       +21.6 ps, +6.4 ps
+Power at the workload (sign-off)            174.1 mW                174.2 mW
+Static IR drop, VDD and VSS (sign-off)      2.24%, 2.02%            2.24%, 2.02%
+=========================================== ======================= =======================
+
+The clock tree stage of release 2.2 moves a spare flop that the tree
+builder left alone on a leaf to the nearest leaf of its clock that clocks
+registers, so every spare flop shares a leaf with registers as in release
+2.1. It also places the leaf buffers of the descriptor pool's allocation
+registers inside their placement region, and hands the far sinks of one
+leaf to a twin of its buffer, which keeps the clock slew at the registers
+within 60 ps at the typical corner. The metal-only stage (``make spare-change``) works on release
+2.1's routed database and has not been run on release 2.2's.
+
 Known limitations
 -----------------
 
@@ -1017,8 +1071,9 @@ The block also has limits of function that the SoC must allow for.
   segment that follows the one before it too closely is refused as in
   release 1.0. A PDU that took a reserve descriptor and whose edge has moved
   on by the time its record is processed is counted as dropped (reason 1),
-  where release 1.0 counted a duplicate or a PDU outside the window. AM
-  recovers dropped PDUs by retransmission, and UM loses them.
+  where release 1.0 counted a duplicate or a PDU outside the window. From
+  release 2.2 such a UM PDU still moves the window. AM recovers dropped PDUs
+  by retransmission, and UM loses them.
 * Each engine keeps up to eight finished PDUs waiting for their write
   responses. At the workload rate this covers a NoC write latency of up to
   about 190 ``clk_core`` cycles (170 ns), and a longer latency stalls the
@@ -1027,13 +1082,14 @@ The block also has limits of function that the SoC must allow for.
 * Packets still in the ingress FIFO when either reset is asserted are lost
   without a response, release beat or counter, so software must not wait
   for a configuration response across a reset.
-* A PDU of more than 9,600 bytes or with more than 127 LIs is dropped and
+* A PDU of more than 9,600 bytes or with more than 127 LIs, and from
+  release 2.2 an AM segment that ends beyond byte 9,600, is dropped and
   counted (*Gallinule-RLC specification*, section "Limits of a PDU").
 * The clock muxes are not glitch-free, and only ``func`` and ``shift`` are
   timed (see "Test").
 * Releases 1.0, 1.1 and 2.0 have no spare cells, so a change of function in
-  them needs new base layers and all masks. Release 2.1 has 1,008 spare
-  cells in 48 clusters (see "Release 2.1"), and a fix within their mix and
+  them needs new base layers and all masks. Releases 2.1 and 2.2 have 1,008
+  spare cells in 48 clusters (see "Release 2.1"), and a fix within their mix and
   reach is made in the routing layers alone. A fix needs new base layers if
   it takes more cells than the clusters around its registers hold, a kind
   that the mix lacks (an adder, a wide select, a memory), flops in numbers

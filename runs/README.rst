@@ -443,6 +443,83 @@ route-r2 is described in the record of route-r3.
      - 43,454
      - 38b1479; row R5 for AM on one spare flop and four gates, 11 nets
        rerouted, no cell changed
+   * - ci-19
+     - full CI, 59 of 59 steps, 44.4 min
+     - +13.0
+     - 0
+     - +3.7 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 2af90c1; the last CI with release 1.1's ECO layout and 2.1's
+       metal-only stage
+   * - ci-20
+     - full CI, 56 of 58 steps, 38.8 min
+     - +16.3
+     - 0
+     - +3.0 (FF)
+     - not kept
+     - 0
+     - not measured
+     - c15e63b; first CI with release 2.2, the spare check failed on a
+       spare flop alone on its clock leaf
+   * - rules-1
+     - final, GDS, release 2.2 at 813.8 ps
+     - +14.6
+     - 0
+     - +3.5 (FF)
+     - 228
+     - 0
+     - not measured
+     - c7f561a; the grade's RTL with mends W1 to W8, 73,345 cells,
+       1,008 spare cells in 48 clusters
+   * - signoff-2-2-1
+     - sign-off of release 2.2, SIGNOFF FAIL: clock slew 65.7 ps at TT
+     - +19.6
+     - 0
+     - +4.2 (FF)
+     - 228
+     - 0
+     - 44,054
+     - c7f561a; layout of rules-1; the 47 leaf buffers of the descriptor
+       pool's region stood at its edge
+   * - ci-21
+     - full CI, 58 of 58 steps, 33.6 min
+     - +14.6
+     - 0
+     - +3.5 (FF)
+     - not kept
+     - 0
+     - not measured
+     - c7f561a
+   * - rules-2
+     - final, GDS, release 2.2 at 813.8 ps
+     - +14.7
+     - 0
+     - +3.9 (FF)
+     - 173
+     - 0
+     - not measured
+     - 81de491; leaf buffers in the region, one twin leaf buffer; worst
+       clock pin slew at TT 55.4 ps in the flow's reading
+   * - signoff-2-2-2
+     - sign-off of release 2.2, SIGNOFF PASS, 29 checks
+     - +21.6
+     - 0
+     - +6.4 (FF)
+     - 173
+     - 0
+     - 43,998
+     - 81de491; layout of rules-2; clock slew 33.9 ps at TT
+   * - ci-22
+     - full CI, 58 of 58 steps, 35.0 min
+     - +14.7
+     - 0
+     - +3.9 (FF)
+     - not kept
+     - 0
+     - not measured
+     - 81de491
 
 Records
 -------
@@ -490,3 +567,11 @@ Records
    spare-trial-1
    ci-18
    signoff-2-1-1
+   ci-19
+   rules-1
+   ci-20
+   signoff-2-2-1
+   ci-21
+   rules-2
+   signoff-2-2-2
+   ci-22
