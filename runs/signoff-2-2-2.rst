@@ -78,3 +78,14 @@ at 33.9 ps, where the flow's own reading of the same layout gave 55.4 ps
 (``rules_unit_bench_faults``). The clock skew figure, not a pass or fail
 item, is 32.6 ps, over the plan's 30 ps, where the flow's spreads are 29.3
 ps for ``clk_core`` and ``scan_clk``.
+
+Recorded figures
+----------------
+
+``signoff run signoff/rlc_ul_rules.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals -j 4
+--record`` ran on a clean clone of commit 81de491 whose build folder was
+that of this run, and wrote the 18 figures of ``rlc_ul_rules`` to
+``runs/signoff.csv``: ``SIGNOFF PARTIAL``, 9 passed, record not
+applicable, in 3,962 s (beside run ci-22 for its first 35 minutes). Each
+of the 18 figures equals the full run's in its report.

@@ -53,6 +53,24 @@ rlc_ul_fast,setup_slack_ns,0.024146
 rlc_ul_fast,synth_cells,72182
 rlc_ul_fast,timed_endpoints,102912
 rlc_ul_fast,wire_length_um,966603
+rlc_ul_rules,bench_drain_beats,1920
+rlc_ul_rules,bench_drain_cycles,2015
+rlc_ul_rules,bench_window_cycles,6404
+rlc_ul_rules,bench_window_pdus,960
+rlc_ul_rules,cell_area_um2,18044.2
+rlc_ul_rules,core_area_um2,60822
+rlc_ul_rules,cycles_per_pdu,6.67083
+rlc_ul_rules,die_area_um2,61898.7
+rlc_ul_rules,excepted_endpoints,84
+rlc_ul_rules,exceptions,12
+rlc_ul_rules,hold_slack_ns,0.006435
+rlc_ul_rules,max_delays_ns,1.35
+rlc_ul_rules,period_ns,0.8138
+rlc_ul_rules,power_mw,174.17
+rlc_ul_rules,setup_slack_ns,0.021647
+rlc_ul_rules,synth_cells,73328
+rlc_ul_rules,timed_endpoints,103750
+rlc_ul_rules,wire_length_um,963809
 rlc_ul_spare,bench_drain_beats,1920
 rlc_ul_spare,bench_drain_cycles,2015
 rlc_ul_spare,bench_window_cycles,6404
