@@ -520,6 +520,16 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 81de491
+   * - release-2.2
+     - sign-off with --release on release 2.2
+     - +21.6
+     - 0
+     - +6.4 (FF)
+     - 173
+     - 0
+     - 43,998
+     - e106137 (sources of 81de491), build of signoff-2-2-2; SIGNOFF PASS,
+       30 checks, record 20 of 20; mutants 26 of 30
 
 Records
 -------
@@ -575,3 +585,4 @@ Records
    rules-2
    signoff-2-2-2
    ci-22
+   release-2.2
