@@ -79,6 +79,7 @@ spare-spare-check-tests: scripts/bad_spares.py
 	printf 'clock_scan_clk_pins 23600\nclock_scan_clk_insertion_ps 300.0\nclock_scan_clk_skew_ps 33.7\n' \
 	  > $(SPARE_BUILD)/bad_spares/clock_shift.txt
 	! python3 scripts/check_clock_tree.py --summary $(SPARE_BUILD)/bad_spares/clock_shift.txt $(SHIFT_CLOCK_LIMITS)
+	rm -f $(SPARE_BUILD)/bad_spares/*.def
 	@echo "spare-spare-check-tests: the spare check and the shift clock check failed on each bad input"
 
 # metal-only change: a change of function on the spares, applied to a copy of the routed database of
