@@ -520,6 +520,15 @@ route-r2 is described in the record of route-r3.
      - 0
      - not measured
      - 81de491
+   * - ci-23
+     - full CI, 58 of 58 steps, 33.7 min
+     - +14.7
+     - 0
+     - +3.9 (FF)
+     - not kept
+     - 0
+     - not measured
+     - fb13708; build folder peak 10.5 GB
    * - release-2.2
      - sign-off with --release on release 2.2
      - +21.6
@@ -585,4 +594,5 @@ Records
    rules-2
    signoff-2-2-2
    ci-22
+   ci-23
    release-2.2
